@@ -1,0 +1,166 @@
+Amakihi-CFB design review
+=========================
+
+Before design work the plan of Amakihi-CFB was worked through with concrete
+cases, to find faults that a case can show. The cases cover ordinary
+operation, limits, errors and mode changes, and the budgets across boundaries
+and corners. Each row gives the failing case, its severity, the fix now in the
+Amakihi-CFB specification or the Amakihi-CFB interface, and the test or run
+that covers it. R1 to R10 come from the first reading, and S1 to S5 from a
+second reading of the fixed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At 40 multipliers a single-word cavity mailbox is replaced 19.96 ns
+       after its toggle, and the core loads it 19.3 to 29.1 ns after the
+       write. Most reads take the next sample, about one in 13 mixes two
+       samples, and samples are skipped or read twice.
+     - high
+     - A four-entry crossing with Gray pointers. Each word stays in place
+       79.8 ns against a read at most 38.7 ns later. The reader takes the
+       newest entry, which also gives the decimation of smaller arrays.
+     - ``+test=workload`` checks every drive sample against the model over a
+       full phase sweep and requires no skipped or repeated sample at 40.
+   * - R2
+     - A four-entry drive crossing with registered flags keeps an entry busy
+       94 to 113 ns, while the fourth later write comes 79.8 ns after it.
+       About a quarter of the drive samples are refused.
+     - high
+     - Eight entries. The latency does not change.
+     - ``+test=workload`` reads ``DRIVE_REFUSED`` and requires zero.
+   * - R3
+     - A reset of one domain clears its own pointer under the running side.
+       With both pickup pointers at 13, ``rst_bx_n`` alone makes the core see
+       19 entries in a 16-entry FIFO, so it replays slots and starts false
+       turns. ``rst_core_n`` alone reads stale entries, and ``rst_cav_n``
+       alone sends stale or all-zero words that step the integrator.
+     - high
+     - Each crossing is reset as one unit. While either side is in reset, the
+       write side drops and counts and the read side reads empty. The order
+       of stopping and clearing is refined in S1.
+     - ``+test=reset_core``, ``+test=reset_bx`` and ``+test=reset_cav``, each
+       reset alone in mid-traffic with an access in the first cycle after
+       release
+   * - R4
+     - With turns and repeats decided by the slot number alone, a single bunch
+       in slot 1234 is dropped as a repeat on its second turn. No turn closes
+       and an apply waits forever. A reordered number starts a false turn, and
+       a number above 3563 aliases onto another slot.
+     - high
+     - The slot number comes on every clk_bx cycle, valid or not, and a turn
+       starts at slot 0. A number above 3563, or not the previous one plus
+       one, is a counted sequence error, and slots are dropped until the
+       restart.
+     - ``+test=sequence``, with a single bunch, a repeated, skipped, reordered
+       and out-of-range number, and the wrap from 3563 to 0
+   * - R5
+     - The loop's error stage added six words and saturated in one cycle. It
+       arrived 9.86 to 11.08 ns against 9.3 ns required at ss, a slack of
+       -1.4 to -2.6 ns.
+     - high
+     - Each group of four products leaves the second multiplier stage as one
+       carry-save pair, and the setpoint is taken off a cycle earlier. The
+       error cycle is one 3:2 level, one fast adder and saturation, about
+       6 ns. The integrator and proportional sums take the same form, and the
+       latency stays 11 cycles.
+     - placed timing at ss on the cavity loop, and ``+test=workload`` for the
+       latency
+   * - R6
+     - A 1.0 ns ``sram_read`` offset, with its tolerance and the register
+       spread, puts the capture 1.0 to 1.45 ns after the SRAM's rising edge.
+       That is at or past the end of the read data in the SRAM model, which
+       timing analysis cannot see.
+     - medium
+     - The offset is 0.3 ns. Each bank's capture registers are clocked at
+       most 0.7 ns after their SRAMs' clk0 at every corner, and the read is
+       budgeted with 2.3 times the typical access (estimate).
+     - the clock schedule script, which measures each bank at ss and ff in
+       the routed tree and fails past 0.7 ns
+   * - R7
+     - A coefficient switch in one cycle tears samples in flight. A sample
+       gets old phase A and new phase B matrix values, or old I and new Q
+       gains, and the turn filter tears a turn the same way.
+     - medium
+     - An apply marks the next sample and the next turn-flag entry. Each
+       group switches when the marked item reaches its first-use stage, and
+       coefficient writes are refused until the last group has switched.
+     - ``+test=apply``, against a model that switches at the marked item
+   * - R8
+     - The slot history is never initialised, so the first three turns filter
+       power-up contents into the sum, the setpoints and the drive. The
+       four-state reset simulation fails.
+     - medium
+     - After ``rst_core_n`` is released, all 510 addresses of the seven
+       banks are cleared in parallel in 510 cycles, and slots arriving
+       meanwhile are dropped and counted.
+     - the four-state reset simulation past the clear, and ``+test=memory``
+       for zero history in the first turn
+   * - R9
+     - At the specified clocks neither the pickup FIFO nor the cavity loop can
+       be driven to its limit, so the rate figures would measure the sources
+       (2.595 cycles per slot, 50.099 M samples/s).
+     - medium
+     - The saturation run drives clk_bx and clk_cav at 60 MHz, above both
+       capacities. Only the workload run uses the specified clocks.
+     - ``+test=saturate``
+   * - R10
+     - With the SRAMs at their LEF size (0.2845 mm2 each, 3.98 mm2 in all),
+       the 3,050 x 2,850 um outline is 59% utilized, not 55%.
+     - medium
+     - A first core of 3,050 x 3,060 um. The outline is set from the placed
+       area at RTL freeze, and the clock distances are checked again on it.
+     - the floorplan check, placed timing for the clk_core insertion at
+       placement, and the clock schedule script after the tree
+   * - S1
+     - A reset of one domain clears crossing registers asynchronously while
+       the running domain samples them, so a slot number can mix two entries.
+       This happens in the pickup FIFO under ``rst_bx_n`` alone and in the
+       drive FIFO under ``rst_core_n`` alone.
+     - high
+     - The running side sees the other side's reset through its own
+       synchroniser and stops transfers first. The pointers are cleared only
+       after both sides have stopped.
+     - ``+test=reset_core``, ``+test=reset_bx``, ``+test=reset_cav``, and the
+       assertions in the crossing RTL
+   * - S2
+     - Without beam no turn flag reaches the core, so an apply never completes
+       and the shadow registers stay locked.
+     - high
+     - Slot 0 enters the crossing every turn with its own valid bit, as a
+       turn-only entry when no bunch is present. ``CANCEL`` withdraws a
+       pending apply.
+     - ``+test=apply`` (apply without beam) and ``+test=commands``
+   * - S3
+     - An early slot 0 after a sequence error can be read in two ways, and in
+       one of them two accesses to slot 0 come closer than the write-back, so
+       a stored sample is lost.
+     - medium
+     - The number in error never restarts a turn. The receiver restarts at
+       the first slot 0 that comes at least 32 clk_bx cycles after the most
+       recent error.
+     - ``+test=sequence``
+   * - S4
+     - The apply rule would multiply the sum of turn N-1 by the new regulator
+       gains.
+     - medium
+     - The regulator group switches when the sum of the marked turn N reaches
+       the gains, one turn start after the mark.
+     - ``+test=apply``
+   * - S5
+     - Four entries do not cover the pointer round trip of the cavity input
+       FIFO when it has a full test, and at 16 multipliers the FIFO refuses
+       the newest samples.
+     - high
+     - No full test and no returned read pointer. The writer overwrites the
+       oldest entry, and the reader takes the entry just before the
+       synchronised write pointer when that pointer has moved.
+     - ``+test=workload`` (no skipped or repeated sample at 40) and
+       ``+test=saturate``

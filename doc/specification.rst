@@ -1,0 +1,686 @@
+Amakihi-CFB specification
+=========================
+
+Amakihi-CFB is the crab-crossing angle feedback unit of a crab-cavity
+controller. It serves one beam at one crabbing interaction point. For every
+bunch slot it measures the head-tail tilt seen by two pickups, filters it over
+turns, and corrects the phase setpoints of four crab cavities. It also closes
+the RF loop of those cavities. The block is one flat level, ``amakihi_cfb``, in
+sky130 with the sky130_fd_sc_hd cells and fourteen
+sky130_sram_2kbyte_1rw1r_32x512_8 macros. It runs at 104.0 MHz at the slow
+corner (ss, 1.60 V, 100 C) and contains about 90,000 cells.
+
+The pickups present a 12-bit slot number and the 14-bit difference and sum of
+pickups A and B on every clk_bx cycle. The receiver checks the slot sequence
+and passes each valid slot into clk_core. The tilt former divides each
+difference by its sum and combines the two pickups into one 16-bit tilt sample.
+The turn filter applies a four-tap FIR over turns to the new sample and the
+three stored for that slot, then multiplies the estimate by the slot's weight.
+The crab regulator sums the weighted estimates over each turn, corrects the
+four cavity phases once a turn, and turns each phase into an I/Q setpoint.
+Beside this bunch path, the cavity loop takes the 14-bit I/Q of the four
+cavities from clk_cav, decouples them through a complex 4x4 matrix, runs a PI
+regulator per cavity against the setpoints, and returns the drive in clk_cav.
+You configure the block with packets on the command stream and read results on
+the response stream.
+
+What you see at the ports and registers, the arithmetic, the apply rule, the
+resets and the ordering of requests are given in the Amakihi-CFB interface.
+This page describes how the block is built to meet it.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 14 36 10
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+     - Cells (estimate)
+   * - pickup receiver
+     - ``cfb_pickup_crossing``
+     - clk_bx, clk_core
+     - captures the pickups, checks the slot sequence, crosses entries through
+       a 16-entry asynchronous FIFO
+     - 2,000
+   * - tilt former
+     - ``cfb_bunch_path``
+     - clk_core
+     - two pipelined 16-bit quotient dividers, then the combination with
+       ``TILT_GAIN_A`` and ``TILT_GAIN_B``
+     - 8,000
+   * - slot memory
+     - ``cfb_bunch_path``
+     - clk_core
+     - seven banks of two ``cfb_sram_512x32``, with the bank's address, write
+       and read capture registers at the macro pins
+     - 7,000
+   * - turn filter
+     - ``cfb_bunch_path``
+     - clk_core
+     - FIR over turns and the slot weight
+     - 6,000
+   * - crab regulator
+     - ``cfb_bunch_path``
+     - clk_core
+     - turn sum, phase correction and a sequential CORDIC
+     - 4,000
+   * - cavity crossings
+     - ``cfb_cavity_crossing``, ``cfb_drive_crossing``
+     - clk_cav, clk_core
+     - a four-entry input crossing that takes the newest sample, and an
+       eight-entry drive FIFO
+     - 3,000
+   * - cavity loop
+     - ``cfb_cavity_loop``
+     - clk_core
+     - decoupling matrix and PI regulators on an array of ``MULTIPLIERS``
+       18x16 signed multipliers
+     - 50,000
+   * - command port
+     - ``cfb_command_port``
+     - clk_core
+     - packet decoder, registers and counters, apply control, slot memory
+       access, response encoder
+     - 5,000
+   * - wrappers
+     - ``cfb_sram_512x32``, ``cfb_sync``, ``cfb_reset_sync``
+     - all
+     - SRAM, synchroniser and reset synchroniser
+     - 500
+
+The units add up to about 85,500 cells, which the first synthesis will
+replace with a count. The cavity loop is more than half of the logic, and the
+SRAMs are most of the area.
+
+``MULTIPLIERS`` sizes the cavity loop. Its default is 40, and 16 to 40 are
+accepted. No clock is divided or generated inside the block, and the design
+contains no clock gate. The two-cycle cadence of the bunch path is a clock
+enable.
+
+Bunch path
+----------
+
+The bunch path pops an entry from the pickup crossing at most once every two
+clk_core cycles, so it can process 52.0 M slots/s. The pickups deliver at most
+40.079 M slots/s, one every 2.595 clk_core cycles. The path therefore has 30%
+in hand, never holds the crossing back, and the crossing stays nearly empty.
+
+A slot passes these steps in order:
+
+#. The receiver registers ``pu_*`` at every clk_bx edge, beside the west pins,
+   and checks the slot number as given in the interface (Bunch path).
+#. In sequence, a valid slot is written into the pickup crossing. Slot 0 is
+   written on every turn with its turn flag, whether ``pu_valid`` is set or
+   not. An entry without ``pu_valid`` is a turn-only entry. It starts a turn at
+   the regulator and touches no memory, so turns are counted and an apply can
+   complete without beam.
+#. The tilt former computes ``q_a`` and ``q_b`` in two pipelined dividers and
+   combines them into ``x0``.
+#. The slot memory reads the slot's entry in the issue cycle (an even cycle).
+   The read data is captured at the bank and moves to the turn filter one
+   registered stage later.
+#. The turn filter forms ``est`` from ``x0`` and the stored ``x1``, ``x2``,
+   ``x3``, then ``wgt`` with the stored weight.
+#. ``wgt`` is added to the turn sum, and the shifted history is written back a
+   fixed, odd number of cycles after the read.
+#. At each turn start the regulator takes ``S``, updates the four ``c_k`` and
+   runs the CORDIC for each cavity. The four new setpoints become active
+   together at most 100 cycles after the turn-start entry was popped.
+
+The turn sum cannot overflow. A turn has at most 3,564 slots of magnitude at
+most 2^15, which sum to under 2^27 and leave the 32-bit ``S`` four bits of
+headroom.
+
+In sequence a slot comes back only after 3,564 clk_bx cycles (88.9 us), long
+after its write-back. Reads fall on even cycles and write-backs on odd ones,
+so the bunch path never meets itself on a bank port, even when two processed
+slots share a bank. A sequence error is the only way to bring a slot back
+early. The receiver therefore never restarts a turn on the number in error,
+and restarts only at the first slot 0 that arrives at least 32 clk_bx cycles
+(798 ns) after the most recent error. Two slot 0 entries on either side of an
+error are then at least 33 clk_bx cycles apart at the pins and at least about
+775 ns (80 clk_core cycles) apart when they are popped, after the crossing's
+delay. The distance from read to write-back must stay below that, so that the
+second read always sees the first write-back.
+
+The apply rule is given in the interface (Apply). In the bunch path the tilt
+group switches when the marked turn-flag entry reaches the combination of the
+pickups, and the filter group when it reaches the turn filter. The marked entry
+starts turn N, and the sum of turn N reaches the regulator gains at the next
+turn start. The regulator group switches then, so the sum of turn N-1 is never
+multiplied by the new gains.
+
+Slot memory
+-----------
+
+Slot ``s`` is stored in bank ``s mod 7`` at address ``s div 7``. The 3,564
+slots use addresses 0 to 509. Address 509 holds a slot only in bank 0, and
+addresses 510 and 511 are never used. Each bank is a pair of 512x32 SRAMs,
+read and written together on their read-write port (port 0) as one 64-bit
+entry. Port 1 is not used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Bits 31:16
+     - Bits 15:0
+   * - low
+     - ``x2`` (two turns ago)
+     - ``x1`` (last turn)
+   * - high
+     - weight
+     - ``x3`` (three turns ago)
+
+The bunch path writes the low SRAM with its full mask and the high SRAM with
+mask 0011, which keeps the weight. ``WRITE_WEIGHT`` writes only the high
+SRAM's upper half (mask 1100), and ``READ_SLOT`` reads both SRAMs. At full
+rate a bank sees the bunch path in two of every fourteen cycles, and commands
+use the other twelve, with the bunch path first.
+
+After ``rst_core_n`` is released, the slot memory writes zero to addresses 0
+to 509 of the seven banks in parallel. This takes 510 cycles (4.9 us), during
+which popped slots are dropped and counted and commands to the slot memory
+wait. At 40.079 MHz at most about 200 slots are lost to a clear.
+
+Read timing
+~~~~~~~~~~~
+
+The SRAM drives its read data after the falling edge of clk0, so the data has
+half a cycle to reach a register. The bank's capture registers are placed
+against the macro's pin edge, in the channel of its pair, and the data moves
+to the turn filter one registered stage later. No read data crosses the die in
+the half cycle.
+
+The SRAM has a typical-only timing model. Its access is budgeted at 2.3 times
+the typical figure, which is the ratio of the cells' ss and tt delays, giving
+about 1.2 ns (estimate). The capture registers are clocked 0.3 ns after their
+SRAMs' clk0 (the ``sram_read`` offset, see Clocking).
+
+.. list-table:: Read path at ss, from the rising edge of clk0 (estimates)
+   :header-rows: 1
+
+   * - Event
+     - Time
+   * - falling edge of clk0
+     - 4.81 ns
+   * - read data at the capture registers (1.2 ns access, wire within the
+       channel)
+     - about 6.1 ns
+   * - next capture edge (one period plus the 0.3 ns offset)
+     - 9.92 ns
+   * - required, after 0.5 ns setup and 0.3 ns uncertainty
+     - 9.12 ns
+   * - slack, after OCV and duty-cycle distortion in the tree
+     - about 2.5 ns
+
+The model holds the read data until 1 ns after the next rising edge of clk0,
+and the Liberty view has no arc for that end, so timing analysis cannot see
+it. Each bank's capture registers must therefore be clocked at most 0.7 ns
+after its SRAMs' clk0 at every corner. The planned 0.3 ns and the schedule's
+150 ps tolerance leave 0.25 ns for the spread among a bank's capture
+registers, and the data end keeps at least 0.3 ns after the latest capture
+edge (estimate).
+
+Cavity loop
+-----------
+
+Each sample needs 80 products. The matrix needs 64 (sixteen complex products
+of four real products each), and the PI regulators need 16 (four cavities, I
+and Q, ``KP`` and ``KI``). An 18x16 multiplier covers both uses, a 16-bit
+coefficient times a 14-bit sample, and a 16-bit gain times the 18-bit error.
+The array is split in the same ratio. Of ``MULTIPLIERS`` = M multipliers,
+Mp = ceil(M/5) serve the PI products and Mm = M - Mp the matrix products. A
+sample takes max(ceil(64/Mm), ceil(16/Mp)) clk_core cycles, which
+``CAPABILITY`` reports in bits 15:8.
+
+.. list-table:: Array sizes
+   :header-rows: 1
+
+   * - M
+     - Mp
+     - Mm
+     - Cycles per sample
+     - Sample interval
+     - Samples taken at 50.099 MHz
+   * - 40
+     - 8
+     - 32
+     - 2
+     - 19.23 ns
+     - every sample
+   * - 30
+     - 6
+     - 24
+     - 3
+     - 28.85 ns
+     - about two in three
+   * - 20
+     - 4
+     - 16
+     - 4
+     - 38.46 ns
+     - about one in two
+   * - 16
+     - 4
+     - 12
+     - 6
+     - 57.69 ns
+     - about one in three
+
+At 16 the matrix group sets the rate, at 6 cycles rather than 5. The loop then
+takes one sample in 2.9, which is still about every third sample. The input
+crossing takes the newest sample whenever the loop is ready, so a smaller array
+drops the older samples rather than falling behind.
+
+At 40 the array takes a sample every two cycles in two phases, A and B. Each
+phase has 32 matrix products and 8 PI products. The cycle table below is for
+the planned array. A smaller array spreads the operand phases over more
+cycles, and only the planned array is held to the 11-cycle latency.
+
+.. list-table:: Cavity loop at 40 multipliers
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Work
+   * - 0
+     - sample in the input crossing's read register, setpoint sampled
+   * - 1, 2
+     - matrix operands, phase A then phase B
+   * - 2 to 4
+     - two multiplier stages (Booth recoding and tree, then each group of four
+       products compressed into one carry-save pair)
+   * - 4
+     - phase A partial sums, less the setpoint
+   * - 5
+     - error from the partial sums and the phase B pair (one 3:2 level and one
+       fast adder), saturated to 18 bits
+   * - 6, 7
+     - PI operands, I components then Q components
+   * - 7 to 9
+     - two multiplier stages, ending in carry-save pairs
+   * - 9, 10
+     - integrator (saturated to 32 bits) and proportional sum for I then Q,
+       in carry-save form with one fast adder, drive saturated to 14 bits
+   * - 11
+     - drive sample in the drive crossing's write register
+
+The operand select is registered once for each group of multipliers, so no
+select net crosses the array. The integrator feeds itself at this fixed
+latency. It is closed in the RTL, with carry-save inputs, one fast adder and
+the saturation in one cycle, and needs no clock offset.
+
+The matrix group switches when the marked sample reaches the matrix products
+in cycle 1, and the PI group when it reaches the PI products in cycle 6. Both
+phases of a sample therefore use one set of values.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Pin side
+     - Setup uncertainty
+     - Logic
+   * - ``clk_core``
+     - 104.0 MHz
+     - 9.615 ns
+     - north
+     - 0.30 ns
+     - everything but the edge registers below
+   * - ``clk_bx``
+     - 40.079 MHz
+     - 24.950 ns
+     - west
+     - 0.75 ns
+     - pickup capture, sequence check, pickup FIFO memory and write pointer
+   * - ``clk_cav``
+     - 50.099 MHz
+     - 19.960 ns
+     - east
+     - 0.60 ns
+     - cavity capture, input FIFO memory, drive read side and output
+       registers
+
+clk_bx and clk_cav come from the RF reference with unknown phase, so the three
+clocks are asynchronous to each other. Hold uncertainty is 50 ps on every
+clock. Every path between two clocks passes through one of the three
+crossings.
+
+Each reset is asserted asynchronously and released through a
+``cfb_reset_sync`` in its own domain. The outcome of each reset alone is given
+in the interface (Resets). Inside the block it works as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset alone
+     - Inside the block
+   * - ``rst_core_n``
+     - The core and its counters are cleared. The clk_bx and clk_cav sides of
+       all three crossings see the core reset through their own synchronisers
+       and stop. After release the slot memory clear runs for 510 cycles.
+   * - ``rst_bx_n``
+     - The clk_bx side stops at once. The core side sees the reset through its
+       own synchroniser, stops popping, and the pickup crossing is then
+       cleared. After release the receiver waits for a restart as after a
+       sequence error.
+   * - ``rst_cav_n``
+     - The clk_cav sides stop at once. The core sees the reset through its own
+       synchroniser, so the input crossing reads empty and drive samples still
+       in the loop are refused and counted in ``DRIVE_REFUSED``. The
+       integrators keep their values.
+
+Crossings
+---------
+
+Each crossing has a side in each of its two domains. A side stops at once on
+its own reset, and through a ``cfb_sync`` of the other domain's reset when the
+other side is in reset. The side in reset does not clear its pointer
+asynchronously, because the running side would read a partly cleared pointer
+or word and could mix two entries into one slot number. Both sides first
+signal that they have stopped, through a ``cfb_sync`` in each direction, and
+only then are the pointers cleared. While a crossing is stopped or clearing,
+its write side drops and counts what it is given and its read side reads
+empty. It resumes within 8 cycles of the slower clock after both resets are
+released, and stays stopped while the resetting side's clock is stopped.
+
+Every pointer is Gray coded and passes a two-flop ``cfb_sync``. In the
+derivations below a pointer reaches the second synchroniser stage within three
+periods of the receiving clock (one period of phase, one for a first stage
+that resolves to the old value, one for the second stage), and the receiving
+logic acts on it at the next edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 38 38
+
+   * - Crossing
+     - Entries
+     - Traffic
+     - Depth
+   * - pickup
+     - 16
+     - 70-bit entries (turn, bunch, slot, four samples), at most one per clk_bx
+       cycle, popped at most every two clk_core cycles
+     - From a write until the writer sees the entry freed takes at most
+       147.9 ns (38.5 ns to the core, 9.6 ns to the pop, 74.9 ns back through
+       the clk_bx synchroniser, 24.95 ns to the full flag). That is under six
+       writes, so at most six entries are in use and ten are spare.
+   * - cavity input
+     - 4
+     - every ``cav_valid`` sample, never refused, overwriting the oldest entry
+     - The read register is loaded at most 48.1 ns after a write (38.5 ns
+       through the synchroniser and one cycle with ``sample_ready`` low). The
+       entry is overwritten by the fourth write after it, 79.8 ns later, so the
+       word read is always still in place with 31.7 ns to spare.
+   * - drive
+     - 8
+     - one drive sample per sample taken, refused when full
+     - From a write until the writer sees the entry freed takes at most
+       118.3 ns (59.9 ns through the clk_cav synchroniser, 20.0 ns to the
+       output register, 28.8 ns back, 9.6 ns to the full flag). That is under
+       six writes at the 19.96 ns sample interval, and seven when a take lands
+       one cycle early, so one entry stays spare.
+
+The cavity input crossing has no full test and no returned read pointer. A
+full test would need the read pointer back in clk_cav, and that round trip of
+up to 118 ns spans nearly six writes, more than four entries hold. It would
+refuse samples at 40 multipliers and, at 16, keep old samples while refusing
+the newest. Instead the writer overwrites the oldest entry, and the reader loads
+the entry just before the synchronised write pointer whenever that pointer has
+moved since the last sample taken. Samples passed over are counted in
+``CAVITY_DROPPED``.
+
+Every Gray pointer, FIFO word and synchroniser path between two clocks is
+bounded by set_max_delay of at most 9.6 ns. This keeps the bits of a pointer
+within one code of each other at the receiver, because no pointer changes
+faster than once every 19.2 ns. It also makes a FIFO word settle before its
+pointer can be seen, since that takes at least two periods of the receiving
+clock. Asynchronous clock groups and bounded crossing paths follow the
+"FPGA时序收敛与Vivado设计优化实践" note (sections 时序约束与基线约束方法论 and
+跨时钟域问题).
+
+Floorplan
+---------
+
+The first outline is a core of 3,050 x 3,060 um (1.0:1). It is set at RTL
+freeze from 55% utilization of the placed area. An SRAM is
+683.1 x 416.54 um. Each bank pair stacks two of them with their pin edges
+facing a 70 um channel, the upper one in R0 and the lower one in MX, which
+makes the pair 683.1 x 903.1 um. The pair's side pins face a 60 um street on
+its west side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Region
+     - Placement
+   * - south row
+     - banks 0 to 3, flush with the south core edge, each a street and a pair
+       (743.1 um), 2,972.4 um in all
+   * - north row
+     - banks 4 to 6, flush with the north core edge, in the first, third and
+       fourth of four 743.1 um slots
+   * - north gap
+     - the second slot (743.1 to 1,486.2 um from the west edge), holding the
+       command port and the clk_core trunk
+   * - logic band
+     - the 1,254 um between the rows, from west to east: pickup receiver, tilt
+       former, turn filter and crab regulator under the command port, cavity
+       loop with its crossings at the east edge
+   * - channels
+     - each pair's bank registers, the capture registers against the pin edges
+   * - streets
+     - the SRAM side pins, the bank's clock branch and its signals
+
+Soft blockages keep the streets and the channel mouths free for routing and
+the bank logic.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - Side
+     - Ports
+     - Pins
+   * - west
+     - ``pu_*``, ``clk_bx``, ``rst_bx_n``
+     - 71
+   * - east
+     - ``cav_*``, ``drv_*``, ``clk_cav``, ``rst_cav_n``
+     - 228
+   * - north
+     - ``cmd_*``, ``rsp_*``, ``scan_*``, ``clk_core``, ``rst_core_n``
+     - 108
+
+The west and east pins lie on the band's span of their edge, beside the
+capture and launch registers of their clock. The north pins lie in the gap.
+The south edge has no pins.
+
+Clocking
+--------
+
+clk_core enters at the north edge, in the gap of the north macro row. Its
+trunk runs down the gap to the middle of the logic band, about 1,530 um, and
+then along the band, about 1,115 um to the west and 1,935 um to the east. A
+branch runs up or down each street into the pair channels. Trunk and branches
+use clkbuf_16 on met3 and met4 at double width and spacing.
+
+.. list-table:: clk_core insertion at ss
+   :header-rows: 1
+
+   * - Segment
+     - Budget
+   * - pin to the band (trunk)
+     - 1.2 ns
+   * - along the band
+     - 1.0 ns
+   * - branches and leaves
+     - 1.3 ns
+   * - total
+     - 3.5 ns, against the specification's cap of 4.0 ns at every sink
+
+The cap includes the SRAMs and every scheduled offset. It is shared with the
+converter and control blocks, which see clk_core at the same 4.0 ns, so no
+offset may push a sink past it. A sink that an offset made 0.3 ns late would
+still arrive by 3.8 ns. Sinks without a scheduled offset stay within 0.6 ns of
+each other.
+
+clk_bx and clk_cav each drive a small tree at their own edge, within 3.5 ns of
+insertion and 0.5 ns of skew. clk_bx has about 1,250 sinks (estimate), mostly
+the 16 words of 70 bits of the pickup FIFO, which are written in clk_bx.
+clk_cav has about 720 (estimate). The capture registers sit on the shallow
+part of these trees. Pickup and cavity data may change 1.0 ns after the edge
+at the pins, so a capture clock that arrives later than that would need hold
+delay on every input.
+
+The scheduled skew starts with one offset and grows only from placed timing.
+Skew is the capture clock's arrival less the launch clock's. It adds to setup
+slack and takes from hold slack, as in the "FPGA时序约束" note (sections 时钟偏差,
+建立时间的裕量 and 保持时间的裕量).
+
+.. list-table:: Clock schedule
+   :header-rows: 1
+   :widths: 11 14 20 31 10 14
+
+   * - Offset
+     - Sinks
+     - Paths served
+     - Hold cost at ff
+     - Planned
+     - Measured
+   * - ``sram_read``
+     - clk0 of the 14 SRAMs
+     - read data from ``dout0`` into the bank's capture registers, in half a
+       cycle
+     - The SRAM input paths gain up to 0.3 ns of hold and lose 0.3 ns of a full
+       cycle of setup. The read data's end, which timing analysis does not
+       see, keeps at least 0.3 ns of the model's 1.0 ns after the next rising
+       edge (estimate).
+     - 0.3 ns before the bank's capture registers
+     - not yet measured
+
+Every offset is met within 150 ps in the routed tree at ss. Each bank's
+capture registers are clocked at most 0.7 ns after its SRAMs' clk0 at ss and
+at ff. Offsets on the cavity loop, such as early product registers that lend
+time to the accumulating stages, are added only where placed timing shows that
+the carry-save form is not enough. Their hold buffers count against the 2%
+budget, and each enters this table with its sinks, paths and hold cost.
+
+Scan
+----
+
+Flip-flops become mux-D scan flip-flops after the floorplan, and the chains are
+stitched by location after global placement. There are eighteen chains, each
+with its own ``scan_in`` and ``scan_out`` bit. Chains 0 to 15 are clocked by
+clk_core and hold at most 1,500 flip-flops each. Chain 16 is the clk_bx chain
+and chain 17 the clk_cav chain. No chain mixes clocks or ends on the first
+stage of a synchroniser. ``scan_mode`` bypasses the reset
+synchronisers and holds every SRAM deselected, so the SRAMs are not tested by
+the chains. Shift runs at 25 MHz (40.0 ns on every clock), and the longest
+chain loads in 60 us.
+
+Power
+-----
+
+The grid uses met4 straps running north to south and met5 straps running east
+to west. Over the SRAMs only met5 passes, and it connects to the macros' met4
+rings. Signals use met1 to met4, so met4 signal tracks lie between the straps.
+Static drop stays within 3% of the supply on each rail, with each SRAM drawing
+3 mA (42 mA for all fourteen). The cell current comes from the activity of the
+sustained workload run. The strap pitch is chosen from it and confirmed by the
+static IR check.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Budget
+     - Derivation
+   * - clk_core register to register at ss
+     - 9.615 ns less clock-to-Q 0.9 ns, setup 0.5 ns and uncertainty 0.3 ns
+       leaves 7.9 ns. The 5% OCV on that path and on the leaf of the tree
+       takes about 0.5 ns, which leaves about 7.4 ns of logic and wire, six
+       full-adder delays of 1.2 ns.
+   * - SRAM read at ss
+     - half a cycle (4.81 ns) plus the 0.3 ns offset, less 1.2 ns access,
+       0.5 ns setup, 0.3 ns uncertainty, OCV, wire and duty cycle, about 2.5 ns
+       of slack (estimate)
+   * - SRAM read data end
+     - 1.0 ns after the next rising edge of clk0, capture at most 0.7 ns after
+       it, at least 0.3 ns kept (estimate)
+   * - SRAM inputs
+     - a full cycle less the 0.3 ns offset, from registers at the macro pins
+       (estimate)
+   * - pickup and cavity inputs
+     - setup over one period from the pin (13.9 ns for clk_bx and 11.0 ns for
+       clk_cav before uncertainty), hold from the 1.0 ns minimum against a
+       shallow capture tree
+   * - drive outputs
+     - 19.96 ns less the 8.0 ns output delay leaves 11.96 ns from the clk_cav
+       pin to the drive pins, hold 0.5 ns
+   * - command and response
+     - inputs have 9.615 - 4.3 - 0.5 - 0.3 = 4.5 ns from the pins to the first
+       register, less the sink's distance from the mean arrival. Outputs have
+       9.615 - 3.8 - 0.9 - 0.3 = 4.6 ns from the last register to the pins,
+       less the same distance. Both sit under the north gap.
+   * - crossings
+     - every Gray pointer, FIFO word and synchroniser path bounded by
+       set_max_delay of at most 9.6 ns, depths as derived under Crossings
+   * - cavity loop
+     - 11 clk_core cycles from the input crossing's read register to the drive
+       crossing's write register, 105.8 ns (see below)
+   * - utilization and area
+     - core 9.33 mm2, fourteen SRAMs 3.98 mm2, cells about 1.0 mm2 (estimate),
+       taps 0.16 mm2, 5.14 mm2 placed, 55%, aspect 1.0:1 against the
+       specification's 1.3:1
+   * - hold buffers
+     - under 2% of the standard-cell area, at most about 0.02 mm2 (estimate)
+
+The 300 ns pin-to-pin limit of the cavity loop is worked out below, from the
+clk_cav edge that captures a sample at the pins to the drive sample at the
+pins, with every synchroniser at its slowest.
+
+.. list-table:: Cavity loop latency, worst case
+   :header-rows: 1
+
+   * - Step
+     - Adds
+     - Total
+   * - sample captured at the clk_cav edge
+     - 0
+     - 0
+   * - written into the input crossing, write pointer advanced, one clk_cav
+       period
+     - 19.96 ns
+     - 19.96 ns
+   * - pointer through the clk_core synchroniser, read register loaded, one
+       cycle with ``sample_ready`` low
+     - 48.08 ns
+     - 68.04 ns
+   * - cycles 0 to 11 of the loop
+     - 105.77 ns
+     - 173.81 ns
+   * - pointer through the clk_cav synchroniser, output register loaded
+     - 79.84 ns
+     - 253.65 ns
+   * - clock insertion and output path within the output delay budget
+     - 11.96 ns
+     - 265.6 ns
+
+The worst case is 265.6 ns, 34 ns under the specification's 300 ns. With every
+synchroniser at its fastest the same path takes about 185 ns.
