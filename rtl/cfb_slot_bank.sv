@@ -1,0 +1,115 @@
+// Slot memory bank
+
+module cfb_slot_bank (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_mode,
+
+  input  logic        read_select,
+  input  logic [8:0]  read_address,
+
+  input  logic        write_select,
+  input  logic        write_clear,
+  input  logic [8:0]  write_address,
+  input  logic [31:0] write_low,
+  input  logic [15:0] write_x3,
+
+  input  logic        command_select,
+  input  logic        command_write,
+  input  logic [8:0]  command_address,
+  input  logic [15:0] command_weight,
+
+  output logic [31:0] read_low,
+  output logic [31:0] read_high
+);
+
+  logic        low_cs;
+  logic        high_cs;
+  logic        write_enable;
+  logic        history_write;
+  logic        weight_write;
+  logic [8:0]  address;
+  logic [31:0] low_wdata;
+  logic [15:0] weight_wdata;
+  logic [15:0] x3_wdata;
+  logic [31:0] low_rdata;
+  logic [31:0] high_rdata;
+  logic [31:0] low_capture;
+  logic [31:0] high_capture;
+
+  // Select the macros for the next cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_cs <= 1'b0;
+      high_cs <= 1'b0;
+    end else begin
+      low_cs <= write_select || read_select || (command_select && !command_write);
+      high_cs <= write_select || read_select || command_select;
+    end
+  end
+
+  // Register the access at the macro pins
+  always_ff @(posedge clk) begin
+    if (write_select) begin
+      address <= write_address;
+      write_enable <= 1'b1;
+      history_write <= 1'b1;
+      weight_write <= write_clear;
+    end else if (read_select) begin
+      address <= read_address;
+      write_enable <= 1'b0;
+    end else if (command_select) begin
+      address <= command_address;
+      write_enable <= command_write;
+      history_write <= 1'b0;
+      weight_write <= 1'b1;
+    end
+  end
+
+  // Register the write data
+  always_ff @(posedge clk) begin
+    if (write_select) begin
+      low_wdata <= write_low;
+      x3_wdata <= write_x3;
+    end
+    if (write_select || command_select) begin
+      weight_wdata <= command_weight;
+    end
+  end
+
+  // Low macro holds {x2, x1}, high macro {weight, x3}
+  cfb_sram_512x32 u_low (
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .cs        (low_cs),
+    .we        (write_enable),
+    .wmask     (4'b1111),
+    .addr      (address),
+    .wdata     (low_wdata),
+    .rdata     (low_rdata)
+  );
+
+  cfb_sram_512x32 u_high (
+    .clk       (clk),
+    .scan_mode (scan_mode),
+    .cs        (high_cs),
+    .we        (write_enable),
+    .wmask     ({weight_write, weight_write, history_write, history_write}),
+    .addr      (address),
+    .wdata     ({weight_wdata, x3_wdata}),
+    .rdata     (high_rdata)
+  );
+
+  // Capture read data straight from the macro outputs
+  always_ff @(posedge clk) begin
+    low_capture <= low_rdata;
+    high_capture <= high_rdata;
+  end
+
+  // Hold it one more cycle before it leaves the bank
+  always_ff @(posedge clk) begin
+    read_low <= low_capture;
+    read_high <= high_capture;
+  end
+
+endmodule
