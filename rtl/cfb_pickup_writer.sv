@@ -1,0 +1,90 @@
+// Pickup crossing, write side
+
+module cfb_pickup_writer (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              reader_rst_n,
+
+  input  logic              entry,
+  input  logic [69:0]       entry_word,
+  input  logic              slot_valid,
+
+  input  logic              reader_running,
+  input  logic              writer_echo,
+  input  logic [4:0]        read_pointer,
+  output logic              writer_running,
+  output logic [4:0]        write_pointer,
+  output logic [15:0][69:0] memory,
+  output logic              slot_dropped
+);
+
+  logic       write_enable;
+  logic [4:0] read_seen;
+  logic [3:0] write_index;
+  logic       full;
+  logic       write;
+
+  cfb_crossing_writer_control u_control (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .reader_running (reader_running),
+    .writer_echo    (writer_echo),
+    .writer_running (writer_running),
+    .write_enable   (write_enable)
+  );
+
+  cfb_sync #(
+    .WIDTH (5)
+  ) u_read_pointer_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (read_pointer),
+    .q     (read_seen)
+  );
+
+  // Write while running and not full
+  assign full  = write_pointer == {~read_seen[4:3], read_seen[2:0]};
+  assign write = entry & write_enable & !full;
+
+  // Only the read side's reset clears the write pointer, because only the
+  // read side samples it.
+  cfb_crossing_pointer #(
+    .WIDTH (5)
+  ) u_write_pointer (
+    .clk       (clk),
+    .rst_n     (reader_rst_n),
+    .increment (write),
+    .gray      (write_pointer),
+    .index     (write_index)
+  );
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      memory[write_index] <= entry_word;
+    end
+  end
+
+  // Count every valid slot that does not enter
+  assign slot_dropped = slot_valid & !write;
+
+  // Check the pointer rules. The checks read the resets as data, which
+  // the lint rule on mixed reset use does not expect. A reset of the read
+  // side that starts and ends between two edges shows as a jump to zero.
+  // verilator lint_off SYNCASYNCNET
+  property pointer_single_step;
+    @(posedge clk) disable iff (!reader_rst_n)
+      $onehot0(write_pointer ^ $past(write_pointer)) || $onehot0(write_pointer);
+  endproperty
+
+  assert property (pointer_single_step);
+
+  property pointer_held_in_reset;
+    @(posedge clk) disable iff (!reader_rst_n)
+      (!rst_n && $past(!rst_n)) |-> $stable(write_pointer) || $onehot0(write_pointer);
+  endproperty
+
+  assert property (pointer_held_in_reset);
+
+  // verilator lint_on SYNCASYNCNET
+
+endmodule
