@@ -151,7 +151,7 @@ block up:
 #. The slot memory clear takes 510 clk_core cycles (``STATUS`` bit 0). Slot
    memory commands wait for it, and slots arriving meanwhile are dropped and
    counted.
-#. The crossings resume within 8 cycles of the slower clock after both of
+#. The crossings resume within 16 cycles of the slower clock after both of
    their resets are released (``STATUS`` bits 2 to 4 clear).
 #. Write the coefficients and weights, send ``APPLY``, and wait for
    ``STATUS`` bit 1 to clear.

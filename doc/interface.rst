@@ -197,7 +197,7 @@ response packet, in the same order.
    * - 27:16
      - zero
    * - 15:0
-     - register address, or the slot number in bits 11:0
+     - register address, or the slot number
 
 .. list-table:: Opcodes
    :header-rows: 1
@@ -308,7 +308,7 @@ last value written.
      - cavity samples written into the input crossing and not taken
    * - 0x016
      - ``DRIVE_REFUSED``
-     - drive samples refused by a full drive crossing
+     - drive samples refused by a full or stopped drive crossing
    * - 0x018 + k
      - ``SETPOINT_k``
      - active I/Q setpoint of cavity k: bits 29:16 Q, bits 13:0 I
@@ -410,7 +410,9 @@ From ``APPLY`` until the last group has switched, ``STATUS`` bit 1 is set and
 every coefficient ``WRITE`` and every further ``APPLY`` gets status 1.
 ``CANCEL`` clears the pending apply at once. Groups that have switched keep
 their new values, the others keep their old ones, and the marks on items in
-flight are removed. Use ``CANCEL`` when clk_bx or clk_cav is stopped or held in
+flight are removed. A marked cavity sample that is already within five cycles
+of its PI stage still switches the PI group, up to six cycles after the
+``CANCEL``. Use ``CANCEL`` when clk_bx or clk_cav is stopped or held in
 reset, because the marked item can then never arrive.
 
 Bunch path
@@ -556,7 +558,7 @@ running sees the other side's reset through a synchroniser of its own, stops
 transfers, and only then are the pointers cleared, so the running side never
 takes a partly cleared word. While a crossing is stopped or clearing, its write
 side drops and counts what it is given and its read side reads empty. It
-resumes by itself within 8 cycles of the slower clock after both resets are
+resumes by itself within 16 cycles of the slower clock after both resets are
 released.
 
 Ordering

@@ -392,7 +392,7 @@ or word and could mix two entries into one slot number. Both sides first
 signal that they have stopped, through a ``cfb_sync`` in each direction, and
 only then are the pointers cleared. While a crossing is stopped or clearing,
 its write side drops and counts what it is given and its read side reads
-empty. It resumes within 8 cycles of the slower clock after both resets are
+empty. It resumes within 16 cycles of the slower clock after both resets are
 released, and stays stopped while the resetting side's clock is stopped.
 
 Every pointer is Gray coded and passes a two-flop ``cfb_sync``. In the
