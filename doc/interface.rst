@@ -370,7 +370,9 @@ the core reset.
      - PI
      - signed 16
 
-Every coefficient resets to zero. A ``WRITE`` to any address not listed gets
+Every coefficient resets to zero. The slot weight that ``WRITE_WEIGHT`` writes
+is also a signed Q2.14 value. It is not shadowed and counts from the slot's next
+bunch-path access. A ``WRITE`` to any address not listed gets
 status 2.
 
 Apply
@@ -434,7 +436,9 @@ In sequence, every slot 0 enters the pickup crossing with a turn flag, whether
 touches no memory. The crab regulator therefore sees one turn start per turn
 even without beam.
 
-Each valid slot is processed once. Slot ``s`` lives in bank ``s mod 7`` at
+Each valid slot is processed once. The bunch path takes at most one entry from
+the pickup crossing every two clk_core cycles, and exactly one every two cycles
+while entries are waiting. Slot ``s`` lives in bank ``s mod 7`` at
 address ``s div 7``. The bunch path reads the slot's entry and writes back the
 shifted history a fixed number of cycles later. A valid slot is dropped and
 counted in ``SLOTS_DROPPED`` when it is presented while the receiver is out of
@@ -482,7 +486,8 @@ limits ``v`` to the range of an ``n``-bit signed number.
      - ``phi_k = (PHASE_BASE_k + c_k) mod 2^16``
    * - setpoint
      - the CORDIC below on ``AMPLITUDE_k`` and ``phi_k``; the four new
-       setpoints become active together
+       setpoints become active together, at most 100 clk_core cycles after
+       the turn-start entry leaves the pickup crossing
 
 The CORDIC works on 18-bit signed ``x`` and ``y`` and a 16-bit signed angle
 ``z``. If ``phi`` lies in ``[16384, 49152)``, it starts from ``x = -R``,
@@ -545,7 +550,9 @@ bypassed.
        crossings stop. After release the slot memory writes zero to all 510
        addresses of the seven banks (510 cycles, ``STATUS`` bit 0).
    * - ``rst_bx_n``
-     - ``pu_valid`` is ignored and nothing is counted. The pickup crossing
+     - ``pu_valid`` is ignored and nothing is counted. A valid slot presented
+       in the last two clk_bx cycles before ``rst_bx_n`` falls may be lost
+       without a count, because the receiver's own pipeline is cleared. The pickup crossing
        stops and is cleared. The core keeps running, and slots already in the
        core complete.
    * - ``rst_cav_n``
