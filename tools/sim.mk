@@ -7,7 +7,7 @@ SIM_THREADS ?= 3
 SRAM_MODEL = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 BENCH_TOP = amakihi_cfb_tb
 BENCH_FILES = model/cfb_model_pkg.sv tb/cfb_tb_pkg.sv tb/amakihi_cfb_tb.sv
-BENCH_TESTS = workload saturate reset_core reset_bx reset_cav sequence apply memory commands
+BENCH_TESTS = workload saturate reset_core reset_bx reset_cav reset_full sequence apply memory commands
 BENCH_PERIOD = 9.615
 BENCH_SEED ?= 1
 BENCH_BINARY = $(SIM_BUILD)/verilator/V$(BENCH_TOP)
@@ -24,15 +24,16 @@ $(BENCH_BINARY): $(SIM_RTL) $(BENCH_FILES) tools/sim.mk
 	  $(BENCH_FILES) $(SIM_RTL) $(SRAM_MODEL) > $(SIM_BUILD)/verilator/build.log 2>&1 \
 	  || { tail -n 40 $(SIM_BUILD)/verilator/build.log; exit 1; }
 
-# Run one test in Verilator, report its wall time, and fail unless its last line is BENCH PASS
+# Run one test in Verilator, report its wall time, and fail unless it ends in BENCH PASS
 define RUN_VERILATOR
 start=$$(date +%s.%N); \
 $(BENCH_BINARY) +test=$(1) +period_ns=$(BENCH_PERIOD) > $(SIM_BUILD)/$(1).log 2>&1; \
 end=$$(date +%s.%N); \
-last=$$(grep -v '^- ' $(SIM_BUILD)/$(1).log | grep -v '^$$' | tail -n 1); \
+last=$$(grep -E '^(BENCH|[0-9]+ failing checks)' $(SIM_BUILD)/$(1).log | tr '\n' ' '); \
 printf "%-12s %6.2f s  %s\n" $(1) $$(echo "$$end - $$start" | bc) "$$last"; \
 grep '^FIGURE' $(SIM_BUILD)/$(1).log | sed 's/^/             /'; \
-grep -q '^BENCH PASS' $(SIM_BUILD)/$(1).log && ! grep -q '^BENCH FAIL' $(SIM_BUILD)/$(1).log
+test "$$(grep -v -e '^- ' -e '^$$' $(SIM_BUILD)/$(1).log | tail -n 1)" = "BENCH PASS" \
+  && ! grep -q '^BENCH FAIL' $(SIM_BUILD)/$(1).log
 endef
 
 bench: $(BENCH_BINARY)
@@ -59,7 +60,7 @@ bench-four-state: $(POPPY_FILES)
 	  poppy sim -f $(POPPY_FILES) --top $(BENCH_TOP) --seed $(BENCH_SEED) --threads $(SIM_THREADS) \
 	    --timescale 1ns/1ps +test=$$test +period_ns=$(BENCH_PERIOD) > $(SIM_BUILD)/poppy/$$test.log 2>&1; \
 	  code=$$?; end=$$(date +%s.%N); \
-	  last=$$(grep -v '^$$' $(SIM_BUILD)/poppy/$$test.log | tail -n 1); \
+	  last=$$(grep -E '^(BENCH|[0-9]+ failing checks)' $(SIM_BUILD)/poppy/$$test.log | tr '\n' ' '); \
 	  printf "%-12s %7.2f s  exit %d  %s\n" $$test $$(echo "$$end - $$start" | bc) $$code "$$last"; \
 	  if [ $$code -ne 0 ] || ! grep -q '^BENCH PASS' $(SIM_BUILD)/poppy/$$test.log; then status=1; fi; \
 	done; \
