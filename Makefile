@@ -1,0 +1,115 @@
+# Amakihi-CFB build
+
+TOP = amakihi_cfb
+BUILD = build/$(TOP)
+CONFIG = signoff/$(TOP).toml
+RTL = $(sort $(wildcard rtl/*.sv))
+SIGNOFF = signoff
+SIGNOFF_CORES = 4
+
+include tools/tools.mk
+-include flow/flow.mk
+-include tools/sim.mk
+
+SYNTH_NETLIST = $(BUILD)/synth.v
+PLACED_STAGE = detail_place
+PLACED_DEF = $(BUILD)/$(PLACED_STAGE).def
+LAST_STAGE ?= $(PLACED_STAGE)
+LAST_NETLIST = $(BUILD)/$(LAST_STAGE).v
+
+.PHONY: synth place equivalence equivalence-synth early check-placed placed-slack check-floorplan ci signoff
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
+	@echo "synth: $(words $(RTL)) RTL files"
+	@mkdir -p $(BUILD)
+	$(SYNTHESIS) > $(BUILD)/synth.log 2>&1 || { tail -n 30 $(BUILD)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack|total negative slack) " $(BUILD)/synth_results.txt
+
+# Placement, by the flow
+place: $(PLACED_STAGE)
+
+$(PLACED_DEF): $(PLACED_STAGE)
+
+# Equivalence of the last netlist of the flow with the RTL
+define NETLIST_TCL
+read_lef $(TECH_LEF)
+read_lef $(CELL_LEF)
+read_lef $(KIT_SRAM_LEF)
+read_def $(BUILD)/$(LAST_STAGE).def
+write_verilog $(LAST_NETLIST)
+endef
+export NETLIST_TCL
+
+$(LAST_NETLIST): $(BUILD)/$(LAST_STAGE).def
+	@echo "$$NETLIST_TCL" > $(BUILD)/netlist.tcl
+	$(OPENROAD) -no_init -exit $(BUILD)/netlist.tcl > $(BUILD)/netlist.log 2>&1 || { tail -n 20 $(BUILD)/netlist.log; exit 1; }
+
+equivalence: $(LAST_NETLIST)
+	$(EQUIVALENCE) $(LAST_NETLIST) $(BUILD)/equivalence layout
+
+equivalence-synth: $(SYNTH_NETLIST)
+	$(EQUIVALENCE) $(SYNTH_NETLIST) $(BUILD)/equivalence_synth synthesis
+
+# Constraints and taps on the placed layout
+early: $(PLACED_DEF)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out build/signoff/$(TOP).early
+
+# Macros, supplies and legal placement on the placed layout
+check-placed: $(PLACED_DEF)
+	$(SIGNOFF) run $(CONFIG) --only placement,macros,grid -D layout=$(PLACED_STAGE) -j $(SIGNOFF_CORES) \
+	  --out build/signoff/$(TOP).placed
+
+# Floorplan and scan targets, by the layout's own check
+check-floorplan: check_floorplan
+
+# Setup slack of the placed layout at the slow corner, by the sign-off constraints with ideal clocks
+define PLACED_SLACK_TCL
+read_lef $(TECH_LEF)
+read_lef $(CELL_LEF)
+read_lef $(KIT_SRAM_LEF)
+read_liberty $(SLOW_LIB)
+read_liberty $(KIT_SRAM_LIB)
+read_def $(PLACED_DEF)
+read_sdc $(SYNTH_SDC)
+source $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format end
+puts "placed setup slack [format %.3f [sta::worst_slack -max]]"
+puts "placed setup tns [format %.3f [sta::total_negative_slack -max]]"
+endef
+export PLACED_SLACK_TCL
+
+placed-slack: $(PLACED_DEF)
+	@echo "$$PLACED_SLACK_TCL" > $(BUILD)/placed_slack.tcl
+	$(OPENROAD) -no_init -exit $(BUILD)/placed_slack.tcl > $(BUILD)/placed_slack.log 2>&1 || { tail -n 20 $(BUILD)/placed_slack.log; exit 1; }
+	@grep "^placed setup" $(BUILD)/placed_slack.log
+	@slack=$$(awk '/^placed setup slack/ {print $$4}' $(BUILD)/placed_slack.log); \
+	if awk "BEGIN {exit !($$slack < 0)}"; then \
+	  if grep -q "^$(TOP):slack" signoff/pending; then echo "placed-slack: negative, and listed in signoff/pending"; \
+	  else echo "placed-slack: negative, and not listed in signoff/pending"; exit 1; fi; \
+	fi
+
+# Continuous integration
+# Every step runs, so that one failure does not hide the next, and each prints its time.
+CI_STEPS = bench synth place early check-placed placed-slack check-floorplan equivalence
+
+ci:
+	@passed=0; failures=0; failed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; start=$$(date +%s); \
+	  case $$step in \
+	    bench) $(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/$(TOP).bench; status=$$? ;; \
+	    *) $(MAKE) --no-print-directory $$step; status=$$? ;; \
+	  esac; \
+	  echo "ci: $$step exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failures=$$((failures + 1)); failed="$$failed $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failures failed"; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi
+
+# Sign-off of the whole design, from a clean checkout to GDS
+signoff: synth final
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)

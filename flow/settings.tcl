@@ -1,0 +1,105 @@
+# Layout settings by stage
+
+# Read a path or a knob from the environment, with its default
+proc setting {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Design and files
+set design          amakihi_cfb
+set build_dir       [setting BUILD_DIR build/$design]
+set netlist         [setting NETLIST $build_dir/synth.v]
+set sdc_file        [setting SDC constraints/$design.func.sdc]
+set views_dir       [setting VIEWS_DIR $build_dir/views]
+set platform_dir    [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/sky130hd]
+set tech_lef        $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef        $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set sram_master     sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_lef        $views_dir/$sram_master.lef
+set slow_lib        $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set sram_lib        $views_dir/${sram_master}_TT_1p8V_25C.lib
+set threads         [setting PNR_THREADS 6]
+set hooks_file      [setting PNR_HOOKS tools/pnr_hooks.tcl]
+set dont_use        {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+
+# Floorplan: outline, to be set at RTL freeze from 55% utilization of the placed area
+set core_width      [setting CORE_WIDTH 3050]
+set core_height     [setting CORE_HEIGHT 3060]
+set utilization_target    55.0
+set utilization_tolerance 2.5
+set uncounted_cells {*__decap_* *__fill_*}
+set aspect_limit    1.3
+set core_margin     5.0
+set site_name       unithd
+
+# Floorplan: bank pairs
+set sram_pattern    "*u_bunch*"
+set bank_regexp     {bank[^0-9]*([0-9]+)}
+set low_regexp      {(^|[._/])u?_?low([._/]|$)}
+set high_regexp     {(^|[._/])u?_?high([._/]|$)}
+set channel_width   70.0
+set street_width    60.0
+set mouth_width     40.0
+set channel_density 50
+set macro_halo      3.0
+set slot_count      4
+set south_slots     {0 0 1 1 2 2 3 3}
+set north_slots     {4 0 5 2 6 3}
+set gap_slot        1
+# Routing overflowed where a macro top edge lay 2.5 or 3.6 um above a global-routing
+# tile boundary (6.9 um), and not at 0.8 um, so the top edges are put there.
+set gcell_pitch     6.9
+set gcell_top_offset 0.8
+set gcell_tolerance 0.35
+
+# Floorplan: pins
+set pin_hor_layer   met3
+set pin_ver_layer   met2
+set west_pins       {pu_* clk_bx rst_bx_n}
+set east_pins       {cav_* drv_* clk_cav rst_cav_n}
+set north_pins      {cmd_* rsp_* scan_* clk_core rst_core_n}
+set pin_edge_keepout 40.0
+
+# Floorplan: taps and end caps
+set tap_master      sky130_fd_sc_hd__tapvpwrvgnd_1
+set endcap_master   sky130_fd_sc_hd__decap_3
+set tap_distance    14
+
+# Power grid
+set power_net       VDD
+set ground_net      VSS
+set rail_width      0.48
+set met4_width      1.6
+set met4_pitch      55.2
+set met4_offset     13.8
+set met5_width      3.2
+set met5_pitch      27.2
+set met5_offset     13.6
+
+# Routing layers
+set signal_layers   {met1 met4}
+set clock_layers    {met3 met4}
+
+# Scan
+set scan_enable     scan_en
+set scan_in_port    scan_in
+set scan_out_port   scan_out
+set scan_data_pin   SCD
+set scan_enable_pin SCE
+set tie_cell        {sky130_fd_sc_hd__conb_1 LO}
+set scan_out_buffer sky130_fd_sc_hd__buf_2
+set core_chains     16
+set core_chain_max  1500
+set chain_clocks    {clk_core clk_bx clk_cav}
+set single_chains   {clk_bx 16 clk_cav 17}
+set chain_strip     30.0
+set sync_first_regexp {[.]first_stage}
+set chain_file      $build_dir/scan_chains.txt
+
+# Placement
+set place_density   0.60
+set routability_driven 0
+set max_wire_length 800
