@@ -10,6 +10,7 @@ SIGNOFF_CORES = 4
 include tools/tools.mk
 -include flow/flow.mk
 -include tools/sim.mk
+-include checks.mk
 
 SYNTH_NETLIST = $(BUILD)/synth.v
 PLACED_STAGE = detail_place

@@ -1,0 +1,284 @@
+# Project checks
+
+-include tools/checks.mk
+
+CHECKS_DIR   = build/checks
+CHECK_BAD    = $(CHECKS_DIR)/bad
+LAYOUT_BUILD = build/amakihi_cfb
+
+# The layout after the tree: the last of these stages that exists, with its SPEF if the flow wrote one
+CHECK_STAGES ?= final eco detail_route cts
+CHECK_STAGE  ?= $(firstword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard $(LAYOUT_BUILD)/$(stage).def),$(stage))) cts)
+CHECK_DEF    ?= $(LAYOUT_BUILD)/$(CHECK_STAGE).def
+CHECK_SPEF   ?= $(wildcard $(LAYOUT_BUILD)/$(CHECK_STAGE).spef)
+CHECK_CORNERS = ss tt ff
+
+# The placed and the routed layout for the outline
+PLACED_CHECK_DEF ?= $(LAYOUT_BUILD)/detail_place.def
+ROUTED_CHECK_DEF ?= $(firstword $(wildcard $(LAYOUT_BUILD)/final.def $(LAYOUT_BUILD)/eco.def $(LAYOUT_BUILD)/detail_route.def) $(LAYOUT_BUILD)/final.def)
+
+# The synthesized netlist for the reset simulation
+CHECK_NETLIST ?= $(LAYOUT_BUILD)/synth.v
+
+# The stitched layout for the scan shift, and its chain listing
+SCAN_STAGE   ?= $(firstword $(foreach stage,final eco detail_route cts detail_place stitch,$(if $(wildcard $(LAYOUT_BUILD)/$(stage).def),$(stage))) stitch)
+SCAN_DIR     = $(CHECKS_DIR)/scan
+SCAN_NETLIST = $(SCAN_DIR)/$(SCAN_STAGE).v
+CHAIN_LIST   = $(LAYOUT_BUILD)/scan_chains.txt
+
+CHECK_THREADS = 4
+CHECK_OPENROAD = $(OPENROAD) -threads $(CHECK_THREADS)
+CHECK_ENV = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) CHECK_THREADS=$(CHECK_THREADS)
+CHECK_READ_VIEWS = read_lef $(TECH_LEF); read_lef $(CELL_LEF); read_lef $(LAYOUT_BUILD)/views/$(SRAM).lef
+
+.PHONY: checks checks_bad check_clock_schedule check_clock_schedule_bad check_hold_area check_hold_area_bad \
+        check_loop_latency check_loop_latency_bad check_outline check_outline_bad check_reset_xcheck \
+        check_reset_xcheck_bad check_scan_shift check_scan_shift_bad
+
+CHECKS = check_clock_schedule check_hold_area check_loop_latency check_outline check_reset_xcheck check_scan_shift
+
+# Run every check, each to its end, and list the failures
+checks checks_bad:
+	@passed=0; failed=""; \
+	for check in $(if $(filter checks_bad,$@),$(addsuffix _bad,$(CHECKS)),$(CHECKS)); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then passed=$$((passed + 1)); \
+	  else failed="$$failed $$check"; fi; \
+	done; \
+	echo "$@: failed:$${failed:- none}"; \
+	echo "$@: $$passed passed, $$(echo $$failed | wc -w) failed"; \
+	test -z "$$failed"
+
+# Clock schedule: insertion, skew and the sram_read offset at ss, and the capture limit at every corner
+# The corners read one copy of the layout, which the flow may rewrite meanwhile.
+check_clock_schedule:
+	@mkdir -p $(CHECKS_DIR)
+	cp $(CHECK_DEF) $(CHECKS_DIR)/schedule.def
+	$(if $(CHECK_SPEF),cp $(CHECK_SPEF) $(CHECKS_DIR)/schedule.spef,rm -f $(CHECKS_DIR)/schedule.spef)
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  env $(CHECK_ENV) LAYOUT_DEF=$(CHECKS_DIR)/schedule.def LAYOUT_SPEF=$(if $(CHECK_SPEF),$(CHECKS_DIR)/schedule.spef) CHECK_CORNER=$$corner \
+	    $(CHECK_OPENROAD) -exit scripts/check_clock_schedule.tcl > $(CHECKS_DIR)/clock_schedule_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(checking|parasitics|PASS|FAIL|sram_read|bank|[0-6] |clk_|check_clock)' $(CHECKS_DIR)/clock_schedule_$$corner.log \
+	    || { echo "FAIL $$corner: no report, see $(CHECKS_DIR)/clock_schedule_$$corner.log"; status=1; }; \
+	done; \
+	exit $$status
+
+# Show that it fails with one SRAM clocked straight from the clock port
+define SRAM_AT_ROOT_TCL
+$(CHECK_READ_VIEWS)
+read_def $(CHECK_DEF)
+set block [ord::get_db_block]
+set root [[$$block findBTerm clk_core] getNet]
+set moved 0
+foreach inst [$$block getInsts] {
+  if {[[$$inst getMaster] getName] eq "$(SRAM)" && [regexp {pair[^0-9]*3[^0-9]*u_bank[._]u_low} [$$inst getName]]} {
+    set pin [$$inst findITerm clk0]
+    $$pin disconnect
+    $$pin connect $$root
+    incr moved
+  }
+}
+if {$$moved != 1} {
+  error "moved $$moved SRAM clocks"
+}
+write_def $(CHECK_BAD)/sram_clock_at_root.def
+endef
+export SRAM_AT_ROOT_TCL
+
+check_clock_schedule_bad:
+	@mkdir -p $(CHECK_BAD)
+	@printf '%s\n' "$$SRAM_AT_ROOT_TCL" > $(CHECK_BAD)/sram_clock_at_root.tcl
+	$(CHECK_OPENROAD) -no_init -exit $(CHECK_BAD)/sram_clock_at_root.tcl > $(CHECK_BAD)/sram_clock_at_root.log 2>&1 \
+	  || { tail -n 20 $(CHECK_BAD)/sram_clock_at_root.log; exit 1; }
+	@if env $(CHECK_ENV) LAYOUT_DEF=$(CHECK_BAD)/sram_clock_at_root.def CHECK_CORNER=ss \
+	    $(CHECK_OPENROAD) -exit scripts/check_clock_schedule.tcl > $(CHECK_BAD)/clock_schedule.log 2>&1; then \
+	  echo "check_clock_schedule passed bank 3's low SRAM clocked from the port"; exit 1; \
+	fi
+	@grep -E 'FAIL (offset|capture_after):3:low' $(CHECK_BAD)/clock_schedule.log
+	@echo "check_clock_schedule failed on the SRAM clocked from the port, as it must"
+
+# Hold buffers: under 2% of the standard-cell area
+check_hold_area:
+	env $(CHECK_ENV) LAYOUT_DEF=$(CHECK_DEF) $(CHECK_OPENROAD) -exit scripts/check_hold_area.tcl
+
+# Show that it fails with delay cells of 2.5% of the cell area added under hold names
+define EXTRA_HOLD_TCL
+$(CHECK_READ_VIEWS)
+read_def $(CHECK_DEF)
+set block [ord::get_db_block]
+set area 0
+foreach inst [$$block getInsts] {
+  set master [$$inst getMaster]
+  if {![$$master isBlock]} {
+    set area [expr {$$area + [$$master getWidth] * [$$master getHeight]}]
+  }
+}
+set delay [[ord::get_db] findMaster sky130_fd_sc_hd__dlygate4sd3_1]
+set each [expr {[$$delay getWidth] * [$$delay getHeight]}]
+set count [expr {int(ceil(0.025 * $$area / $$each))}]
+for {set index 0} {$$index < $$count} {incr index} {
+  set inst [odb::dbInst_create $$block $$delay hold[expr {900000 + $$index}]]
+  $$inst setLocation 0 0
+  $$inst setPlacementStatus PLACED
+}
+puts "added $$count delay cells"
+write_def $(CHECK_BAD)/extra_hold.def
+endef
+export EXTRA_HOLD_TCL
+
+check_hold_area_bad:
+	@mkdir -p $(CHECK_BAD)
+	@printf '%s\n' "$$EXTRA_HOLD_TCL" > $(CHECK_BAD)/extra_hold.tcl
+	$(CHECK_OPENROAD) -no_init -exit $(CHECK_BAD)/extra_hold.tcl > $(CHECK_BAD)/extra_hold.log 2>&1 \
+	  || { tail -n 20 $(CHECK_BAD)/extra_hold.log; exit 1; }
+	@if env $(CHECK_ENV) LAYOUT_DEF=$(CHECK_BAD)/extra_hold.def $(CHECK_OPENROAD) -exit scripts/check_hold_area.tcl \
+	    > $(CHECK_BAD)/hold_area.log 2>&1; then \
+	  echo "check_hold_area passed 2.5% of extra hold buffers"; exit 1; \
+	fi
+	@grep 'FAIL area' $(CHECK_BAD)/hold_area.log
+	@echo "check_hold_area failed on the extra hold buffers, as it must"
+
+# Cavity loop latency, by a simulation assertion on the RTL
+check_loop_latency:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "loop latency: a marked sample and every take, on the RTL"
+	@$(call check_sim,$(CHECK_RTL_SIM),loop_latency_tb,tb/loop_latency_tb.sv $(RTL),tb,$(CHECKS_DIR)/loop_latency.log,loop latency check passed)
+
+# Show that it fails on an RTL copy whose loop takes one cycle more
+check_loop_latency_bad:
+	@rm -rf $(CHECK_BAD)/rtl
+	@mkdir -p $(CHECK_BAD)/rtl
+	cp $(RTL) $(CHECK_BAD)/rtl/
+	sed -i 's/localparam int LATENCY = STEP_STAGE + PI_PASSES;/localparam int LATENCY = STEP_STAGE + PI_PASSES + 1;/' \
+	  $(CHECK_BAD)/rtl/cfb_cavity_loop.sv
+	@! cmp -s rtl/cfb_cavity_loop.sv $(CHECK_BAD)/rtl/cfb_cavity_loop.sv || { echo "the loop copy is unchanged"; exit 1; }
+	@if $(call check_sim,$(CHECK_RTL_SIM),loop_latency_tb,tb/loop_latency_tb.sv $(patsubst rtl/%,$(CHECK_BAD)/rtl/%,$(RTL)),tb,$(CHECK_BAD)/loop_latency.log,loop latency check passed) \
+	    > /dev/null; then \
+	  echo "check_loop_latency passed a loop of 12 cycles"; exit 1; \
+	fi
+	@grep -E '^FAIL (control|data)' $(CHECK_BAD)/loop_latency.log | head -n 3
+	@grep '^FAIL data' $(CHECK_BAD)/loop_latency.log
+	@echo "check_loop_latency failed on the longer loop, as it must"
+
+# Outline: aspect ratio and utilization, on the placed and on the routed layout
+check_outline:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	for def in $(PLACED_CHECK_DEF) $(ROUTED_CHECK_DEF); do \
+	  env $(CHECK_ENV) LAYOUT_DEF=$$def $(CHECK_OPENROAD) -exit scripts/check_outline.tcl > $(CHECKS_DIR)/outline_$$(basename $$def .def).log 2>&1 \
+	    || status=1; \
+	  grep -E '^(checking|die|PASS|FAIL|outline|check_outline)' $(CHECKS_DIR)/outline_$$(basename $$def .def).log; \
+	done; \
+	exit $$status
+
+# Show that it fails on a die stretched to 1.4:1
+check_outline_bad:
+	@mkdir -p $(CHECK_BAD)
+	awk '/^DIEAREA/ { $$8 = int($$8 * 1.4) } { print }' $(PLACED_CHECK_DEF) > $(CHECK_BAD)/stretched.def
+	@if env $(CHECK_ENV) LAYOUT_DEF=$(CHECK_BAD)/stretched.def $(CHECK_OPENROAD) -exit scripts/check_outline.tcl \
+	    > $(CHECK_BAD)/outline.log 2>&1; then \
+	  echo "check_outline passed a die of 1.4:1"; exit 1; \
+	fi
+	@grep 'FAIL aspect' $(CHECK_BAD)/outline.log
+	@echo "check_outline failed on the stretched die, as it must"
+
+# Four-state reset simulation of the synthesized netlist
+check_reset_xcheck:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "reset: $(CHECK_NETLIST) from an unknown state"
+	@$(call check_sim,$(CHECK_GATE_SIM),reset_xcheck_tb,tb/reset_xcheck_tb.sv $(CHECK_NETLIST),tb,$(CHECKS_DIR)/reset_xcheck.log,reset check passed)
+
+# Show that it fails when the flip-flop of rsp_valid loses its reset
+check_reset_xcheck_bad:
+	@mkdir -p $(CHECK_BAD)
+	awk '/^  sky130_fd_sc_hd__/ { held = $$0; holding = 1; if ($$0 ~ /\);$$/) { print; holding = 0 }; next } \
+	  holding { held = held "\n" $$0; if ($$0 ~ /\);$$/) { if (held ~ /\.Q\(rsp_valid\)/ && sub(/\.RESET_B\([^)]*\)/, ".RESET_B(1'"'"'b1)", held)) changed++; \
+	  print held; holding = 0 }; next } \
+	  { print } END { exit changed != 1 }' $(CHECK_NETLIST) > $(CHECK_BAD)/unreset.v
+	@if $(call check_sim,$(CHECK_GATE_SIM),reset_xcheck_tb,tb/reset_xcheck_tb.sv $(CHECK_BAD)/unreset.v,tb,$(CHECK_BAD)/reset_xcheck.log,reset check passed) \
+	    > /dev/null; then \
+	  echo "check_reset_xcheck passed rsp_valid without reset"; exit 1; \
+	fi
+	@grep -m 3 '^FAIL unknown output' $(CHECK_BAD)/reset_xcheck.log
+	@grep '^FAIL outputs' $(CHECK_BAD)/reset_xcheck.log
+	@echo "check_reset_xcheck failed on rsp_valid without reset, as it must"
+
+# Scan shift simulation of the stitched netlist
+define SCAN_NETLIST_TCL
+$(CHECK_READ_VIEWS)
+read_def $(LAYOUT_BUILD)/$(SCAN_STAGE).def
+write_verilog $(SCAN_NETLIST)
+endef
+export SCAN_NETLIST_TCL
+
+# Write the netlist of the stitched layout on each run, from the DEF alone
+define write_scan_netlist
+mkdir -p $(SCAN_DIR)
+printf '%s\n' "$$SCAN_NETLIST_TCL" > $(SCAN_DIR)/netlist.tcl
+$(CHECK_OPENROAD) -no_init -exit $(SCAN_DIR)/netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 || { tail -n 20 $(SCAN_DIR)/netlist.log; exit 1; }
+endef
+
+# List the chains for the bench: lengths, and a probe on each flip-flop in order
+define chain_probes
+awk '/^chain / { chain = $$2; size[chain] = $$4; count[chain] = 0; if (chain + 1 > chains) chains = chain + 1; if ($$4 > longest) longest = $$4; next } \
+  NF == 1 { position = count[chain]++; \
+    probes = probes sprintf("  assign state[%d][%d] = dut.\\%s .Q;\n", chain, position, $$1); \
+    names = names sprintf("    NAMES[%d][%d] = \"%s\";\n", chain, position, $$1); next } \
+  NF > 0 { print "unparsed line " NR ": " $$0 > "/dev/stderr"; bad = 1 } \
+  END { if (bad || chains == 0) exit 1; \
+    for (chain = 0; chain < chains; chain++) if (count[chain] != size[chain]) { print "chain " chain " lists " count[chain] " of " size[chain] > "/dev/stderr"; exit 1 } \
+    printf "// generated by checks.mk from the scan chain listing\n"; \
+    printf "localparam int CHAINS = %d;\nlocalparam int LONGEST = %d;\nlocalparam int LENGTH [CHAINS] = '"'"'{", chains, longest; \
+    for (chain = 0; chain < chains; chain++) printf "%s%d", (chain ? ", " : ""), size[chain]; \
+    printf "};\nwire state [CHAINS][LONGEST];\nstring NAMES [CHAINS][LONGEST];\n%s", probes; \
+    printf "initial begin\n%s  end\n", names }' $(1) > $(2)
+endef
+
+check_scan_shift:
+	$(write_scan_netlist)
+	@$(call chain_probes,$(CHAIN_LIST),$(SCAN_DIR)/scan_chains.svh)
+	@echo "scan: $(SCAN_NETLIST), chains of $(CHAIN_LIST)"
+	@$(call check_sim,$(CHECK_GATE_SIM),scan_shift_tb,tb/scan_shift_tb.sv $(SCAN_NETLIST),$(SCAN_DIR),$(SCAN_DIR)/scan_shift.log,[0-9]* passed. 0 failed)
+
+# Show that it fails with chain 16 cut after its 100th flip-flop and two
+# flip-flops of chain 3 swapped against the listing
+define BROKEN_CHAINS_TCL
+$(CHECK_READ_VIEWS)
+read_def $(LAYOUT_BUILD)/$(SCAN_STAGE).def
+set block [ord::get_db_block]
+set chains [dict create]
+set stream [open $(CHAIN_LIST)]
+while {[gets $$stream line] >= 0} {
+  if {[regexp {^chain (\d+)} $$line -> chain]} {
+    dict set chains $$chain {}
+  } elseif {[string trim $$line] ne ""} {
+    dict lappend chains $$chain [$$block findInst [string map {[ \\[ ] \\]} [string trim $$line]]]
+  }
+}
+close $$stream
+[[lindex [dict get $$chains 16] 100] findITerm SCD] disconnect
+set first [lindex [dict get $$chains 3] 10]
+set second [lindex [dict get $$chains 3] 11]
+set first_name [$$first getName]
+set second_name [$$second getName]
+$$first rename swap_name
+$$second rename $$first_name
+$$first rename $$second_name
+write_verilog $(CHECK_BAD)/broken_chains.v
+endef
+export BROKEN_CHAINS_TCL
+
+check_scan_shift_bad:
+	@mkdir -p $(CHECK_BAD)
+	@$(call chain_probes,$(CHAIN_LIST),$(CHECK_BAD)/scan_chains.svh)
+	@printf '%s\n' "$$BROKEN_CHAINS_TCL" > $(CHECK_BAD)/broken_chains.tcl
+	$(CHECK_OPENROAD) -no_init -exit $(CHECK_BAD)/broken_chains.tcl > $(CHECK_BAD)/broken_chains.log 2>&1 \
+	  || { tail -n 20 $(CHECK_BAD)/broken_chains.log; exit 1; }
+	@if $(call check_sim,$(CHECK_GATE_SIM),scan_shift_tb,tb/scan_shift_tb.sv $(CHECK_BAD)/broken_chains.v,$(CHECK_BAD),$(CHECK_BAD)/scan_shift.log,[0-9]* passed. 0 failed) \
+	    > /dev/null; then \
+	  echo "check_scan_shift passed a cut and a misordered chain"; exit 1; \
+	fi
+	@grep -E '^FAIL chain (3|16):' $(CHECK_BAD)/scan_shift.log
+	@test "$$(grep -c '^FAIL chain' $(CHECK_BAD)/scan_shift.log)" -eq 2
+	@echo "check_scan_shift failed on chains 3 and 16 alone, as it must"
