@@ -54,7 +54,6 @@ set_output_delay -clock clk_cav -max 8.0 [get_ports drv_*]
 set_output_delay -clock clk_cav -min -0.5 [get_ports drv_*]
 
 # Command, response and test ports, against the mean register arrival of their clock
-# scan_en also reaches the clk_bx and clk_cav chains, where the crossing bounds below time it.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 set bx_outside [at_mean_arrival clk_bx]
@@ -97,7 +96,7 @@ set_false_path -hold -from $reset_ports
 # The three clocks have no fixed phase. These paths are bounded, not cut by the asynchronous clock groups of the FPGA
 # timing-closure note ("FPGA时序收敛与Vivado设计优化实践", section 跨时钟域问题), which would leave them untimed.
 # Each passes a Gray pointer, a synchroniser, or a FIFO word that a synchronised pointer qualifies, so it gets one
-# clk_core period less margin and no hold check. The same bounds time scan_en into the clk_bx and clk_cav chains.
+# clk_core period less margin and no hold check.
 
 # Bound the pickup crossing
 set_max_delay 9.6 -ignore_clock_latency -from [get_clocks clk_bx] -to [get_clocks clk_core]
@@ -114,3 +113,8 @@ set_false_path -hold -from [get_clocks clk_cav] -to [get_clocks clk_core]
 # Bound the drive crossing
 set_max_delay 9.6 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cav]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cav]
+
+# scan_en into the clk_bx and clk_cav chains
+# The port is timed against clk_core for the sixteen core chains. The clk_bx and clk_cav chains see it change only
+# while the tester holds their clocks stopped between shift and capture, so these paths are cut.
+set_false_path -from [get_ports scan_en] -to [get_clocks {clk_bx clk_cav}]

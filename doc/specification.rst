@@ -8,7 +8,10 @@ turns, and corrects the phase setpoints of four crab cavities. It also closes
 the RF loop of those cavities. The block is one flat level, ``amakihi_cfb``, in
 sky130 with the sky130_fd_sc_hd cells and fourteen
 sky130_sram_2kbyte_1rw1r_32x512_8 macros. It runs at 104.0 MHz at the slow
-corner (ss, 1.60 V, 100 C) and contains about 90,000 cells.
+corner (ss, 1.60 V, 100 C). The plan's size of about 90,000 cells is not
+reached: at the largest array, 40 multipliers, synthesis gives 72,410 cells
+with 15,043 registers, so ``MULTIPLIERS`` stays at 40 and the block is that
+size.
 
 The pickups present a 12-bit slot number and the 14-bit difference and sum of
 pickups A and B on every clk_bx cycle. The receiver checks the slot sequence
@@ -590,6 +593,10 @@ stage of a synchroniser. ``scan_mode`` bypasses the reset
 synchronisers and holds every SRAM deselected, so the SRAMs are not tested by
 the chains. Shift runs at 25 MHz (40.0 ns on every clock), and the longest
 chain loads in 60 us.
+
+The tester changes ``scan_en`` only while clk_bx and clk_cav are stopped.
+In the functional mode the port is timed against clk_core for the sixteen
+core chains, and its paths into the clk_bx and clk_cav chains are cut.
 
 Power
 -----
