@@ -90,6 +90,7 @@ module amakihi_cfb #(
     .pu_sum_b           (pu_sum_b),
     .clk_core           (clk_core),
     .core_rst_n         (core_rst_n),
+    .scan_mode          (scan_mode),
     .entry_valid        (entry_valid),
     .entry_turn         (entry_turn),
     .entry_bunch        (entry_bunch),

@@ -22,6 +22,8 @@ module cfb_cavity_crossing (
   logic [55:0]       capture_i;
   logic [55:0]       capture_q;
   logic              cavity_active;
+  logic [1:0]        start_count;
+  logic              pointer_clear;
   logic [2:0]        write_pointer;
   logic [1:0]        write_index;
   logic [3:0][111:0] memory;
@@ -29,37 +31,52 @@ module cfb_cavity_crossing (
   logic [2:0]        write_seen;
   logic              cavity_seen;
   logic [2:0]        seen_binary;
+  logic [2:0]        resume_count;
   logic [2:0]        last_taken;
   logic [2:0]        distance;
   logic [1:0]        newest;
-  logic              running;
+  logic              resumed;
   logic              take;
 
   // Capture the cavity samples at the pins
   always_ff @(posedge clk_cav or negedge cav_rst_n) begin
     if (!cav_rst_n) begin
       capture_valid <= 1'b0;
-      cavity_active <= 1'b0;
     end else begin
       capture_valid <= cav_valid;
-      cavity_active <= 1'b1;
     end
   end
+
+  // Clear the pointer in the second cycle after a cavity reset and raise the
+  // flag in the third
+  always_ff @(posedge clk_cav or negedge cav_rst_n) begin
+    if (!cav_rst_n) begin
+      start_count   <= 2'd0;
+      cavity_active <= 1'b0;
+    end else begin
+      if (start_count != 2'd2) begin
+        start_count <= start_count + 2'd1;
+      end
+      cavity_active <= start_count == 2'd2;
+    end
+  end
+
+  assign pointer_clear = start_count == 2'd1;
 
   always_ff @(posedge clk_cav) begin
     capture_i <= cav_i;
     capture_q <= cav_q;
   end
 
-  // Write every sample over the oldest entry. The pointer is cleared only by
-  // the core reset, while nothing samples it, and is held through a reset of
-  // this side. The core reset ends without regard to clk_cav, so a step in
-  // that cycle may be lost; either code is valid and names the newest entry.
+  // Write every sample over the oldest entry. No reset reaches the pointer,
+  // and the core follows it wherever it stands. The clear after a cavity
+  // reset comes at least three clk_cav cycles after cavity_active fell, by
+  // which time the core has seen the flag low and stopped taking.
   cfb_crossing_pointer #(
     .WIDTH (3)
   ) u_write_pointer (
     .clk       (clk_cav),
-    .rst_n     (core_rst_n),
+    .clear     (pointer_clear),
     .increment (capture_valid),
     .gray      (write_pointer),
     .index     (write_index)
@@ -98,13 +115,25 @@ module cfb_cavity_crossing (
   assign distance = seen_binary - last_taken;
   assign newest   = seen_binary[1:0] - 2'd1;
 
-  // The core reset holds the write pointer at zero, where the last taken
-  // pointer starts, so nothing written before the release is taken.
-  assign running = cavity_seen;
-  assign take    = running & sample_ready & (distance != 3'd0);
+  // Wait eight cycles after a core reset before taking. A sample captured
+  // just before the release is written one clk_cav cycle later, and its
+  // pointer step is seen within this wait, so only samples written after
+  // the resume are taken.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      resume_count <= 3'd0;
+    end else if (!resumed) begin
+      resume_count <= resume_count + 3'd1;
+    end
+  end
+
+  assign resumed = resume_count == 3'd7;
+  assign take    = resumed & cavity_seen & sample_ready & (distance != 3'd0);
 
   // Take the newest sample and count the older ones skipped. While the
-  // cavity side is in reset, whatever it left is counted and passed over.
+  // cavity side is seen stopped, count from zero, where it restarts its
+  // pointer before raising the flag. Until the core resumes, follow the
+  // pointer without counting.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       last_taken   <= 3'd0;
@@ -113,19 +142,15 @@ module cfb_cavity_crossing (
       dropped_inc  <= 3'd0;
       stopped      <= 1'b1;
     end else begin
-      if (!running || take) begin
+      if (!cavity_seen) begin
+        last_taken <= 3'd0;
+      end else if (!resumed || take) begin
         last_taken <= seen_binary;
       end
       sample_valid <= take;
       taken        <= take;
-      if (take) begin
-        dropped_inc <= distance - 3'd1;
-      end else if (!running) begin
-        dropped_inc <= distance;
-      end else begin
-        dropped_inc <= 3'd0;
-      end
-      stopped <= !running;
+      dropped_inc  <= take ? distance - 3'd1 : 3'd0;
+      stopped      <= !(resumed & cavity_seen);
     end
   end
 
@@ -140,29 +165,28 @@ module cfb_cavity_crossing (
   end
 
   // Check the pointer rules. The checks read the resets as data, which
-  // the lint rule on mixed reset use does not expect. A reset of the read
-  // side that starts and ends between two edges shows as a jump to zero.
+  // the lint rule on mixed reset use does not expect.
   // verilator lint_off SYNCASYNCNET
   property pointer_single_step;
-    @(posedge clk_cav) disable iff (!core_rst_n)
-      $onehot0(write_pointer ^ $past(write_pointer)) || $onehot0(write_pointer);
+    @(posedge clk_cav) disable iff (!cav_rst_n)
+      !$past(pointer_clear) |-> $onehot0(write_pointer ^ $past(write_pointer));
   endproperty
 
   assert property (pointer_single_step);
 
   property pointer_held_in_reset;
-    @(posedge clk_cav) disable iff (!core_rst_n)
-      (!cav_rst_n && $past(!cav_rst_n)) |-> $stable(write_pointer) || $onehot0(write_pointer);
+    @(posedge clk_cav)
+      (!cav_rst_n && $past(!cav_rst_n)) |-> $stable(write_pointer);
   endproperty
 
   assert property (pointer_held_in_reset);
 
-  property take_only_when_running;
+  property take_from_zero_after_restart;
     @(posedge clk_core) disable iff (!core_rst_n)
-      take |-> cavity_seen;
+      (take && !$past(cavity_seen)) |-> (last_taken == 3'd0);
   endproperty
 
-  assert property (take_only_when_running);
+  assert property (take_from_zero_after_restart);
 
   // verilator lint_on SYNCASYNCNET
 

@@ -4,7 +4,7 @@ module cfb_crossing_pointer #(
   parameter int WIDTH = 4
 ) (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic             clear,
   input  logic             increment,
   output logic [WIDTH-1:0] gray,
   output logic [WIDTH-2:0] index
@@ -24,10 +24,11 @@ module cfb_crossing_pointer #(
   assign binary_next = binary + 1'b1;
   assign index       = binary[WIDTH-2:0];
 
-  // Only the code is stored, so that a late reset release can leave one bit
-  // unsettled but never a binary copy that disagrees with it.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The read side samples this code, so no reset may change it between two
+  // edges. It is cleared synchronously once both sides have stopped. Only
+  // the code is stored, so no binary copy can disagree with it.
+  always_ff @(posedge clk) begin
+    if (clear) begin
       gray <= '0;
     end else if (increment) begin
       gray <= binary_next ^ (binary_next >> 1);

@@ -1,7 +1,6 @@
 // Crossing control, read side
 
 module cfb_crossing_reader_control #(
-  parameter int SETTLE_CYCLES  = 2,
   parameter bit DRAIN_BY_ALIGN = 1'b0
 ) (
   input  logic clk,
@@ -15,23 +14,16 @@ module cfb_crossing_reader_control #(
   output logic drain
 );
 
-  localparam logic [3:0] Fill0    = 4'd0;
-  localparam logic [3:0] Fill1    = 4'd1;
-  localparam logic [3:0] WaitStop = 4'd2;
-  localparam logic [3:0] Align    = 4'd3;
-  localparam logic [3:0] Settle0  = 4'd4;
-  localparam logic [3:0] Settle1  = 4'd5;
-  localparam logic [3:0] Idle     = 4'd6;
-  localparam logic [3:0] Run      = 4'd7;
-  localparam logic [3:0] Drain    = 4'd8;
-
-  // A read clock slower than the delay limit needs one cycle for the aligned
-  // pointer to reach the write side ahead of the flag, a faster one two
-  localparam logic [3:0] Settle   = (SETTLE_CYCLES > 1) ? Settle0 : Settle1;
+  localparam logic [2:0] Fill0    = 3'd0;
+  localparam logic [2:0] Fill1    = 3'd1;
+  localparam logic [2:0] WaitStop = 3'd2;
+  localparam logic [2:0] Ready    = 3'd3;
+  localparam logic [2:0] Run      = 3'd4;
+  localparam logic [2:0] Drain    = 3'd5;
 
   logic       writer_seen;
-  logic [3:0] state;
-  logic [3:0] state_next;
+  logic [2:0] state;
+  logic [2:0] state_next;
   logic       drained_before;
 
   cfb_sync u_writer_running_sync (
@@ -41,35 +33,27 @@ module cfb_crossing_reader_control #(
     .q     (writer_seen)
   );
 
-  // After a reset of this side: fill the synchronisers, wait until the write
-  // side has stopped, align the read pointer twice, because the pointer may
-  // arrive one cycle after the flag, and let it settle at the write side.
-  // When the write side stops later, drain what it left. The flag stays low
-  // until the memory is empty, which keeps the write side waiting. A word that
-  // arrives while the write side is seen stopped can only be left from a short
-  // run of it, and is drained as well.
+  // After a reset of this side, fill the synchroniser and keep the read
+  // pointer where it is until the write side is seen stopped, because the
+  // write side takes any move of it as freed entries. When the write side
+  // stops, drain what it left. The read pointer follows the write pointer
+  // while this side is ready, through the clear of the write side, and once
+  // more in the cycle that the write side's flag is seen.
   always_comb begin
     state_next = state;
     case (state)
       Fill0:    state_next = Fill1;
       Fill1:    state_next = WaitStop;
-      WaitStop: if (!writer_seen) state_next = Align;
-      Align:    state_next = Settle;
-      Settle0:  state_next = Settle1;
-      Settle1:  state_next = Idle;
-      Idle: begin
-        if (writer_seen) begin
-          state_next = Run;
-        end else if (!drained) begin
-          state_next = Drain;
-        end
-      end
+      WaitStop: if (!writer_seen) state_next = Ready;
+      Ready:    if (writer_seen) state_next = Run;
       Run:      if (!writer_seen) state_next = Drain;
-      Drain:    if (drained && drained_before) state_next = Settle;
-      default:  state_next = Fill0;
+      Drain:    if (drained && drained_before) state_next = Ready;
+      default:  state_next = WaitStop;
     endcase
   end
 
+  // The echo is high while this side follows the write pointer, and the
+  // write side holds its pointer until the echo falls
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state          <= Fill0;
@@ -78,33 +62,24 @@ module cfb_crossing_reader_control #(
       writer_echo    <= 1'b0;
     end else begin
       state          <= state_next;
-      // Return the write side's flag, so that after its own reset the write
-      // side knows when this side has seen it stop
-      writer_echo    <= writer_seen;
       drained_before <= drained & (state == Drain);
-      reader_running <= (state_next == Idle) || (state_next == Run);
+      reader_running <= (state_next == Ready) || (state_next == Run);
+      writer_echo    <= (state == Run) || (state == Drain);
     end
   end
 
   // Where nothing is counted, the drain aligns the pointer until the memory
   // shows empty twice, instead of reading the words out one by one
-  assign align   = ((state == WaitStop) && !writer_seen) || (state == Align) || (DRAIN_BY_ALIGN && (state == Drain));
+  assign align   = ((state == WaitStop) && !writer_seen) || (state == Ready) || (DRAIN_BY_ALIGN && (state == Drain));
   assign deliver = state == Run;
   assign drain   = !DRAIN_BY_ALIGN && (state == Drain);
 
   // Check the restart order
   property align_after_writer_stopped;
     @(posedge clk) disable iff (!rst_n)
-      $rose(align) |-> !writer_seen;
+      (align && (state == WaitStop)) |-> !writer_seen;
   endproperty
 
   assert property (align_after_writer_stopped);
-
-  property flag_low_while_moving;
-    @(posedge clk) disable iff (!rst_n)
-      (align || drain || (state == Drain)) |-> !reader_running;
-  endproperty
-
-  assert property (flag_low_while_moving);
 
 endmodule

@@ -6,15 +6,21 @@ module cfb_crossing_writer_control (
   input  logic reader_running,
   input  logic writer_echo,
   output logic writer_running,
-  output logic write_enable
+  output logic write_enable,
+  output logic clear
 );
 
-  localparam logic [2:0] WaitEcho = 3'd2;
-  localparam logic [2:0] Ready    = 3'd5;
+  localparam logic [2:0] Fill0   = 3'd0;
+  localparam logic [2:0] Fill1   = 3'd1;
+  localparam logic [2:0] Stop    = 3'd2;
+  localparam logic [2:0] Cleared = 3'd3;
+  localparam logic [2:0] Flag    = 3'd4;
+  localparam logic [2:0] Run     = 3'd5;
 
   logic       reader_seen;
   logic       echo_seen;
-  logic [2:0] phase;
+  logic [2:0] state;
+  logic [2:0] state_next;
 
   cfb_sync u_reader_running_sync (
     .clk   (clk),
@@ -30,32 +36,50 @@ module cfb_crossing_writer_control (
     .q     (echo_seen)
   );
 
-  // After a reset of this side the read flag may still be high from before,
-  // so wait until the read side echoes this side's stop. Fill the
-  // synchronisers first, and after the echo give the flag two cycles, since
-  // it may arrive one cycle behind the echo.
+  // Stop as soon as the read side is seen stopped. Clear the pointer only
+  // when the echo shows that the read side no longer follows it, raise the
+  // flag once the read side is ready, and write only after the read side
+  // has echoed the flag. By then its aligned pointer is back here.
+  always_comb begin
+    state_next = state;
+    case (state)
+      Fill0:   state_next = Fill1;
+      Fill1:   state_next = Stop;
+      Stop:    if (!echo_seen) state_next = Cleared;
+      Cleared: if (reader_seen) state_next = Flag;
+      Flag: begin
+        if (!reader_seen) begin
+          state_next = Stop;
+        end else if (echo_seen) begin
+          state_next = Run;
+        end
+      end
+      Run:     if (!reader_seen) state_next = Stop;
+      default: state_next = Stop;
+    endcase
+  end
+
+  // The flag rises two cycles after the clear, so the read side always sees
+  // the cleared pointer first, even from a faster write clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase <= 3'd0;
-    end else if (phase == WaitEcho) begin
-      if (!echo_seen) begin
-        phase <= phase + 3'd1;
-      end
-    end else if (phase != Ready) begin
-      phase <= phase + 3'd1;
+      state          <= Fill0;
+      writer_running <= 1'b0;
+    end else begin
+      state          <= state_next;
+      writer_running <= (state == Flag) || (state == Run);
     end
   end
 
-  // Follow the read side. The first write comes two cycles after the flag
-  // rises, so the read side always sees the flag before the new pointer.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      writer_running <= 1'b0;
-      write_enable   <= 1'b0;
-    end else begin
-      writer_running <= reader_seen & (phase == Ready);
-      write_enable   <= reader_seen & writer_running;
-    end
-  end
+  assign write_enable = (state == Run) && reader_seen;
+  assign clear        = (state == Stop) && !echo_seen;
+
+  // Check the restart order
+  property write_after_echo;
+    @(posedge clk) disable iff (!rst_n)
+      $rose(write_enable) |-> echo_seen && writer_running;
+  endproperty
+
+  assert property (write_after_echo);
 
 endmodule

@@ -18,6 +18,7 @@ module cfb_drive_crossing (
 
   logic              writer_running;
   logic              write_enable;
+  logic              clear;
   logic [3:0]        read_seen;
   logic [3:0]        write_pointer;
   logic [2:0]        write_index;
@@ -42,7 +43,8 @@ module cfb_drive_crossing (
     .reader_running (reader_running),
     .writer_echo    (writer_echo),
     .writer_running (writer_running),
-    .write_enable   (write_enable)
+    .write_enable   (write_enable),
+    .clear          (clear)
   );
 
   cfb_sync #(
@@ -58,13 +60,11 @@ module cfb_drive_crossing (
   assign full  = write_pointer == {~read_seen[3:2], read_seen[1:0]};
   assign write = drive_valid & write_enable & !full;
 
-  // Only the cavity reset clears the write pointer, because only the cavity
-  // side samples it.
   cfb_crossing_pointer #(
     .WIDTH (4)
   ) u_write_pointer (
     .clk       (clk_core),
-    .rst_n     (cav_rst_n),
+    .clear     (clear),
     .increment (write),
     .gray      (write_pointer),
     .index     (write_index)
@@ -88,7 +88,6 @@ module cfb_drive_crossing (
 
   // Cavity side
   cfb_crossing_reader_control #(
-    .SETTLE_CYCLES  (1),
     .DRAIN_BY_ALIGN (1'b1)
   ) u_reader_control (
     .clk            (clk_cav),
@@ -145,19 +144,18 @@ module cfb_drive_crossing (
   end
 
   // Check the pointer rules. The checks read the resets as data, which
-  // the lint rule on mixed reset use does not expect. A reset of the read
-  // side that starts and ends between two edges shows as a jump to zero.
+  // the lint rule on mixed reset use does not expect.
   // verilator lint_off SYNCASYNCNET
   property write_pointer_single_step;
-    @(posedge clk_core) disable iff (!cav_rst_n)
-      $onehot0(write_pointer ^ $past(write_pointer)) || $onehot0(write_pointer);
+    @(posedge clk_core) disable iff (!core_rst_n)
+      !$past(clear) |-> $onehot0(write_pointer ^ $past(write_pointer));
   endproperty
 
   assert property (write_pointer_single_step);
 
   property write_pointer_held_in_reset;
-    @(posedge clk_core) disable iff (!cav_rst_n)
-      (!core_rst_n && $past(!core_rst_n)) |-> $stable(write_pointer) || $onehot0(write_pointer);
+    @(posedge clk_core)
+      (!core_rst_n && $past(!core_rst_n)) |-> $stable(write_pointer);
   endproperty
 
   assert property (write_pointer_held_in_reset);

@@ -12,6 +12,7 @@ module cfb_pickup_crossing (
 
   input  logic        clk_core,
   input  logic        core_rst_n,
+  input  logic        scan_mode,
   output logic        entry_valid,
   output logic        entry_turn,
   output logic        entry_bunch,
@@ -39,6 +40,7 @@ module cfb_pickup_crossing (
   logic [15:0][69:0] memory;
   logic [3:0]        dropped_count;
   logic [3:0]        error_count;
+  logic              count_clear_n;
   logic [1:0]        dropped_crossed;
   logic              drain_dropped;
   logic [69:0]       entry_out;
@@ -62,7 +64,6 @@ module cfb_pickup_crossing (
   cfb_pickup_writer u_writer (
     .clk            (clk_bx),
     .rst_n          (bx_rst_n),
-    .reader_rst_n   (core_rst_n),
     .entry          (entry),
     .entry_word     (entry_in),
     .slot_valid     (slot_valid),
@@ -75,16 +76,25 @@ module cfb_pickup_crossing (
     .slot_dropped   (slot_dropped)
   );
 
+  // Release the count clear on clk_bx, so that the counting side never sees
+  // the core reset end between its edges.
+  cfb_reset_sync u_count_reset (
+    .clk       (clk_bx),
+    .rst_n_in  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (count_clear_n)
+  );
+
   cfb_event_counter u_dropped_counter (
     .clk      (clk_bx),
-    .clear_n  (core_rst_n),
+    .clear_n  (count_clear_n),
     .event_in (slot_dropped),
     .count    (dropped_count)
   );
 
   cfb_event_counter u_error_counter (
     .clk      (clk_bx),
-    .clear_n  (core_rst_n),
+    .clear_n  (count_clear_n),
     .event_in (sequence_error),
     .count    (error_count)
   );

@@ -3,7 +3,6 @@
 module cfb_pickup_writer (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              reader_rst_n,
 
   input  logic              entry,
   input  logic [69:0]       entry_word,
@@ -19,6 +18,7 @@ module cfb_pickup_writer (
 );
 
   logic       write_enable;
+  logic       clear;
   logic [4:0] read_seen;
   logic [3:0] write_index;
   logic       full;
@@ -30,7 +30,8 @@ module cfb_pickup_writer (
     .reader_running (reader_running),
     .writer_echo    (writer_echo),
     .writer_running (writer_running),
-    .write_enable   (write_enable)
+    .write_enable   (write_enable),
+    .clear          (clear)
   );
 
   cfb_sync #(
@@ -46,13 +47,11 @@ module cfb_pickup_writer (
   assign full  = write_pointer == {~read_seen[4:3], read_seen[2:0]};
   assign write = entry & write_enable & !full;
 
-  // Only the read side's reset clears the write pointer, because only the
-  // read side samples it.
   cfb_crossing_pointer #(
     .WIDTH (5)
   ) u_write_pointer (
     .clk       (clk),
-    .rst_n     (reader_rst_n),
+    .clear     (clear),
     .increment (write),
     .gray      (write_pointer),
     .index     (write_index)
@@ -67,23 +66,22 @@ module cfb_pickup_writer (
   // Count every valid slot that does not enter
   assign slot_dropped = slot_valid & !write;
 
-  // Check the pointer rules. The checks read the resets as data, which
-  // the lint rule on mixed reset use does not expect. A reset of the read
-  // side that starts and ends between two edges shows as a jump to zero.
+  // Check the pointer rules. The checks read the reset as data, which the
+  // lint rule on mixed reset use does not expect.
   // verilator lint_off SYNCASYNCNET
   property pointer_single_step;
-    @(posedge clk) disable iff (!reader_rst_n)
-      $onehot0(write_pointer ^ $past(write_pointer)) || $onehot0(write_pointer);
+    @(posedge clk) disable iff (!rst_n)
+      !$past(clear) |-> $onehot0(write_pointer ^ $past(write_pointer));
   endproperty
 
   assert property (pointer_single_step);
 
-  property pointer_held_in_reset;
-    @(posedge clk) disable iff (!reader_rst_n)
-      (!rst_n && $past(!rst_n)) |-> $stable(write_pointer) || $onehot0(write_pointer);
+  property pointer_held_while_stopped;
+    @(posedge clk) disable iff (!rst_n)
+      !writer_running |=> $stable(write_pointer) || (write_pointer == '0);
   endproperty
 
-  assert property (pointer_held_in_reset);
+  assert property (pointer_held_while_stopped);
 
   // verilator lint_on SYNCASYNCNET
 
