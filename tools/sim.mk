@@ -13,7 +13,7 @@ BENCH_SEED ?= 1
 BENCH_BINARY = $(SIM_BUILD)/verilator/V$(BENCH_TOP)
 POPPY_FILES = $(SIM_BUILD)/poppy/files.f
 
-.PHONY: bench bench-one bench-four-state bench-build
+.PHONY: bench bench-one bench-four-state bench-build bench-coverage
 
 bench-build: $(BENCH_BINARY)
 
@@ -64,4 +64,81 @@ bench-four-state: $(POPPY_FILES)
 	  printf "%-12s %7.2f s  exit %d  %s\n" $$test $$(echo "$$end - $$start" | bc) $$code "$$last"; \
 	  if [ $$code -ne 0 ] || ! grep -q '^BENCH PASS' $(SIM_BUILD)/poppy/$$test.log; then status=1; fi; \
 	done; \
+	exit $$status
+
+# Line and branch coverage of rtl/ over every run, in Verilator
+COVERAGE_DIR = $(SIM_BUILD)/coverage
+COVERAGE_BINARY = $(COVERAGE_DIR)/V$(BENCH_TOP)
+COVERAGE_MIN = 90
+
+# Functions that only size the design are evaluated at elaboration and never run, as signoff
+# leaves constant functions out. Assertion properties are checks, not logic, and are left out too.
+COVERAGE_CONSTANT_FUNCTIONS = product_of negated busy_passes sum_passes negated_passes user_count \
+  user_lane held_data terms_after level_count row_offset
+
+$(COVERAGE_BINARY): $(SIM_RTL) $(BENCH_FILES) tools/sim.mk
+	@mkdir -p $(COVERAGE_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --coverage-line \
+	  --top-module $(BENCH_TOP) -Mdir $(COVERAGE_DIR) -o V$(BENCH_TOP) -j $(SIM_THREADS) \
+	  $(BENCH_FILES) $(SIM_RTL) $(SRAM_MODEL) > $(COVERAGE_DIR)/build.log 2>&1 \
+	  || { tail -n 40 $(COVERAGE_DIR)/build.log; exit 1; }
+
+# Count one file's lines and branch arms from the merged lcov data, skipping properties and constant functions
+define COVERAGE_AWK
+FNR == 1 && FILENAME != ARGV[ARGC-1] { file = FILENAME; depth = 0 }
+FILENAME != ARGV[ARGC-1] {
+  if ($$0 ~ /^[ \t]*property[ \t]/) depth = 1;
+  if (depth) skip[file, FNR] = 1;
+  if ($$0 ~ /endproperty/) depth = 0;
+  if ($$0 ~ /assert property/) skip[file, FNR] = 1;
+  if (match($$0, /function automatic [^(]*\(/)) {
+    name = $$0; sub(/[ \t]*\(.*/, "", name); sub(/.*[ \t]/, "", name);
+    if (index(" " constants " ", " " name " ")) inside = 1;
+  }
+  if (inside) skip[file, FNR] = 1;
+  if ($$0 ~ /endfunction/) inside = 0;
+  next
+}
+/^SF:/ { source = substr($$0, 4); keep = (source ~ /^rtl\//) }
+keep && /^DA:/ {
+  split(substr($$0, 4), field, ",");
+  if ((source, field[1]) in skip) next;
+  lines[source]++; if (field[2] > 0) lines_hit[source]++;
+  if (field[2] == 0) print source ":" field[1] ": line not reached" > missed;
+}
+keep && /^BRDA:/ {
+  split(substr($$0, 6), field, ",");
+  if ((source, field[1]) in skip) next;
+  arms[source]++; if (field[4] > 0) arms_hit[source]++;
+  if (field[4] == 0) print source ":" field[1] ": branch arm " field[3] " not taken" > missed;
+}
+END {
+  for (name in lines) {
+    printf "%-36s lines %4d of %4d %6.1f%%   branches %4d of %4d %6.1f%%\n", name, lines_hit[name], lines[name],
+      100 * lines_hit[name] / lines[name], arms_hit[name], arms[name], arms[name] ? 100 * arms_hit[name] / arms[name] : 100;
+    all_lines += lines[name]; all_lines_hit += lines_hit[name]; all_arms += arms[name]; all_arms_hit += arms_hit[name];
+  }
+  printf "%-36s lines %4d of %4d %6.1f%%   branches %4d of %4d %6.1f%%\n", "total", all_lines_hit, all_lines,
+    100 * all_lines_hit / all_lines, all_arms_hit, all_arms, 100 * all_arms_hit / all_arms > "/dev/stderr";
+  exit (100 * all_lines_hit < minimum * all_lines || 100 * all_arms_hit < minimum * all_arms)
+}
+endef
+export COVERAGE_AWK
+
+# Run every test with coverage, merge, and print the figures per file and in total. A run that fails still
+# gives its coverage, but fails the target, as does a total under COVERAGE_MIN.
+bench-coverage: $(COVERAGE_BINARY)
+	@status=0; rm -f $(COVERAGE_DIR)/*.dat; \
+	for test in $(BENCH_TESTS); do \
+	  $(COVERAGE_BINARY) +test=$$test +period_ns=$(BENCH_PERIOD) +verilator+error+limit+1000 \
+	    +verilator+coverage+file+$(COVERAGE_DIR)/$$test.dat > $(COVERAGE_DIR)/$$test.log 2>&1; \
+	  if ! grep -q '^BENCH PASS' $(COVERAGE_DIR)/$$test.log || [ ! -s $(COVERAGE_DIR)/$$test.dat ]; then \
+	    echo "coverage: run $$test failed or wrote no coverage"; status=1; fi; \
+	done; \
+	verilator_coverage --write-info $(COVERAGE_DIR)/merged.info $(COVERAGE_DIR)/*.dat > $(COVERAGE_DIR)/merge.log 2>&1 \
+	  || { cat $(COVERAGE_DIR)/merge.log; exit 1; }; \
+	rm -f $(COVERAGE_DIR)/uncovered.txt; \
+	awk -v constants="$(COVERAGE_CONSTANT_FUNCTIONS)" -v minimum=$(COVERAGE_MIN) -v missed=$(COVERAGE_DIR)/uncovered.txt \
+	  "$$COVERAGE_AWK" $(SIM_RTL) $(COVERAGE_DIR)/merged.info 2>&1 | sort || status=1; \
+	echo "coverage: what was not reached is listed in $(COVERAGE_DIR)/uncovered.txt"; \
 	exit $$status
