@@ -201,3 +201,14 @@ scheme = "other"
 from = ["u_cav_reset.second_stage"]
 to = ["u_drive_out.u_write_pointer.gray"]
 reason = "the cavity reset clears the drive write pointer that only the cavity side samples, and the pointer holds still while the crossing is stopped, so the release meets no change"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "cfb_slot_memory"
+text = ["command_state <= mem_req_valid ? COMMAND_LOCATED : COMMAND_IDLE"]
+reason = "the command port holds a slot request until it is taken, so no request is withdrawn during the lookup"
+
+[[coverage.exclude]]
+module = "cfb_crossing_*_control"
+text = ["default: state_next"]
+reason = "the state register holds only the listed codes, so no input reaches the default item"

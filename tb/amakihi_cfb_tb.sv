@@ -9,6 +9,7 @@ module amakihi_cfb_tb;
   localparam int BEAM_FULL = 1;
   localparam int BEAM_SINGLE = 2;
   localparam int BEAM_TRAIN = 3;
+  localparam int BEAM_GAPS = 4;
 
   localparam int CORE_OFF = 0;
   localparam int CORE_CLEAR = 1;
@@ -237,6 +238,7 @@ module amakihi_cfb_tb;
       BEAM_FULL: return 1;
       BEAM_SINGLE: return number == beam_slot;
       BEAM_TRAIN: return (number % 12) < 9;
+      BEAM_GAPS: return (number % 12) != 11;
       default: return 0;
     endcase
   endfunction
@@ -293,8 +295,29 @@ module amakihi_cfb_tb;
     end
   endfunction
 
+  // Slots counted at the last two clk_bx edges, which a pickup reset may lose without a count
+  typedef struct {
+    realtime at;
+    bit valid;
+    longint accounted;
+    longint dropped;
+  } capture_record_t;
+  capture_record_t last_captures[$];
+  int bx_lost_allowed;
+
   always @(posedge clk_bx) begin
+    capture_record_t record;
+    record.at = $realtime;
+    record.valid = (pu_valid === 1);
+    record.accounted = accounted_track.now_low;
+    record.dropped = dropped_track.now_low;
     pickup_capture();
+    if (rst_bx_n === 1) begin
+      record.accounted = accounted_track.now_low - record.accounted;
+      record.dropped = dropped_track.now_low - record.dropped;
+      last_captures.push_back(record);
+      if (last_captures.size() > 2) void'(last_captures.pop_front());
+    end
     #(3.0);
     pickup_present();
   end
@@ -373,6 +396,22 @@ module amakihi_cfb_tb;
     recent_entries.delete();
   endfunction
 
+  // A valid slot captured at one of the last two clk_bx edges before rst_bx_n falls may be lost without a count
+  function automatic void allow_bx_loss(realtime now);
+    int lost;
+    lost = 0;
+    foreach (last_captures[n]) begin
+      if (now - last_captures[n].at < 2 * bx_period && last_captures[n].valid) begin
+        accounted_track.add(now, -int'(last_captures[n].accounted), 0);
+        dropped_track.add(now, -int'(last_captures[n].dropped), 0);
+        if (last_captures[n].accounted != 0) lost++;
+      end
+    end
+    last_captures.delete();
+    bx_lost_allowed += lost;
+    $display("%0.3f ns: %0d valid slots in flight may be lost uncounted", now, lost);
+  endfunction
+
   // Weight that a slot uses, when a weight write may meet its update
   function automatic void weight_race(int slot, int diff_a, int sum_a, int diff_b, int sum_b);
     int estimate;
@@ -436,7 +475,8 @@ module amakihi_cfb_tb;
     if (turn) begin
       void'(model.take(1, 0, slot, diff_a, sum_a, diff_b, sum_b));
       finish_turn_choices();
-      drive_check.add_setpoint(model.setpoint_i, model.setpoint_q, $realtime, $realtime + 3000.0);
+      // Allow the new setpoints 100 cycles after the pop, and up to ten cycles from the capture to the pop
+      drive_check.add_setpoint(model.setpoint_i, model.setpoint_q, $realtime, $realtime + bx_period + 110 * core_period);
       turns_track.add($realtime, 1, 1);
       last_turn_time = $realtime;
       if (verbose)
@@ -483,7 +523,6 @@ module amakihi_cfb_tb;
     if (bx_edges == 0) begin
       receiver.restart();
       restart_error = 1;
-      if (rst_core_n === 1) sequence_track.add($realtime, 0, 1);
     end
     number = int'(pu_slot);
     valid = (pu_valid === 1);
@@ -499,16 +538,14 @@ module amakihi_cfb_tb;
     end else if (was_out && number == 0 && restart_error && since_error >= 27 && since_error <= 37) begin
       undecided($sformatf("slot 0 %0d cycles after the pickup reset release", since_error));
     end
-    if (bx_edges < 2) begin
-      if (valid) count_drop(CORE_OFF);
-      return;
-    end
+    // The reset synchroniser holds the pickup side in reset over the first two edges, so nothing is counted
+    if (bx_edges < 2) return;
     if (!accept) begin
       if (valid) count_drop(phase);
       return;
     end
     if (!turn && !valid) return;
-    if (pickup_saturated) begin
+    if (pickup_saturated && phase != CORE_OFF) begin
       if (valid) begin
         processed_track.add($realtime, 0, 1);
         dropped_track.add($realtime, 0, 1);
@@ -637,14 +674,25 @@ module amakihi_cfb_tb;
   realtime shortest_latency_before_reset;
   realtime first_drive_after_release;
 
+  logic [55:0] held_i;
+  logic [55:0] held_q;
+
   always @(negedge clk_cav) begin
     if ($realtime < 1.0) begin
     end else if (rst_cav_n !== 1) begin
       if (drv_valid !== 0 || drv_i !== '0 || drv_q !== '0)
         fail($sformatf("drive outputs not zero in rst_cav_n: valid %b i %014h q %014h", drv_valid, drv_i, drv_q));
+      held_i = '0;
+      held_q = '0;
     end else if (cav_edges >= 3) begin
       if ($isunknown(drv_valid)) fail("drv_valid unknown");
+
+      // Check that the drive outputs keep the last word between drive samples
+      if (drv_valid === 0 && (drv_i !== held_i || drv_q !== held_q))
+        fail($sformatf("drive outputs changed to i %014h q %014h without drv_valid", drv_i, drv_q));
       if (drv_valid === 1) begin
+        held_i = drv_i;
+        held_q = drv_q;
         drive_words++;
         if ($isunknown({drv_i, drv_q})) fail($sformatf("drive word unknown: i %014h q %014h", drv_i, drv_q));
         if (rst_core_n !== 1 && $realtime > core_assert_time + 6 * cav_period)
@@ -716,8 +764,10 @@ module amakihi_cfb_tb;
     realtime now;
     now = $realtime;
     rst_bx_n = 0;
+    bx_edges = -1;
     $display("%0.3f ns: rst_bx_n asserted", now);
-    mark_recent_entries(now - 500.0);
+    mark_recent_entries(now - 8 * bx_period);
+    allow_bx_loss(now);
   endtask
 
   task automatic release_bx_reset();
@@ -863,10 +913,12 @@ module amakihi_cfb_tb;
       response_words.delete();
       response_times.delete();
     end
-    do begin
-      @(posedge clk_core);
-      #(1.0);
-    end while (core_cycle + 1 < request.at_cycle);
+    if (request.at_cycle >= 0) begin
+      do begin
+        @(posedge clk_core);
+        #(1.0);
+      end while (core_cycle + 1 < request.at_cycle);
+    end
     cmd_valid = 1;
     cmd_data = {request.opcode, 12'h000, request.address[15:0]};
     do @(negedge clk_core); while (cmd_ready !== 1);
@@ -927,6 +979,13 @@ module amakihi_cfb_tb;
     request.at_cycle = at_cycle;
     id = requests_issued;
     requests_issued++;
+
+    // Present the header at once, for an access in the first cycle after a reset release
+    if (at_cycle < 0) begin
+      if (server_busy || request_queue.size() > 0) undecided("command for the first cycle behind other commands");
+      cmd_valid = 1;
+      cmd_data = {opcode, 12'h000, address[15:0]};
+    end
     request_queue.push_back(request);
     while (requests_done <= id) @(negedge clk_core);
     status = results[id].status;
@@ -1007,7 +1066,7 @@ module amakihi_cfb_tb;
     if (status !== expected) fail($sformatf("APPLY: status %0d, expected %0d", status, expected));
     if (status == STATUS_DONE) begin
       model.apply(shadow);
-      drive_check.add_coefficients(shadow, header_time - 300.0, response_time + GUARD);
+      drive_check.add_coefficients(shadow, header_time - 300.0, response_time + 100.0);
       $display("%0.3f ns: APPLY accepted", header_time);
     end
   endtask
@@ -1193,7 +1252,7 @@ module amakihi_cfb_tb;
     release_cav_reset();
     #(9.7);
     release_core_reset();
-    command(OP_READ, ADDR_STATUS, '0, status, value, unused);
+    command(OP_READ, ADDR_STATUS, '0, status, value, unused, -1);
     if (status !== STATUS_DONE || value[0] !== 1 || value[1] !== 0)
       fail($sformatf("STATUS in the first cycle after release: status %0d value %08h", status, value));
     read_capability();
@@ -1360,6 +1419,7 @@ module amakihi_cfb_tb;
     if (drive_check.hypotheses[0].coefficient_delay_high > -1.0e8)
       $display("cavity coefficients switched for samples captured %0.1f to %0.1f ns after the window start",
                drive_check.hypotheses[0].coefficient_delay_low, drive_check.hypotheses[0].coefficient_delay_high);
+    if (bx_lost_allowed > 0) $display("%0d valid slots in flight at rst_bx_n were allowed to go uncounted", bx_lost_allowed);
     if (bench_errors > 0) $display("%0d cases the bench could not decide", bench_errors);
     if (drive_errors > 0) $display("%0d drive words did not match", drive_errors);
     if (error_count == 0) begin
@@ -1442,6 +1502,10 @@ module amakihi_cfb_tb;
     $display("%0.3f ns: drive words came %0.1f to %0.1f ns after their samples in the window", $realtime,
              drive_check.shortest_latency(), drive_check.worst_latency());
     $display("FIGURE loop_latency_ns %0.1f", drive_check.worst_latency());
+
+    // Hold the pin-to-pin latency to the worst case of the specification, before the output path
+    if (drive_check.worst_latency() > 253.65)
+      fail($sformatf("drive words came up to %0.1f ns after their samples, more than 253.65 ns", drive_check.worst_latency()));
     $display("FIGURE multipliers %0d", multipliers);
     $display("%0.3f ns: %0d weight writes, %0d slot reads during the workload", $realtime, weight_writes, slot_checks);
   endtask
@@ -1480,7 +1544,10 @@ module amakihi_cfb_tb;
     cav_period = 16.667;
     pickup_saturated = 1;
     cavity_saturated = 1;
-    beam_mode = BEAM_FULL;
+
+    // Leave one slot in twelve empty: 55 M valid slots/s still exceed the bunch path, and empty slots must not
+    // take room in the crossing
+    beam_mode = BEAM_GAPS;
     cavity_on = 0;
     bring_up(1000);
     load_coefficients("tests/cases/coefficients_loop.mem");
@@ -1488,11 +1555,17 @@ module amakihi_cfb_tb;
     cavity_on = 1;
     #(2000.0);
     check_status(32'h1C, 32'h0, "crossings running");
+
+    // Measure once the receiver has restarted at slot 0, so that entries wait through the whole window
+    wait_turn(1);
+    #(1000.0);
     measure_rate(ADDR_SLOTS_PROCESSED, 2000, slot_rate);
     measure_rate(ADDR_CAVITY_TAKEN, 2000, cavity_rate);
     $display("FIGURE slot_cycles %0.3f", slot_rate);
     $display("FIGURE cavity_cycles %0.3f", cavity_rate);
     $display("FIGURE multipliers %0d", multipliers);
+    if (slot_rate > 2.002 || slot_rate < 1.998)
+      fail($sformatf("bunch path takes a slot every %0.3f cycles while entries wait, expected 2", slot_rate));
     if (cavity_rate > real'(cycles_per_sample) + 0.002 || cavity_rate < real'(cycles_per_sample) - 0.002)
       fail($sformatf("cavity loop takes a sample every %0.3f cycles, CAPABILITY gives %0d", cavity_rate, cycles_per_sample));
     drain(4000.0);
@@ -1527,9 +1600,13 @@ module amakihi_cfb_tb;
 
   // Each reset alone while clk_bx at 60 MHz keeps the pickup crossing full
   task automatic test_reset_full();
+    logic [3:0] status;
+    logic [31:0] value;
+    logic [31:0] unused;
     time_limit = 200000.0;
     bx_period = 16.667;
     pickup_saturated = 1;
+    short_turns();
     beam_mode = BEAM_FULL;
     cavity_on = 0;
     bring_up(420);
@@ -1545,10 +1622,15 @@ module amakihi_cfb_tb;
     assert_bx_reset();
     #(500.0);
     check_status(32'h4, 32'h4, "pickup crossing stopped in rst_bx_n");
+    read_register(ADDR_SLOTS_PROCESSED, last_processed);
     @(negedge clk_bx);
     release_bx_reset();
     #(2000.0);
     check_status(32'h4, 32'h0, "pickup crossing running after rst_bx_n");
+
+    // Slots are processed again once the receiver has restarted at slot 0
+    wait_turn(source_turn + 1);
+    #(1000.0);
     check_accounting("after rst_bx_n", last_processed);
 
     // Cavity reset while the loop skips samples
@@ -1565,6 +1647,9 @@ module amakihi_cfb_tb;
     assert_core_reset();
     #(700.0);
     release_core_reset();
+    command(OP_READ, ADDR_STATUS, '0, status, value, unused, -1);
+    if (status !== STATUS_DONE || value[0] !== 1)
+      fail($sformatf("STATUS in the first cycle after rst_core_n: status %0d value %08h", status, value));
     wait_clear();
     #(1000.0);
     check_status(32'h1C, 32'h0, "crossings running after rst_core_n");
@@ -1623,7 +1708,7 @@ module amakihi_cfb_tb;
     release_core_reset();
 
     // Write a weight in the first cycle after the release; it waits for the clear and survives it
-    command(OP_WRITE_WEIGHT, 301, 32'h0000_1357, status, low, high);
+    command(OP_WRITE_WEIGHT, 301, 32'h0000_1357, status, low, high, -1);
     if (status !== STATUS_DONE)
       fail($sformatf("WRITE_WEIGHT in the first cycle after rst_core_n: status %0d", status));
     if (response_time - core_release_time < 505 * core_period)
@@ -1690,6 +1775,18 @@ module amakihi_cfb_tb;
       check_accounting($sformatf("rst_bx_n %0.1f ns into a clk_bx cycle", 3.1 + 5.7 * episode), last_processed);
       wait_turn(source_turn + 1);
     end
+
+    // A pulse that starts and ends between two clk_bx edges
+    wait_position(190);
+    #(3.1);
+    assert_bx_reset();
+    #(8.0);
+    release_bx_reset();
+    #(1500.0);
+    check_status(32'h4, 32'h0, "pickup crossing running after a short rst_bx_n");
+    sweep_slots(150, 230, 1);
+    check_accounting("short rst_bx_n", last_processed);
+    wait_turn(source_turn + 1);
     sweep_slots(150, 230, 1);
     wait_turn(source_turn + 1);
     wait_position(200);
@@ -1882,6 +1979,22 @@ module amakihi_cfb_tb;
     check_pending();
     check_regulator();
     sweep_slots(0, 2, 1);
+
+    // Large tilts and full-scale regulator gains drive the phase corrections and a setpoint into their limits
+    $display("%0.3f ns: apply of limiting regulator gains", $realtime);
+    beam_mode = BEAM_FULL;
+    tilt_bias = 3000;
+    load_coefficients("tests/cases/coefficients_limits.mem");
+    wait_position(100);
+    apply_coefficients();
+    for (int turn = 0; turn < 3; turn++) begin
+      wait_turn(source_turn + 1);
+      wait_position(150);
+      check_regulator();
+    end
+    if (model.correction[0] != 32767 || model.correction[1] != -32768)
+      fail($sformatf("phase corrections %0d and %0d did not reach their limits", model.correction[0], model.correction[1]));
+    check_pending();
     drain(4000.0);
     final_checks(1);
   endtask
@@ -1904,7 +2017,7 @@ module amakihi_cfb_tb;
     release_bx_reset();
     #(5.0);
     release_cav_reset();
-    command(OP_READ_SLOT, 3563, '0, status, low, high);
+    command(OP_READ_SLOT, 3563, '0, status, low, high, -1);
     if (status !== STATUS_DONE || low !== 0 || high !== 0)
       fail($sformatf("READ_SLOT 3563 right after release: status %0d entry %08h %08h", status, low, high));
     if (response_time - core_release_time < 505 * core_period)
@@ -1973,6 +2086,16 @@ module amakihi_cfb_tb;
     stop_traffic();
     check_counter(ADDR_SLOTS_DROPPED, dropped_track, 2000.0);
     drain(4000.0);
+
+    // Test mode holds the SRAMs deselected, so weights written meanwhile are lost in every bank
+    scan_mode = 1;
+    for (slot = 100; slot < 100 + BANKS; slot++) begin
+      command(OP_WRITE_WEIGHT, slot, 32'h0000_2BAD, status, low, high);
+      if (status !== STATUS_DONE) fail($sformatf("WRITE_WEIGHT of slot %0d with scan_mode high: status %0d", slot, status));
+    end
+    repeat (4) @(posedge clk_core);
+    scan_mode = 0;
+    sweep_slots(100, 100 + BANKS - 1, 1);
     final_checks(1);
   endtask
 
@@ -2064,6 +2187,30 @@ module amakihi_cfb_tb;
     cancel_apply();
     write_coefficient(ADDR_FIR_TAP + 2, 32'h0000_0777);
     check_register(ADDR_FIR_TAP + 2, 32'h0000_0777, "FIR_TAP_2 after the apply");
+
+    // With the pickups held in reset no turn flag arrives, so the apply stays pending until CANCEL
+    $display("%0.3f ns: apply with rst_bx_n held", $realtime);
+    wait_position(200);
+    assert_bx_reset();
+    write_coefficient(ADDR_KP + 2, 32'h0000_0bad);
+    write_coefficient(ADDR_REG_GAIN + 1, 32'h0000_0321);
+    apply_coefficients();
+    wait_turn(source_turn + 1);
+    wait_position(150);
+    check_pending();
+    expect_command(OP_WRITE, ADDR_FIR_TAP, 32'h0000_0111, STATUS_REFUSED, value, unused);
+    cancel_apply();
+    check_pending();
+    write_coefficient(ADDR_FIR_TAP, 32'h0000_0111);
+    check_register(ADDR_FIR_TAP, 32'h0000_0111, "FIR_TAP_0 after CANCEL");
+    @(negedge clk_bx);
+    release_bx_reset();
+    #(1500.0);
+    check_status(32'h4, 32'h0, "pickup crossing running after rst_bx_n");
+    wait_turn(source_turn + 1);
+    wait_position(150);
+    check_pending();
+    check_regulator();
     backpressure_percent = 0;
     drain(4000.0);
     final_checks(1);
@@ -2090,7 +2237,15 @@ module amakihi_cfb_tb;
     if (model.apply_pending()) undecided("pipelined commands while an apply is pending");
     @(posedge clk_core);
     #(1.0);
-    foreach (words[n]) put_word(words[n]);
+
+    // Hold the data word of the write back for a few cycles
+    foreach (words[n]) begin
+      if (n == 2) begin
+        repeat (3) @(posedge clk_core);
+        #(1.0);
+      end
+      put_word(words[n]);
+    end
     foreach (expected[n]) begin
       take_word(word, ok);
       if (!ok) begin
@@ -2147,6 +2302,7 @@ module amakihi_cfb_tb;
     beam_last_turn = 1 << 30;
     tilt_bias = 250;
     bx_edges = -1;
+    bx_lost_allowed = 0;
     restart_error = 1;
     valid_presented = 0;
     last_turn_time = -1.0e9;
@@ -2164,6 +2320,8 @@ module amakihi_cfb_tb;
     first_sample_since_core = -1.0;
     first_drive_since_core = -1.0;
     foreach (phase_bins[n]) phase_bins[n] = 0;
+    held_i = '0;
+    held_q = '0;
     drive_words = 0;
     drive_clears = 0;
     first_drive_after_release = -1;

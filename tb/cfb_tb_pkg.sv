@@ -171,7 +171,8 @@ package cfb_tb_pkg;
       dropped_high = 0;
     endfunction
 
-    // Two readings with one state: keep the widest counts of both
+    // Two readings with one state: keep the widest counts of both, and the latency of the better one,
+    // since either may be what happened
     function void merge(cfb_hypothesis other);
       if (other.taken_low < taken_low) taken_low = other.taken_low;
       if (other.taken_high > taken_high) taken_high = other.taken_high;
@@ -179,7 +180,7 @@ package cfb_tb_pkg;
       if (other.lost_high > lost_high) lost_high = other.lost_high;
       if (other.dropped_low < dropped_low) dropped_low = other.dropped_low;
       if (other.dropped_high > dropped_high) dropped_high = other.dropped_high;
-      if (other.worst_latency > worst_latency) worst_latency = other.worst_latency;
+      if (other.worst_latency < worst_latency) worst_latency = other.worst_latency;
       if (other.shortest_latency < shortest_latency) shortest_latency = other.shortest_latency;
       if (other.setpoint_delay_low < setpoint_delay_low) setpoint_delay_low = other.setpoint_delay_low;
       if (other.setpoint_delay_high > setpoint_delay_high) setpoint_delay_high = other.setpoint_delay_high;
@@ -252,7 +253,9 @@ package cfb_tb_pkg;
       setpoint_latest.push_back(0);
       first = new();
       hypotheses.push_back(first);
-      max_latency = 1500;
+
+      // Match a drive word only within the specification's 300 ns from the pins to the pins
+      max_latency = 300;
       errors = 0;
       outputs = 0;
       most_hypotheses = 1;
@@ -548,10 +551,11 @@ package cfb_tb_pkg;
       return shortest;
     endfunction
 
+    // Worst latency of the reading that explains the drive words with the least
     function realtime worst_latency();
       realtime worst;
       worst = hypotheses[0].worst_latency;
-      foreach (hypotheses[n]) if (hypotheses[n].worst_latency > worst) worst = hypotheses[n].worst_latency;
+      foreach (hypotheses[n]) if (hypotheses[n].worst_latency < worst) worst = hypotheses[n].worst_latency;
       return worst;
     endfunction
   endclass
