@@ -530,7 +530,7 @@ takes every sample. It produces one drive sample for each sample taken, which
 enters an eight-entry drive crossing. A drive sample that finds the crossing
 full is refused and counted in ``DRIVE_REFUSED``. The drive side presents each
 drive sample on ``drv_i``, ``drv_q`` with ``drv_valid`` high for one clk_cav
-cycle.
+cycle, and holds ``drv_i`` and ``drv_q`` at that sample until the next one.
 
 Resets
 ------
@@ -567,6 +567,11 @@ takes a partly cleared word. While a crossing is stopped or clearing, its write
 side drops and counts what it is given and its read side reads empty. It
 resumes by itself within 16 cycles of the slower clock after both resets are
 released.
+
+The cavity input crossing has no stop of its own. Its write side keeps
+overwriting the oldest entry through a core reset, and 8 clk_core cycles after
+the core's release the loop takes only samples written from then on. Samples
+left untaken at a reset of either side are not counted in ``CAVITY_DROPPED``.
 
 Ordering
 --------
