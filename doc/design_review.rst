@@ -126,8 +126,12 @@ second reading of the fixed plan.
        drive FIFO under ``rst_core_n`` alone.
      - high
      - The running side sees the other side's reset through its own
-       synchroniser and stops transfers first. The pointers are cleared only
-       after both sides have stopped.
+       synchroniser and stops transfers first. No pointer is cleared from the
+       other domain. A FIFO's writer clears its own pointer only after the
+       reader's echo shows that the reader has stopped following it. The
+       cavity input crossing is never cleared by the core reset, and the core
+       lines up with its write pointer after release. The pickup side's event
+       counts are cleared through a reset synchroniser of clk_bx.
      - ``+test=reset_core``, ``+test=reset_bx``, ``+test=reset_cav``, and the
        assertions in the crossing RTL
    * - S2
