@@ -5,3 +5,14 @@ set_effort normal
 
 # Have placement, repair and reports foretell sign-off's timing
 set_signoff_aim
+
+# Time without the aim while the flow tunes the clock tree, so that its balance and the
+# SRAM offsets hold in sign-off's own timer, which counts no coupling
+proc plain_timing {} {
+  set_signoff_aim -off
+}
+
+# Aim again, for repair
+proc aimed_timing {} {
+  set_signoff_aim
+}
