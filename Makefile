@@ -5,7 +5,7 @@ BUILD = build/$(TOP)
 CONFIG = signoff/$(TOP).toml
 RTL = $(sort $(wildcard rtl/*.sv))
 SIGNOFF = signoff
-SIGNOFF_CORES = 4
+SIGNOFF_CORES ?= 4
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -15,10 +15,11 @@ include tools/tools.mk
 SYNTH_NETLIST = $(BUILD)/synth.v
 PLACED_STAGE = detail_place
 PLACED_DEF = $(BUILD)/$(PLACED_STAGE).def
-LAST_STAGE ?= $(PLACED_STAGE)
-LAST_NETLIST = $(BUILD)/$(LAST_STAGE).v
+ROUTED_STAGE = final
+LAST_STAGE ?= $(ROUTED_STAGE)
+LAST_NETLIST = $(BUILD)/netlist/$(LAST_STAGE).v
 
-.PHONY: synth place equivalence equivalence-synth early check-placed placed-slack check-floorplan ci signoff
+.PHONY: synth place routed equivalence equivalence-synth early check-placed check-routed placed-slack check-floorplan ci signoff
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -34,6 +35,9 @@ place: $(PLACED_STAGE)
 
 $(PLACED_DEF): $(PLACED_STAGE)
 
+# Routing, ECO and fill, without the GDS
+routed: $(BUILD)/$(ROUTED_STAGE).odb
+
 # Equivalence of the last netlist of the flow with the RTL
 define NETLIST_TCL
 read_lef $(TECH_LEF)
@@ -44,7 +48,8 @@ write_verilog $(LAST_NETLIST)
 endef
 export NETLIST_TCL
 
-$(LAST_NETLIST): $(BUILD)/$(LAST_STAGE).def
+$(LAST_NETLIST): $(BUILD)/$(LAST_STAGE).odb
+	@mkdir -p $(@D)
 	@echo "$$NETLIST_TCL" > $(BUILD)/netlist.tcl
 	$(OPENROAD) -no_init -exit $(BUILD)/netlist.tcl > $(BUILD)/netlist.log 2>&1 || { tail -n 20 $(BUILD)/netlist.log; exit 1; }
 
@@ -63,8 +68,14 @@ check-placed: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --only placement,macros,grid -D layout=$(PLACED_STAGE) -j $(SIGNOFF_CORES) \
 	  --out build/signoff/$(TOP).placed
 
-# Floorplan and scan targets, by the layout's own check
-check-floorplan: check_floorplan
+# Macros, supplies, routing and slack of the routed layout, by the sign-off command.
+# Only rows of signoff/pending may fail here.
+check-routed: $(BUILD)/$(ROUTED_STAGE).odb
+	$(SIGNOFF) run $(CONFIG) --only placement,macros,grid,routing,slack -D layout=$(ROUTED_STAGE) -j $(SIGNOFF_CORES) \
+	  --out build/signoff/$(TOP).routed
+
+# Floorplan and scan targets, by the layout's own check, and its failure on bad layouts
+check-floorplan: check_floorplan check_floorplan_bad
 
 # Setup slack of the placed layout at the slow corner, by the sign-off constraints with ideal clocks
 define PLACED_SLACK_TCL
@@ -95,14 +106,14 @@ placed-slack: $(PLACED_DEF)
 
 # Continuous integration
 # Every step runs, so that one failure does not hide the next, and each prints its time.
-CI_STEPS = bench synth place early check-placed placed-slack check-floorplan equivalence
+CI_STEPS = bench synth place early check-placed routed check-routed check-floorplan equivalence
 
 ci:
 	@passed=0; failures=0; failed=""; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: $$step"; start=$$(date +%s); \
 	  case $$step in \
-	    bench) $(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/$(TOP).bench; status=$$? ;; \
+	    bench) $(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/$(TOP).bench; status=$$? ;; \
 	    *) $(MAKE) --no-print-directory $$step; status=$$? ;; \
 	  esac; \
 	  echo "ci: $$step exit $$status after $$(( $$(date +%s) - start )) s"; \
@@ -112,5 +123,9 @@ ci:
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi
 
 # Sign-off of the whole design, from a clean checkout to GDS
+# The project's own checks run even when the command fails, and both must pass.
 signoff: synth final
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status

@@ -8,7 +8,9 @@ LAYOUT_VIEWS   := $(LAYOUT_DIR)/views
 LAYOUT_KEYS    := $(LAYOUT_DIR)/keys
 LAYOUT_LOGS    := $(LAYOUT_DIR)/logs
 LAYOUT_PICTURE ?= doc/images/placement.png
+LAYOUT_IMAGE   ?= doc/images/layout.png
 PNR_HOOKS      ?= tools/pnr_hooks.tcl
+ECO_SPEF_DIR   ?=
 
 SRAM_NAME      := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT       := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -17,12 +19,13 @@ SRAM_LIB       := $(LAYOUT_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib
 
 FLOW_COMMON    := flow/settings.tcl flow/setup.tcl $(wildcard $(PNR_HOOKS)) $(SRAM_LEF) $(SRAM_LIB)
 LAYOUT_ENV     := BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) \
-                  VIEWS_DIR=$(LAYOUT_VIEWS) PNR_HOOKS=$(PNR_HOOKS)
+                  VIEWS_DIR=$(LAYOUT_VIEWS) PNR_HOOKS=$(PNR_HOOKS) ECO_SPEF_DIR=$(ECO_SPEF_DIR)
 
 .PHONY: layout floorplan pdn scan_swap global_place stitch detail_place \
+        cts clock_tune cts_repair global_route detail_route clock_plan eco route final layout_picture \
         placement_picture check_floorplan check_floorplan_bad layout_clean layout_always
 
-layout: detail_place check_floorplan placement_picture
+layout: final check_floorplan placement_picture
 
 # Copy the SRAM views for the run: the LEF gains gate areas for antenna repair,
 # and the Liberty loses the 0.04 ns pin slew limit that no driver meets.
@@ -50,6 +53,16 @@ $(eval $(call layout_key,global_place,$(LAYOUT_KEYS)/scan_swap.key flow/place.tc
 $(eval $(call layout_key,stitch,$(LAYOUT_KEYS)/global_place.key flow/scan_stitch.tcl))
 $(eval $(call layout_key,detail_place,$(LAYOUT_KEYS)/stitch.key flow/place.tcl))
 $(eval $(call layout_key,picture,$(LAYOUT_KEYS)/detail_place.key scripts/layout_picture.tcl))
+$(eval $(call layout_key,cts,$(LAYOUT_KEYS)/detail_place.key flow/cts.tcl))
+$(eval $(call layout_key,clock_tune,$(LAYOUT_KEYS)/cts.key flow/clock_tune.tcl))
+$(eval $(call layout_key,cts_repair,$(LAYOUT_KEYS)/clock_tune.key flow/cts_repair.tcl))
+$(eval $(call layout_key,global_route,$(LAYOUT_KEYS)/cts_repair.key flow/global_route.tcl))
+$(eval $(call layout_key,detail_route,$(LAYOUT_KEYS)/global_route.key flow/detail_route.tcl))
+$(eval $(call layout_key,clock_plan,$(LAYOUT_KEYS)/detail_route.key flow/clock_plan.tcl))
+$(eval $(call layout_key,eco,$(LAYOUT_KEYS)/clock_plan.key flow/eco.tcl $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))))
+$(eval $(call layout_key,final,$(LAYOUT_KEYS)/eco.key flow/finish.tcl))
+$(eval $(call layout_key,gds,$(LAYOUT_KEYS)/final.key scripts/merge_gds.py))
+$(eval $(call layout_key,layout_picture,$(LAYOUT_KEYS)/final.key scripts/layout_picture.tcl))
 
 # Run one stage: its name, its script and the stage before
 define layout_stage
@@ -70,6 +83,58 @@ $(eval $(call layout_stage,scan_swap,flow/scan_swap.tcl,$(LAYOUT_DIR)/pdn.odb))
 $(eval $(call layout_stage,global_place,flow/place.tcl,$(LAYOUT_DIR)/scan_swap.odb))
 $(eval $(call layout_stage,stitch,flow/scan_stitch.tcl,$(LAYOUT_DIR)/global_place.odb))
 $(eval $(call layout_stage,detail_place,flow/place.tcl,$(LAYOUT_DIR)/stitch.odb))
+$(eval $(call layout_stage,cts,flow/cts.tcl,$(LAYOUT_DIR)/detail_place.odb))
+$(eval $(call layout_stage,cts_repair,flow/cts_repair.tcl,$(LAYOUT_DIR)/clock_tune.def))
+$(eval $(call layout_stage,global_route,flow/global_route.tcl,$(LAYOUT_DIR)/cts_repair.odb))
+
+# Tune the tree in the open timer that sign-off uses, on the DEF
+$(LAYOUT_DIR)/clock_tune.def: $(LAYOUT_KEYS)/clock_tune.key | $(LAYOUT_DIR)/cts.odb
+	@echo "layout stage clock_tune"
+	@start=$$(date +%s); \
+	env $(LAYOUT_ENV) PNR_HOOKS= $(OPENROAD) -exit flow/clock_tune.tcl > $(LAYOUT_LOGS)/clock_tune.log 2>&1 \
+	  || { tail -20 $(LAYOUT_LOGS)/clock_tune.log; exit 1; }; \
+	echo "layout stage clock_tune done in $$(( $$(date +%s) - start )) s"
+	@test -s $@
+clock_tune: $(LAYOUT_DIR)/clock_tune.def
+$(eval $(call layout_stage,detail_route,flow/detail_route.tcl,$(LAYOUT_DIR)/global_route.odb))
+$(eval $(call layout_stage,eco,flow/eco.tcl,$(LAYOUT_DIR)/clock_plan.txt))
+
+# Plan the routed clock tree's pads and SRAM feeds in the open timer that sign-off uses
+$(LAYOUT_DIR)/clock_plan.txt: $(LAYOUT_KEYS)/clock_plan.key | $(LAYOUT_DIR)/detail_route.odb
+	@echo "layout stage clock_plan"
+	@start=$$(date +%s); \
+	env $(LAYOUT_ENV) PNR_HOOKS= $(OPENROAD) -exit flow/clock_plan.tcl > $(LAYOUT_LOGS)/clock_plan.log 2>&1 \
+	  || { tail -20 $(LAYOUT_LOGS)/clock_plan.log; exit 1; }; \
+	echo "layout stage clock_plan done in $$(( $$(date +%s) - start )) s"
+	@test -f $@
+clock_plan: $(LAYOUT_DIR)/clock_plan.txt
+$(eval $(call layout_stage,final,flow/finish.tcl,$(LAYOUT_DIR)/eco.odb))
+
+# Route through detailed routing, and finish to the GDS and the picture
+route: detail_route
+final: $(LAYOUT_DIR)/final.gds $(LAYOUT_IMAGE)
+
+# Stream the final DEF with the kit's cell and SRAM layouts
+GDS_FILES      := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(SRAM_KIT)/gds/$(SRAM_NAME).gds
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_KEYS)/gds.key | $(LAYOUT_DIR)/final.odb
+	@echo "layout stage gds"
+	@start=$$(date +%s); \
+	python3 scripts/merge_gds.py --def $(LAYOUT_DIR)/final.def --top $(LAYOUT_DESIGN) \
+	  --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	  --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+	  $(foreach file,$(GDS_FILES),--gds $(file)) --out $@.new > $(LAYOUT_LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(LAYOUT_LOGS)/gds.log; exit 1; }; \
+	mv $@.new $@; \
+	echo "layout stage gds done in $$(( $$(date +%s) - start )) s"
+
+# Draw the routed design
+layout_picture: $(LAYOUT_IMAGE)
+$(LAYOUT_IMAGE): $(LAYOUT_KEYS)/layout_picture.key | $(LAYOUT_DIR)/final.odb
+	@mkdir -p $(@D)
+	env $(LAYOUT_ENV) LAYOUT_DEF=$(LAYOUT_DIR)/final.def LAYOUT_IMAGE=$@ PICTURE_KIND=routed \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_settings scripts/layout_picture.tcl \
+	  > $(LAYOUT_LOGS)/layout_picture.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/layout_picture.log; exit 1; }
+	@test -s $@
 
 # Draw the placed DEF
 placement_picture: $(LAYOUT_PICTURE)
@@ -80,24 +145,44 @@ $(LAYOUT_PICTURE): $(LAYOUT_KEYS)/picture.key | $(LAYOUT_DIR)/detail_place.odb
 	  > $(LAYOUT_LOGS)/picture.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/picture.log; exit 1; }
 	@test -s $@
 
-# Hold the placed design and the settings to the floorplan and scan targets
-check_floorplan: $(LAYOUT_DIR)/detail_place.odb
-	env $(LAYOUT_ENV) LAYOUT_DEF=$(LAYOUT_DIR)/detail_place.def $(OPENROAD) -exit scripts/check_floorplan.tcl
+# Hold the placed and routed design and the settings to the floorplan, scan and routing targets
+check_floorplan: $(LAYOUT_DIR)/detail_place.odb $(LAYOUT_DIR)/detail_route.odb
+	env $(LAYOUT_ENV) LAYOUT_DEF=$(LAYOUT_DIR)/detail_place.def ROUTED_DEF=$(LAYOUT_DIR)/detail_route.def \
+	  $(OPENROAD) -exit scripts/check_floorplan.tcl
 
-# Show that the check fails on a DEF with one SRAM turned over (R180)
-check_floorplan_bad: $(LAYOUT_DIR)/detail_place.odb
+# Show that the check fails on a DEF with one SRAM turned over (R180), on a routed
+# DEF with one signal wire lifted to met5, and on chains 0 and 16 crossed over
+check_floorplan_bad: $(LAYOUT_DIR)/detail_place.odb $(LAYOUT_DIR)/detail_route.odb
 	@mkdir -p $(LAYOUT_DIR)/bad
 	awk 'done == 0 && /$(SRAM_NAME)/ && / \) (N|FS) / { sub(/ \) (N|FS) /, " ) S "); done = 1 } { print }' \
 	  $(LAYOUT_DIR)/detail_place.def > $(LAYOUT_DIR)/bad/rotated_sram.def
-	@if env $(LAYOUT_ENV) LAYOUT_DEF=$(LAYOUT_DIR)/bad/rotated_sram.def \
+	@if env $(LAYOUT_ENV) LAYOUT_DEF=$(LAYOUT_DIR)/bad/rotated_sram.def ROUTED_DEF=$(LAYOUT_DIR)/detail_route.def \
 	    $(OPENROAD) -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/bad/check.log 2>&1; then \
 	  echo "check_floorplan passed a rotated SRAM"; exit 1; \
 	fi
 	@grep 'FAIL orientation' $(LAYOUT_DIR)/bad/check.log
 	@echo "check_floorplan failed on the rotated SRAM, as it must"
+	awk '/^NETS / { nets = 1 } /^END NETS/ { nets = 0 } nets && done == 0 && / NEW met4 \( [^)]* \) \( / { sub(/ NEW met4 /, " NEW met5 "); done = 1 } { print }' \
+	  $(LAYOUT_DIR)/detail_route.def > $(LAYOUT_DIR)/bad/met5_signal.def
+	@if env $(LAYOUT_ENV) LAYOUT_DEF=$(LAYOUT_DIR)/detail_place.def ROUTED_DEF=$(LAYOUT_DIR)/bad/met5_signal.def \
+	    $(OPENROAD) -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/bad/check_routed.log 2>&1; then \
+	  echo "check_floorplan passed a signal wire on met5"; exit 1; \
+	fi
+	@grep 'FAIL routing_layers' $(LAYOUT_DIR)/bad/check_routed.log
+	@echo "check_floorplan failed on the met5 signal wire, as it must"
+	python3 scripts/swap_scan_inputs.py --def $(LAYOUT_DIR)/detail_place.def --chains $(LAYOUT_DIR)/scan_chains.txt \
+	  --first 0 --second 16 --out $(LAYOUT_DIR)/bad/mixed_chain.def
+	@if env $(LAYOUT_ENV) LAYOUT_DEF=$(LAYOUT_DIR)/bad/mixed_chain.def ROUTED_DEF=$(LAYOUT_DIR)/detail_route.def \
+	    $(OPENROAD) -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/bad/check_chain.log 2>&1; then \
+	  echo "check_floorplan passed a chain that mixes clocks"; exit 1; \
+	fi
+	@grep 'FAIL chain:0:' $(LAYOUT_DIR)/bad/check_chain.log | grep -q "clocked by 'clk_bx'"
+	@grep 'FAIL chain:' $(LAYOUT_DIR)/bad/check_chain.log
+	@echo "check_floorplan failed on the chain that mixes clocks, as it must"
 
 layout_clean:
 	rm -rf $(LAYOUT_KEYS) $(LAYOUT_LOGS) $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/bad \
-	  $(LAYOUT_DIR)/*.odb $(LAYOUT_DIR)/*.def $(LAYOUT_DIR)/scan_chains.txt
+	  $(LAYOUT_DIR)/*.odb $(LAYOUT_DIR)/*.def $(LAYOUT_DIR)/scan_chains.txt \
+	  $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/*.spef $(LAYOUT_DIR)/clock_plan.txt
 
 layout_always:

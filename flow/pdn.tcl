@@ -16,13 +16,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # and a met1 rail (0.125 ohm/sq, 0.48 um) over 55.2 um drops 16 uV.
 
 # Join the supply pins of cells and SRAMs
-add_global_connection -net $power_net -pin_pattern {^VPWR$} -power
-add_global_connection -net $power_net -pin_pattern {^VPB$}
-add_global_connection -net $power_net -pin_pattern {^vccd1$}
-add_global_connection -net $ground_net -pin_pattern {^VGND$} -ground
-add_global_connection -net $ground_net -pin_pattern {^VNB$}
-add_global_connection -net $ground_net -pin_pattern {^vssd1$}
-global_connect
+connect_supplies
 set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
 # Build the core grid: rails on met1, met4 upright, met5 across and over the SRAMs

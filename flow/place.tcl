@@ -93,6 +93,9 @@ if {$step eq "global_place"} {
   }
   global_placement {*}$options
 
+  # Put a buffer on every data port; sign-off wants one between each port and its logic
+  buffer_ports -inputs -outputs
+
   # Repair slew, load and fanout, which also buffers scan_en
   estimate_parasitics -placement
   repair_design -max_wire_length $max_wire_length
@@ -118,7 +121,7 @@ if {$step eq "global_place"} {
     }
   }
   detailed_placement
-  global_connect
+  connect_supplies
   check_placement -verbose
   report_stage detail_place
 

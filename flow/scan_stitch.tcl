@@ -269,11 +269,25 @@ foreach {chain clock members} $stitched {
   if {$in_port eq "NULL" || $out_port eq "NULL"} {
     error "scan_stitch: no ports for chain $chain"
   }
-  set net [$in_port getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "$scan_in_port\[$chain\]"]
-    $in_port connect $net
+  set port_net [$in_port getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "$scan_in_port\[$chain\]"]
+    $in_port connect $port_net
   }
+
+  # Take scan_in through a buffer of its own to the first flip-flop
+  set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  set in_buffer [odb::dbInst_create $block [$db findMaster $scan_port_buffer] "scan_in_buffer_$chain"]
+  foreach iterm [$in_buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $port_net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $in_buffer setLocation {*}[[lindex $members 0] getLocation]
+  $in_buffer setPlacementStatus PLACED
+
   foreach inst $members {
     set data [$inst findITerm $scan_data_pin]
     $data disconnect
@@ -292,7 +306,7 @@ foreach {chain clock members} $stitched {
     lappend dead [[$old getInst] getName]
     $old disconnect
   }
-  set buffer [odb::dbInst_create $block [$db findMaster $scan_out_buffer] "scan_out_buffer_$chain"]
+  set buffer [odb::dbInst_create $block [$db findMaster $scan_port_buffer] "scan_out_buffer_$chain"]
   foreach iterm [$buffer getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm connect $net
@@ -357,7 +371,7 @@ if {[$block findNet scan_data_tie] ne "NULL"} {
   error "scan_stitch: scan data tie still has loads"
 }
 
-# Join the new buffers to the supplies
-global_connect
+# Join the new buffers to the supplies; the database does not keep the rules
+connect_supplies
 
 write_stage stitch

@@ -20,8 +20,9 @@ set cell_lef        $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set sram_master     sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_lef        $views_dir/$sram_master.lef
 set slow_lib        $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib        $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set sram_lib        $views_dir/${sram_master}_TT_1p8V_25C.lib
-set threads         [setting PNR_THREADS 6]
+set threads         [setting PNR_THREADS 8]
 set hooks_file      [setting PNR_HOOKS tools/pnr_hooks.tcl]
 set dont_use        {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 
@@ -90,7 +91,7 @@ set scan_out_port   scan_out
 set scan_data_pin   SCD
 set scan_enable_pin SCE
 set tie_cell        {sky130_fd_sc_hd__conb_1 LO}
-set scan_out_buffer sky130_fd_sc_hd__buf_2
+set scan_port_buffer sky130_fd_sc_hd__buf_2
 set core_chains     16
 set core_chain_max  1500
 set chain_clocks    {clk_core clk_bx clk_cav}
@@ -103,3 +104,75 @@ set chain_file      $build_dir/scan_chains.txt
 set place_density   0.60
 set routability_driven 0
 set max_wire_length 800
+
+# Timing corners from the clock tree on
+set timing_corners  [dict create ss $slow_lib ff $fast_lib]
+
+# Clock tree: clk_core is built by hand. Its trunk runs down the north gap to the
+# middle of the band, and legs of equal buffer count run from there to the regions,
+# whose branch and leaf buffers stand at the centres of their sinks.
+set hand_tree       [setting HAND_TREE 1]
+set trunk_cell      sky130_fd_sc_hd__clkbuf_16
+set trunk_step      1200.0
+set clock_region_loads 8
+set clock_region_span 800.0
+set clock_branch_loads 10
+set clock_branch_span 300.0
+set clock_leaf_sinks 20
+set clock_leaf_span 100.0
+set clock_leaf_cell sky130_fd_sc_hd__clkbuf_8
+set clock_pad_cell  sky130_fd_sc_hd__clkbuf_4
+set clock_pad_delay 0.18
+set clock_pad_rounds 3
+# Routed regions are padded up to this share of the regions' latest leaves
+set clock_plan_quantile 0.9
+set clock_cells     {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_cell sky130_fd_sc_hd__clkbuf_16
+set clock_max_skew  0.3
+set clock_ndr       clock_double
+
+# Clock tree: the sram_read offset, clk0 ahead of each bank's capture registers
+set sram_clock_cell sky130_fd_sc_hd__clkbuf_8
+set sram_buffer_gap 12.0
+set sram_buffer_delay 0.18
+set sram_feed_reach 400.0
+set sram_feed_rounds 4
+set sram_offset     0.30
+set sram_offset_tolerance 0.15
+set sram_capture_limit 0.70
+set capture_regexp  {bank_pair\\?\[([0-9]+)\\?\][.]u_bank[.](low|high)_capture}
+
+# Timing repair after the tree
+set hold_margin     0.0
+set setup_margin    0.0
+set hold_area_limit 2.0
+
+# Global routing: capacity kept back on each layer for the detailed router. The
+# streets between the south pairs carry the channels' traffic upright, so met2 and
+# met4 keep little back there, or the global routes detour round the SRAMs.
+set layer_adjustments {met1 0.2 met2 0.05 met3 0.1 met4 0.05}
+set antenna_diode   sky130_fd_sc_hd__diode_2
+set antenna_margin  30
+
+# Detailed routing
+set route_top_layer met4
+set route_bottom_layer met1
+
+# Finish
+set fill_cells      {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+
+# Engineering change: sign-off's parasitics of this very layout may be named (ECO_SPEF_DIR);
+# by default the stage extracts its own
+set eco_spef_dir    [setting ECO_SPEF_DIR ""]
+set eco_setup_reach 0.5
+set eco_rounds      5
+set eco_slew_margin 10
+set eco_cap_margin  10
+# The SDC's slew limit, tightened by the margin while the misses are judged
+set sdc_max_slew    1.5
+# Just under zero, so that ends which meet hold narrowly get no padding
+set eco_hold_margin -0.005
+set rcx_rules_dir   $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set extraction_rules [dict create ss $rcx_rules_dir/rules.openrcx.sky130A.max.calibre \
+                                  ff $rcx_rules_dir/rules.openrcx.sky130A.min.calibre]
+set via_resistance  {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}

@@ -3,27 +3,65 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
-# Read the views
+# Read the views, at the slow corner alone or, once the tree is built, at each corner
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-read_liberty $slow_lib
-read_liberty $sram_lib
+if {[info exists all_corners] && $all_corners} {
+  define_corners {*}[dict keys $timing_corners]
+  dict for {corner lib} $timing_corners {
+    read_liberty -corner $corner $lib
+    read_liberty -corner $corner $sram_lib
+  }
+} else {
+  read_liberty $slow_lib
+  read_liberty $sram_lib
+}
 
-# Read the design, from the netlist or from the stage before
-if {[info exists previous_stage]} {
+# Read the constraints of the functional mode
+# scan_en is static in that mode. The SDC bounds its way into the clk_bx and clk_cav chains by the
+# crossing limit, which counts the whole clk_core tree ahead of the port and cannot be met, so the flow
+# leaves the setup of those paths to the shift mode and still repairs their hold.
+proc read_constraints {} {
+  read_sdc $::sdc_file
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_false_path -setup -from [get_ports $::scan_enable] -to [get_clocks {clk_bx clk_cav}]
+  }
+}
+
+# Read the design, from the netlist or from the stage before, as a database or as DEF
+if {[info exists previous_def]} {
+  read_def $build_dir/$previous_def.def
+} elseif {[info exists previous_stage]} {
   read_db $build_dir/$previous_stage.odb
 } else {
   read_verilog $netlist
   link_design $design
 }
-read_sdc $sdc_file
+read_constraints
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 
-# Load the router's own settings
+# Load the router's own settings, and its switch between plain timing, as sign-off
+# times, and the timing that repair aims at
 if {$hooks_file ne ""} {
   source $hooks_file
+}
+foreach name {plain_timing aimed_timing} {
+  if {[info commands $name] eq ""} {
+    proc $name {} {}
+  }
+}
+
+# Join the supply pins of every cell, new ones too, to the grid's nets
+proc connect_supplies {} {
+  add_global_connection -net $::power_net -pin_pattern {^VPWR$} -power
+  add_global_connection -net $::power_net -pin_pattern {^VPB$}
+  add_global_connection -net $::power_net -pin_pattern {^vccd1$}
+  add_global_connection -net $::ground_net -pin_pattern {^VGND$} -ground
+  add_global_connection -net $::ground_net -pin_pattern {^VNB$}
+  add_global_connection -net $::ground_net -pin_pattern {^vssd1$}
+  global_connect
 }
 
 # Save a stage as database and DEF
@@ -33,17 +71,168 @@ proc write_stage {name} {
   puts "stage $name written to $::build_dir/$name.odb and .def"
 }
 
-# Report timing and area at the slow corner
-proc report_stage {name} {
+# Report timing and area, from placed or routed wires
+proc report_stage {name {wires placement}} {
   set report $::build_dir/reports/$name.timing.rpt
   file mkdir [file dirname $report]
-  estimate_parasitics -placement
+  if {$wires ne "extracted"} {
+    estimate_parasitics -$wires
+  }
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report
-  report_checks -path_delay min -group_path_count 2 >> $report
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
+  set summary $::build_dir/reports/$name.summary.rpt
   report_wns
   report_tns
-  report_wns > $::build_dir/reports/$name.summary.rpt
-  report_tns >> $::build_dir/reports/$name.summary.rpt
+  report_worst_slack -min
+  report_wns > $summary
+  report_tns >> $summary
+  report_worst_slack -min >> $summary
   report_design_area
-  report_design_area >> $::build_dir/reports/$name.summary.rpt
+  report_design_area >> $summary
+}
+
+# Count the hold buffers against the standard cells
+proc report_hold_area {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set cell_area 0.0
+  set hold_area 0.0
+  set hold_count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set counted [expr {[$master getType] eq "CORE"}]
+    foreach pattern $::uncounted_cells {
+      if {[string match $pattern [$master getName]]} {
+        set counted 0
+      }
+    }
+    if {!$counted} {
+      continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} {
+      set hold_area [expr {$hold_area + $area}]
+      incr hold_count
+    }
+  }
+  puts [format "hold buffers: %d, %.0f um2, %.2f%% of %.0f um2 of standard cells (limit %.1f%%)" \
+    $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area $::hold_area_limit]
+}
+
+# Read a pin's latest arrival, at the slow corner, or its earliest, at the fast one
+proc arrival {pin kind} {
+  return [get_property [get_pins $pin] [expr {$kind eq "late" ? "arrival_max_rise" : "arrival_min_rise"}]]
+}
+
+# Clock pins of each bank's capture registers
+proc bank_captures {} {
+  set captures [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $::capture_regexp [$inst getName] -> bank]} {
+      dict lappend captures $bank "[$inst getName]/CLK"
+    }
+  }
+  return $captures
+}
+
+# Mean arrival of a list of pins
+proc capture_arrival {pins kind} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [arrival $pin $kind]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Report each bank's sram_read offset, clk0 ahead of its capture registers, at both corners
+proc report_sram_offsets {} {
+  set captures [bank_captures]
+  set clocks [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::sram_master && [regexp $::bank_regexp [$inst getName] -> bank]} {
+      dict set clocks $bank "[$inst getName]/clk0"
+    }
+  }
+  set failures 0
+  dict for {bank pins} [lsort -stride 2 -integer $captures] {
+    set clock_late [arrival [dict get $clocks $bank] late]
+    set clock_early [arrival [dict get $clocks $bank] early]
+    set late_first 1e9
+    set late_last -1e9
+    set early_last -1e9
+    foreach pin $pins {
+      set late_first [expr {min($late_first, [arrival $pin late])}]
+      set late_last [expr {max($late_last, [arrival $pin late])}]
+      set early_last [expr {max($early_last, [arrival $pin early])}]
+    }
+    set offset [expr {[capture_arrival $pins late] - $clock_late}]
+    set ok [expr {abs($offset - $::sram_offset) <= $::sram_offset_tolerance && $late_last - $clock_late <= $::sram_capture_limit
+      && $early_last - $clock_early <= $::sram_capture_limit}]
+    if {!$ok} {
+      incr failures
+    }
+    puts [format "sram_read: bank %d clk0 %.3f ns at ss, capture %.3f to %.3f, offset %.3f, last capture %.3f after clk0 at ss, %.3f at ff%s" \
+      $bank $clock_late $late_first $late_last $offset [expr {$late_last - $clock_late}] [expr {$early_last - $clock_early}] \
+      [expr {$ok ? "" : " (outside the schedule)"}]]
+  }
+  return $failures
+}
+
+# Place a clock buffer on the nearest row and site, driven by a net, and return its output net
+set hand_insts {}
+set hand_nets {}
+proc clock_buffer {name cell x y input} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set row_height [$site getHeight]
+  set master [$db findMaster $cell]
+  set rows [expr {round(($y - [$core yMin]) / double($row_height))}]
+  set rows [expr {max(0, min($rows, ([$core yMax] - [$core yMin]) / $row_height - 1))}]
+  set row_y [expr {[$core yMin] + $rows * $row_height}]
+  set sites [expr {round(($x - [$master getWidth] / 2 - [$core xMin]) / double([$site getWidth]))}]
+  set orient R0
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $row_y} {
+      set orient [$row getOrient]
+      break
+    }
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation [expr {[$core xMin] + $sites * [$site getWidth]}] $row_y
+  $inst setPlacementStatus PLACED
+  if {$input ne ""} {
+    [$inst findITerm A] connect $input
+  }
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  lappend ::hand_insts $inst
+  lappend ::hand_nets $output
+  return $output
+}
+
+# Trace a clock buffer's input back to its clock port
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set input [[$driver getInst] findITerm A]
+        if {$input ne "NULL"} {
+          set next [$input getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
 }

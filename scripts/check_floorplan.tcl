@@ -243,6 +243,65 @@ set straps [lsort [dict keys $grid_layers]]
 check grid_layers [expr {"met4" in $straps && "met5" in $straps && [llength [lsearch -all -inline -not -regexp $straps {met[145]}]] == 0}] \
   "supply wires on $straps"
 
+# Split a DEF routing line at each ROUTED and NEW
+proc regsplit_routes {line} {
+  return [split [regsub -all {(\+ ROUTED|NEW) } $line "\x01"] "\x01"]
+}
+
+# Check the routed DEF: signal and clock wires on met1 to met4 only (li1 carries only the
+# vias onto cell pins), and every clock net that drives no register on the double width
+# and spacing rule
+set routed_def [setting ROUTED_DEF $build_dir/detail_route.def]
+if {![file exists $routed_def]} {
+  check routing_layers 0 "$routed_def is missing"
+  check clock_rule 0 "$routed_def is missing"
+} else {
+  set allowed [lrange {met1 met2 met3 met4 met5} 0 [lsearch {met1 met2 met3 met4 met5} [lindex $target_layers 1]]]
+  set wire_layers [dict create]
+  set inner_nets 0
+  set ruled_nets 0
+  set net_name ""
+  set net_text ""
+  set in_nets 0
+  set def [open $routed_def]
+  while {[gets $def line] >= 0} {
+    if {[regexp {^NETS } $line]} { set in_nets 1; continue }
+    if {[regexp {^END NETS} $line]} { set in_nets 0 }
+    if {!$in_nets} {
+      continue
+    }
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set net_name $name
+      set net_text ""
+    }
+    append net_text $line
+    foreach piece [lrange [regsplit_routes $line] 1 end] {
+      set layer [lindex $piece 0]
+      if {[regexp -all {\(} $piece] >= 2} {
+        dict incr wire_layers $layer
+      } elseif {[regexp {M4M5|via4} $piece]} {
+        dict incr wire_layers met5
+      }
+    }
+    if {[regexp {;\s*$} $line] && $net_name ne ""} {
+      if {[regexp {\+ USE CLOCK} $net_text] && [regexp {\( (clkbuf|clk_core_trunk|clk_core_region|clk_core_branch)\S* A \)} $net_text] \
+          && ![regexp {\( \S+ CLK \)} $net_text]} {
+        incr inner_nets
+        if {[regexp {NONDEFAULTRULE clock_double} $net_text]} {
+          incr ruled_nets
+        }
+      }
+      set net_name ""
+    }
+  }
+  close $def
+  set stray [lsearch -all -inline -not -regexp [dict keys $wire_layers] "^([join $allowed |])\$"]
+  check routing_layers [expr {[dict size $wire_layers] > 0 && [llength $stray] == 0}] \
+    "wire segments by layer: $wire_layers[expr {[llength $stray] ? ", outside [join $allowed -]: $stray" : ""}]"
+  check clock_rule [expr {$inner_nets > 0 && $ruled_nets == $inner_nets}] \
+    "$ruled_nets of $inner_nets clock nets between clock buffers on clock_double"
+}
+
 # Tell buffers and inverters by their one input and one output
 proc passes {master} {
   set inputs 0

@@ -11,7 +11,7 @@ set image [setting LAYOUT_IMAGE doc/images/placement.png]
 file mkdir [file dirname $image]
 
 # Show the cells' density, without wires, grid or outlines
-proc draw_picture {image} {
+proc draw_placement {image} {
   gui::set_display_controls "Layers/*" visible false
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Instances/*" visible false
@@ -27,8 +27,29 @@ proc draw_picture {image} {
   save_image -width 600 $image
 }
 
+# Show the signal and clock wiring over the macros, without the supply grid and cell outlines
+proc draw_routing {image} {
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Blockages/*" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible false
+  gui::set_display_controls "Misc/Instances/Pins" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::fit
+  save_image -width 600 $image
+}
+
 # Draw in the offscreen window
-gui::show "draw_picture $image" false
+if {[setting PICTURE_KIND placed] eq "routed"} {
+  gui::show "draw_routing $image" false
+} else {
+  gui::show "draw_placement $image" false
+}
 if {![file exists $image]} {
   error "picture: $image was not written"
 }

@@ -1,0 +1,173 @@
+# Clock tuning
+
+# The tree is balanced and the SRAM clocks are fed in the open timer that sign-off
+# uses, on its DEF, because the router's own timer weighs clock wires differently
+# and a balance struck there does not hold at sign-off.
+set previous_def cts
+set all_corners 1
+set clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+
+# Find the driver of a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Region buffer above each leaf buffer of the hand-built tree
+set leaf_regions [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clk_core_leaf_* [$inst getName]]} {
+    continue
+  }
+  set branch [net_driver [[$inst findITerm A] getNet]]
+  set region [net_driver [[$branch findITerm A] getNet]]
+  dict set leaf_regions [$inst getName] [$region getName]
+}
+
+# Delay the early regions by whole buffers ahead of their region buffer, so that
+# every region's latest leaf meets the latest of all
+set pad_count 0
+for {set round 0} {$round < $clock_pad_rounds && [dict size $leaf_regions] > 0} {incr round} {
+  estimate_parasitics -placement
+  set latest [dict create]
+  dict for {leaf region} $leaf_regions {
+    set time [arrival $leaf/X late]
+    if {![dict exists $latest $region] || $time > [dict get $latest $region]} {
+      dict set latest $region $time
+    }
+  }
+  set target [tcl::mathfunc::max {*}[dict values $latest]]
+  set padded 0
+  dict for {region time} $latest {
+    set region_inst [$block findInst $region]
+    for {set pad 0} {$pad < round(($target - $time) / $clock_pad_delay)} {incr pad} {
+      set input [$region_inst findITerm A]
+      set net [$input getNet]
+      $input disconnect
+      lassign [$region_inst getLocation] x y
+      $input connect [clock_buffer ${region}_pad_[incr pad_count] $clock_pad_cell $x $y $net]
+      incr padded
+    }
+  }
+  detailed_placement
+  puts [format "clock_tune: pad round %d, latest leaf %.3f ns at ss, regions from %.3f, %d pad buffers added" \
+    $round $target [tcl::mathfunc::min {*}[dict values $latest]] $padded]
+}
+foreach net $hand_nets {
+  assign_ndr -ndr $clock_ndr -net [$net getName]
+}
+
+# The clk_core buffers that may feed an SRAM buffer
+set candidates {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm X]
+  if {[[$inst getMaster] getName] in [concat $clock_cells $clock_leaf_cell $clock_pad_cell] && $output ne "NULL"
+      && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"
+      && ![string match sram_clock_buffer_* [$inst getName]] && [clock_source [$inst findITerm A]] eq "clk_core"} {
+    lappend candidates $inst
+  }
+}
+
+# Rank the clk_core nets that pass near an SRAM buffer by how near their arrival,
+# plus the SRAM buffer's own delay, comes to the target
+proc rank_feeds {buffer target delay} {
+  global candidates dbu sram_feed_reach
+  set here_x [[$buffer getBBox] xMin]
+  set here_y [[$buffer getBBox] yMin]
+  set ranked {}
+  foreach inst $candidates {
+    set distance 1e12
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {min($distance, abs($x - $here_x) + abs($y - $here_y))}]
+    }
+    if {$distance / double($dbu) <= $sram_feed_reach} {
+      lappend ranked [list [expr {abs([arrival [$inst getName]/X late] + $delay - $target)}] $inst]
+    }
+  }
+  return [lmap item [lsort -real -index 0 $ranked] {lindex $item 1}]
+}
+
+# Move an SRAM buffer's input to a feed
+proc feed {buffer source} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect [[$source findITerm X] getNet]
+}
+
+# Try the best-ranked feeds, learn each bank's buffer delay from the first, and keep
+# the feed that came nearest to the offset
+set captures [bank_captures]
+set bank_buffers [dict create]
+set bank_clocks [dict create]
+dict for {bank pins} $captures {
+  set buffer [$block findInst sram_clock_buffer_$bank]
+  dict set bank_buffers $bank $buffer
+  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "clk0"} {
+      dict set bank_clocks $bank "[[$iterm getInst] getName]/clk0"
+    }
+  }
+}
+set tried [dict create]
+set best [dict create]
+set delays [dict create]
+for {set round 0} {$round < $sram_feed_rounds} {incr round} {
+  estimate_parasitics -placement
+  dict for {bank buffer} $bank_buffers {
+    set target [expr {[capture_arrival [dict get $captures $bank] late] - $sram_offset}]
+    set delay [expr {[dict exists $delays $bank] ? [dict get $delays $bank] : $sram_buffer_delay}]
+    set choice ""
+    foreach inst [rank_feeds $buffer $target $delay] {
+      if {![dict exists $tried $bank,$inst]} {
+        set choice $inst
+        break
+      }
+    }
+    if {$choice eq ""} {
+      if {$round == 0} {
+        error "clock_tune: no clk_core buffer within $sram_feed_reach um of bank $bank"
+      }
+      continue
+    }
+    dict set tried $bank,$choice 1
+    feed $buffer $choice
+  }
+  estimate_parasitics -placement
+  dict for {bank buffer} $bank_buffers {
+    set source [net_driver [[$buffer findITerm A] getNet]]
+    set clock [arrival [dict get $bank_clocks $bank] late]
+    dict set delays $bank [expr {$clock - [arrival [$source getName]/X late]}]
+    set error [expr {abs([capture_arrival [dict get $captures $bank] late] - $clock - $sram_offset)}]
+    if {![dict exists $best $bank] || $error < [lindex [dict get $best $bank] 0]} {
+      dict set best $bank [list $error $source]
+    }
+  }
+}
+dict for {bank buffer} $bank_buffers {
+  feed $buffer [lindex [dict get $best $bank] 1]
+}
+detailed_placement
+connect_supplies
+check_placement
+
+# Report the tuned tree
+estimate_parasitics -placement
+report_sram_offsets
+report_clock_latency
+report_clock_skew
+
+write_def $build_dir/clock_tune.def
+puts "stage clock_tune written to $build_dir/clock_tune.def"

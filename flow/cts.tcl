@@ -1,0 +1,208 @@
+# Clock tree
+
+set previous_stage detail_place
+set all_corners 1
+source [file join [file dirname [info script]] setup.tcl]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Join the scan output buffers and earlier repair cells to the supplies
+connect_supplies
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+create_ndr -name $clock_ndr -width {met3:met4 *2} -spacing {met3:met4 *2}
+
+# Take the SRAM clocks off clk_core; they are hung back on the built tree with their offset
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    [$inst findITerm clk0] disconnect
+    lappend srams $inst
+  }
+}
+
+# Find the logic band between the SRAM rows
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set band_bottom [$core yMin]
+set band_top [$core yMax]
+foreach sram $srams {
+  set box [$sram getBBox]
+  if {[$box yMax] < $core_middle} {
+    set band_bottom [expr {max($band_bottom, [$box yMax])}]
+  } else {
+    set band_top [expr {min($band_top, [$box yMin])}]
+  }
+}
+set band_middle [expr {($band_bottom + $band_top) / 2}]
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Run a string of buffers from one point towards another; the net returned reaches the far point
+set trunk_count 0
+proc trunk_segment {net x0 y0 x1 y1 count} {
+  global trunk_cell trunk_count
+  for {set step 0} {$step < $count} {incr step} {
+    set x [expr {$x0 + ($x1 - $x0) * $step / double($count)}]
+    set y [expr {$y0 + ($y1 - $y0) * $step / double($count)}]
+    set net [clock_buffer clk_core_trunk_[incr trunk_count] $trunk_cell $x $y $net]
+  }
+  return $net
+}
+
+# Split placed items {x y item} in halves across their longer side until each part is small enough
+proc split_groups {items max_count max_span} {
+  set groups {}
+  set stack [list $items]
+  while {[llength $stack] > 0} {
+    set group [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    set xs [lmap item $group {lindex $item 0}]
+    set ys [lmap item $group {lindex $item 1}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $group] <= $max_count && $dx + $dy <= $max_span * $::dbu} {
+      lappend groups $group
+      continue
+    }
+    set sorted [lsort -real -index [expr {$dx >= $dy ? 0 : 1}] $group]
+    set half [expr {[llength $sorted] / 2}]
+    lappend stack [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+  }
+  return $groups
+}
+
+# Middle of a group of placed items
+proc centroid {group} {
+  set x 0.0
+  set y 0.0
+  foreach item $group {
+    set x [expr {$x + [lindex $item 0]}]
+    set y [expr {$y + [lindex $item 1]}]
+  }
+  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+
+# Build the clk_core tree by hand, or leave it to the builder
+set tree_nets {}
+if {$hand_tree} {
+  # Free the clk_core port net of its sinks
+  set port_net [[$block findBTerm clk_core] getNet]
+  set sinks {}
+  foreach iterm [$port_net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] $iterm]
+    $iterm disconnect
+  }
+
+  # Group the sinks under leaf buffers, the leaves under branch buffers and those under region buffers
+  set leaves [split_groups $sinks $clock_leaf_sinks $clock_leaf_span]
+  set leaf_points [lmap group $leaves {concat [centroid $group] [list $group]}]
+  set branches [split_groups $leaf_points $clock_branch_loads $clock_branch_span]
+  set branch_points [lmap group $branches {concat [centroid $group] [list $group]}]
+  set regions [split_groups $branch_points $clock_region_loads $clock_region_span]
+
+  # Run the trunk from the pin down the gap to the band's centre
+  set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set top_y [expr {[$core yMax] - $row_height}]
+  set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set trunk_length [expr {(abs($center_x - $pin_x) + abs($band_middle - $top_y)) / double($dbu)}]
+  set center_net [trunk_segment $port_net $pin_x $top_y $center_x $band_middle \
+    [expr {int(ceil($trunk_length / $trunk_step))}]]
+
+  # Give every leg from the centre to a region the same number of buffers, so that
+  # the legs differ only in wire
+  set longest 0.0
+  foreach region $regions {
+    lassign [centroid $region] x y
+    set longest [expr {max($longest, (abs($x - $center_x) + abs($y - $band_middle)) / double($dbu))}]
+  }
+  set leg_count [expr {max(1, int(ceil($longest / $trunk_step)))}]
+  set counts [dict create region 0 branch 0 leaf 0]
+  foreach region $regions {
+    lassign [centroid $region] x y
+    set leg_net [trunk_segment $center_net $center_x $band_middle $x $y $leg_count]
+    set region_net [clock_buffer clk_core_region_[dict get $counts region] $trunk_cell $x $y $leg_net]
+    dict incr counts region
+    foreach branch $region {
+      lassign $branch bx by leaves_here
+      set branch_net [clock_buffer clk_core_branch_[dict get $counts branch] $trunk_cell $bx $by $region_net]
+      dict incr counts branch
+      foreach leaf $leaves_here {
+        lassign $leaf lx ly sinks_here
+        set leaf_net [clock_buffer clk_core_leaf_[dict get $counts leaf] $clock_leaf_cell $lx $ly $branch_net]
+        dict incr counts leaf
+        foreach sink $sinks_here {
+          [lindex $sink 2] connect $leaf_net
+        }
+      }
+    }
+  }
+  puts [format "cts: clk_core by hand, trunk %.0f um, %d regions on legs of %d buffers (longest %.0f um), %d branches, %d leaves" \
+    $trunk_length [llength $regions] $leg_count $longest [dict get $counts branch] [dict get $counts leaf]]
+
+} else {
+  lappend tree_nets [[[$block findBTerm clk_core] getNet] getName]
+}
+
+# Build the trees, clk_bx and clk_cav at their own edges
+lappend tree_nets [[[$block findBTerm clk_bx] getNet] getName] [[[$block findBTerm clk_cav] getNet] getName]
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_cell -buf_list $clock_cells -max_skew $clock_max_skew \
+  -apply_ndr full
+
+# Route every clock net that drives no register at double width and spacing
+set clock_buffers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set output [$inst findITerm X]
+  if {[$master getName] ni [concat $clock_cells $clock_leaf_cell] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  lappend clock_buffers $inst
+  set inner 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ni $clock_cells} {
+      set inner 0
+    }
+  }
+  if {$inner} {
+    assign_ndr -ndr $clock_ndr -net [$net getName]
+  }
+}
+foreach port {clk_core clk_bx clk_cav} {
+  assign_ndr -ndr $clock_ndr -net [[[$block findBTerm $port] getNet] getName]
+}
+detailed_placement
+
+# Give each bank's two clk0 pins a buffer of their own beside them in the street; the
+# clock tuning feeds it from the tree
+set bank_srams [dict create]
+foreach sram $srams {
+  regexp $bank_regexp [$sram getName] -> bank
+  dict lappend bank_srams $bank $sram
+}
+dict for {bank pair} $bank_srams {
+  set x 1e12
+  set y 0
+  foreach sram $pair {
+    set box [[$sram findITerm clk0] getBBox]
+    set x [expr {min($x, [$box xMin])}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 4}]
+  }
+  set net [clock_buffer sram_clock_buffer_$bank $sram_clock_cell [expr {$x - round($sram_buffer_gap * $dbu)}] $y ""]
+  foreach sram $pair {
+    [$sram findITerm clk0] connect $net
+  }
+}
+detailed_placement
+connect_supplies
+check_placement
+
+write_stage cts

@@ -1,0 +1,225 @@
+# Engineering change on the routed design
+
+set previous_stage detail_route
+set all_corners 1
+set clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+
+# Extract each corner with the kit's rules for its side of the spread, and the kit's via
+# resistances, as sign-off does
+proc extract_corners {} {
+  dict for {layer ohms} $::via_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  dict for {corner rules} $::extraction_rules {
+    extract_parasitics -ext_model_file $rules
+    write_spef $::build_dir/eco_$corner.spef
+  }
+  dict for {corner rules} $::extraction_rules {
+    read_spef -corner $corner $::build_dir/eco_$corner.spef
+  }
+}
+
+# Time the routed wires: sign-off's parasitics where a run left them, else our own extraction
+file mkdir $build_dir/reports
+set signoff_spef [dict create]
+foreach corner [expr {$eco_spef_dir eq "" ? {} : [dict keys $timing_corners]}] {
+  set found [glob -nocomplain $eco_spef_dir/*$corner*.spef]
+  if {[llength $found] == 1} {
+    dict set signoff_spef $corner [lindex $found 0]
+  }
+}
+if {[dict size $signoff_spef] == [dict size $timing_corners]} {
+  dict for {corner spef} $signoff_spef {
+    puts "eco: reading $spef for $corner"
+    read_spef -corner $corner $spef
+  }
+} else {
+  extract_corners
+}
+
+# Judge the misses: hold, and slew, load and fanout with the margin that sign-off's
+# heavier extraction needs; write the limits report of the round
+proc limit_misses {round} {
+  set report $::build_dir/reports/eco_$round.limits.rpt
+  set_max_transition [expr {$::sdc_max_slew * (1.0 - $::eco_slew_margin / 100.0)}] [current_design]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+  set_max_transition $::sdc_max_slew [current_design]
+  set stream [open $report]
+  set missed [regexp {VIOLATED} [read $stream]]
+  close $stream
+  return $missed
+}
+
+# Note each net's pins and places
+proc net_shape {net} {
+  set items {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend items "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]:[[$inst getMaster] getName]"
+  }
+  return [lsort $items]
+}
+
+# Read the clock plan: pads to add ahead of (or take off) each region buffer, and SRAM feeds
+set plan {}
+if {[file exists $build_dir/clock_plan.txt]} {
+  set stream [open $build_dir/clock_plan.txt]
+  set plan [split [string trim [read $stream]] "\n"]
+  close $stream
+}
+puts "eco: clock plan of [llength $plan] edits"
+
+# Apply the clock plan; the tree's cells and nets are freed for it and held again after
+proc apply_clock_plan {plan} {
+  set block [ord::get_db_block]
+  set pad_count 0
+  foreach line $plan {
+    lassign $line kind name value
+    if {$kind eq "pad"} {
+      set region [$block findInst $name]
+      $region setDoNotTouch 0
+      for {set pad 0} {$pad < $value} {incr pad} {
+        set input [$region findITerm A]
+        set net [$input getNet]
+        $net setDoNotTouch 0
+        $input disconnect
+        lassign [$region getLocation] x y
+        set output [clock_buffer ${name}_eco_pad_[incr pad_count] $::clock_pad_cell $x $y $net]
+        $input connect $output
+        assign_ndr -ndr $::clock_ndr -net [$output getName]
+      }
+      for {set pad 0} {$pad > $value} {incr pad -1} {
+        set input [$region findITerm A]
+        set pad_net [$input getNet]
+        set pad_inst ""
+        foreach iterm [$pad_net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set pad_inst [$iterm getInst]
+          }
+        }
+        set upper [[$pad_inst findITerm A] getNet]
+        $upper setDoNotTouch 0
+        $pad_net setDoNotTouch 0
+        $pad_inst setDoNotTouch 0
+        $input disconnect
+        [$pad_inst findITerm A] disconnect
+        [$pad_inst findITerm X] disconnect
+        odb::dbInst_destroy $pad_inst
+        odb::dbNet_destroy $pad_net
+        $input connect $upper
+      }
+    } elseif {$kind eq "feed"} {
+      set buffer [$block findInst sram_clock_buffer_$name]
+      $buffer setDoNotTouch 0
+      set source [[[$block findInst $value] findITerm X] getNet]
+      [$block findInst $value] setDoNotTouch 0
+      set input [$buffer findITerm A]
+      [$input getNet] setDoNotTouch 0
+      $source setDoNotTouch 0
+      $input disconnect
+      $input connect $source
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match clk_core_* [$inst getName]] || [string match sram_clock_buffer_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+      [[$inst findITerm A] getNet] setDoNotTouch 1
+      [[$inst findITerm X] getNet] setDoNotTouch 1
+    }
+  }
+  puts "eco: clock plan applied"
+}
+
+# Mend in rounds: each round's rerouted nets can detour round the streets and need
+# buffers of their own in the next
+for {set round 0} {$round < $eco_rounds} {incr round} {
+  set setup_slack [sta::worst_slack -max]
+  set hold_slack [sta::worst_slack -min]
+  set missed [limit_misses $round]
+  puts [format "eco: round %d, setup slack %.3f ns, hold slack %.3f ns, limits %s" $round $setup_slack $hold_slack \
+    [expr {$missed ? "missed" : "met"}]]
+  if {$round == 0} {
+    plain_timing
+    report_clock_latency
+    report_sram_offsets
+    aimed_timing
+  }
+  if {$hold_slack >= 0 && !$missed && ($round > 0 || [llength $plan] == 0)
+      && ($round > 0 || $setup_slack >= 0 || $setup_slack < -$eco_setup_reach)} {
+    puts "eco: nothing to mend"
+    break
+  }
+
+  set before [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      dict set before [$net getName] [net_shape $net]
+    }
+  }
+
+  # Apply the clock plan in the first round
+  global_route -start_incremental
+  if {$round == 0 && [llength $plan] > 0} {
+    apply_clock_plan $plan
+  }
+
+  # Hold every placed cell but the new pads; only new and resized cells may move
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match *_eco_pad_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+
+  # Repair limits in every round, setup only in the first and within reach
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_wire_length $max_wire_length
+  if {$round == 0 && $setup_slack < 0 && $setup_slack >= -$eco_setup_reach} {
+    repair_timing -setup -setup_margin 0
+  }
+  if {[sta::worst_slack -min] < 0} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+  foreach inst $held {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  connect_supplies
+
+  # Drop the wires of every net whose pins changed or moved
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_shape $net]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
+    }
+  }
+  puts "eco: round $round, $touched nets rerouted"
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -output_drc $build_dir/reports/eco_$round.drc.rpt
+  check_antennas
+  extract_corners
+}
+puts [format "eco: final setup slack %.3f ns, hold slack %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
+plain_timing
+puts [format "eco: final setup slack %.3f ns, hold slack %.3f ns, timed plainly" [sta::worst_slack -max] [sta::worst_slack -min]]
+report_clock_latency
+report_sram_offsets
+aimed_timing
+
+write_stage eco
