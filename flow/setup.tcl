@@ -206,7 +206,7 @@ proc clock_buffer {name cell x y input} {
   if {$input ne ""} {
     [$inst findITerm A] connect $input
   }
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
   lappend ::hand_insts $inst
