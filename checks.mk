@@ -6,11 +6,13 @@ CHECKS_DIR   = build/checks
 CHECK_BAD    = $(CHECKS_DIR)/bad
 LAYOUT_BUILD = build/amakihi_cfb
 
-# The layout after the tree: the last of these stages that exists, with its SPEF if the flow wrote one
-CHECK_STAGES ?= final eco detail_route cts
-CHECK_STAGE  ?= $(firstword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard $(LAYOUT_BUILD)/$(stage).def),$(stage))) cts)
+# The routed layout after the ECO, with the SPEF that the flow extracted for each corner.
+# Fill changes no wire, so the ECO's layout stands for the final one. The typical corner has no extraction of
+# its own and is timed with the slow one's.
+CHECK_STAGE  ?= eco
 CHECK_DEF    ?= $(LAYOUT_BUILD)/$(CHECK_STAGE).def
-CHECK_SPEF   ?= $(wildcard $(LAYOUT_BUILD)/$(CHECK_STAGE).spef)
+CHECK_SPEF_SS ?= $(LAYOUT_BUILD)/$(CHECK_STAGE)_ss.spef
+CHECK_SPEF_FF ?= $(LAYOUT_BUILD)/$(CHECK_STAGE)_ff.spef
 CHECK_CORNERS = ss tt ff
 
 # The placed and the routed layout for the outline
@@ -54,10 +56,12 @@ checks checks_bad:
 check_clock_schedule:
 	@mkdir -p $(CHECKS_DIR)
 	cp $(CHECK_DEF) $(CHECKS_DIR)/schedule.def
-	$(if $(CHECK_SPEF),cp $(CHECK_SPEF) $(CHECKS_DIR)/schedule.spef,rm -f $(CHECKS_DIR)/schedule.spef)
+	cp $(CHECK_SPEF_SS) $(CHECKS_DIR)/schedule_ss.spef
+	cp $(CHECK_SPEF_FF) $(CHECKS_DIR)/schedule_ff.spef
 	@status=0; \
 	for corner in $(CHECK_CORNERS); do \
-	  env $(CHECK_ENV) LAYOUT_DEF=$(CHECKS_DIR)/schedule.def LAYOUT_SPEF=$(if $(CHECK_SPEF),$(CHECKS_DIR)/schedule.spef) CHECK_CORNER=$$corner \
+	  spef=$(CHECKS_DIR)/schedule_$$(if [ $$corner = ff ]; then echo ff; else echo ss; fi).spef; \
+	  env $(CHECK_ENV) LAYOUT_DEF=$(CHECKS_DIR)/schedule.def LAYOUT_SPEF=$$spef CHECK_CORNER=$$corner \
 	    $(CHECK_OPENROAD) -exit scripts/check_clock_schedule.tcl > $(CHECKS_DIR)/clock_schedule_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(checking|parasitics|PASS|FAIL|sram_read|bank|[0-6] |clk_|check_clock)' $(CHECKS_DIR)/clock_schedule_$$corner.log \
 	    || { echo "FAIL $$corner: no report, see $(CHECKS_DIR)/clock_schedule_$$corner.log"; status=1; }; \

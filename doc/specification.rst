@@ -515,10 +515,21 @@ Clocking
 --------
 
 clk_core enters at the north edge, in the gap of the north macro row. Its
-trunk runs down the gap to the middle of the logic band, about 1,530 um, and
-then along the band, about 1,115 um to the west and 1,935 um to the east. A
-branch runs up or down each street into the pair channels. Trunk and branches
-use clkbuf_16 on met3 and met4 at double width and spacing.
+trunk of two clkbuf_16 runs down the gap to the centre of the logic band,
+about 1,890 um. From there legs with equal buffer counts spread to 40 regions.
+Regions, branches and leaves are found by halving the sink positions: a leaf
+clkbuf_8 drives up to 20 sinks within 100 um, a branch clkbuf_16 up to 10
+leaves within 300 um, and a region clkbuf_16 up to 8 branches within 800 um.
+Nets between clock buffers use met3 and met4 at double width and spacing.
+Each bank's two SRAMs get their own clkbuf_8, fed from the point of the tree
+that gives the ``sram_read`` offset. The tree is balanced in the sign-off
+timer, first on placement estimates and again on the extracted routed wires,
+where the ECO pads early regions and moves the SRAM feeds.
+
+The plan's trunk along the band, with a branch up or down each street, was
+replaced by this star of regions, because the router's tree builder alone gave
+4.8 to 5.0 ns of insertion at ss and the star reaches every region through the
+same number of buffers.
 
 .. list-table:: clk_core insertion at ss
    :header-rows: 1
@@ -572,7 +583,7 @@ slack and takes from hold slack, as in the "FPGA时序约束" note (sections 时
        see, keeps at least 0.3 ns of the model's 1.0 ns after the next rising
        edge (estimate).
      - 0.3 ns before the bank's capture registers
-     - not yet measured
+     - 0.22 to 0.36 ns at ss (run route-5)
 
 Every offset is met within 150 ps in the routed tree at ss. Each bank's
 capture registers are clocked at most 0.7 ns after its SRAMs' clk0 at ss and

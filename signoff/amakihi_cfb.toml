@@ -189,18 +189,18 @@ scheme = "qualified"
 from = ["u_pickup.u_writer.memory", "u_cavity_in.memory", "u_drive_out.memory"]
 reason = "FIFO words, read only from entries that the synchronised write pointer shows as written, at least two receiving edges after the write"
 
-# Pointers cleared by the other side's reset
+# Stop handshake, back from the readers
 [[crossing]]
-scheme = "other"
-from = ["u_core_reset.second_stage"]
-to = ["u_pickup.u_writer.u_write_pointer.gray", "u_cavity_in.u_write_pointer.gray", "u_pickup.u_dropped_counter.count", "u_pickup.u_error_counter.count"]
-reason = "the core reset clears the pointers and counts that only the core side samples, and the pointers hold still while the crossing is stopped, so the release meets no change but one Gray bit of a count at most"
+scheme = "synchroniser"
+from = ["u_pickup.u_reader.u_control.writer_echo", "u_drive_out.u_reader_control.writer_echo"]
+reason = "single flags by which a reader shows its writer that it has stopped following the write pointer, each through a two-flop synchroniser"
 
+# Core reset into the clk_bx event counts
 [[crossing]]
-scheme = "other"
-from = ["u_cav_reset.second_stage"]
-to = ["u_drive_out.u_write_pointer.gray"]
-reason = "the cavity reset clears the drive write pointer that only the cavity side samples, and the pointer holds still while the crossing is stopped, so the release meets no change"
+scheme = "reset"
+from = ["u_core_reset.second_stage"]
+modes = ["func"]
+reason = "the core reset clears the pickup side's event counts through a reset synchroniser of clk_bx, which releases them on a clk_bx edge"
 
 # Coverage exclusions
 [[coverage.exclude]]
@@ -212,3 +212,9 @@ reason = "the command port holds a slot request until it is taken, so no request
 module = "cfb_crossing_*_control"
 text = ["default: state_next"]
 reason = "the state register holds only the listed codes, so no input reaches the default item"
+
+# Header bits that the interface defines as zero
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[16]", "cmd_data[17]", "cmd_data[18]", "cmd_data[19]", "cmd_data[20]", "cmd_data[21]", "cmd_data[22]", "cmd_data[23]", "cmd_data[24]", "cmd_data[25]", "cmd_data[26]", "cmd_data[27]"]
+reason = "bits 27:16 of a command header are zero by the interface, and the command port does not read them"

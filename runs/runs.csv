@@ -1,0 +1,7 @@
+run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,timer,note
+synth-1,62f3e95,synthesis,-4.399,-1489.6,,,,4795530,synthesis (ideal clocks; fan-out wires; before repair),72410 cells; 15043 registers; area includes the 14 SRAMs
+place-1,62f3e95,detail_place,-0.548,-8.78,,,,5038000,OpenROAD (ideal clocks; placement parasitics; no repair),54.13% of the core; worst at bank 6 write data enable
+route-1,working tree before dab5d2f,eco,-5.606,-8083,0.137,0,0,,sign-off slack check,tree builder; clk_core 4.82-4.87 ns; scan_en into clk_bx/clk_cav chains
+route-2,working tree before dab5d2f,eco,0.118,0,0.008,0,0,,sign-off slack check,hand-built tree; hold buffers 1.88%
+route-4,working tree before dab5d2f,eco,-0.373,-45.0,0.040,0,0,,sign-off slack check,tree tuned in the router's timer; bank 6 capture clocked early
+route-5,working tree before dab5d2f,eco,0.034,0,0.085,0,0,1011941,sign-off slack check,tree balanced in OpenROAD; hold buffers 0.85%; area is standard cells
