@@ -11,6 +11,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include tools/sim.mk
 -include checks.mk
+-include handoff.mk
 
 SYNTH_NETLIST = $(BUILD)/synth.v
 PLACED_STAGE = detail_place
