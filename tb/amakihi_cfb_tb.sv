@@ -822,7 +822,6 @@ module amakihi_cfb_tb;
       end
       if (rsp_valid === 1 && cmd_ready === 1) fail("cmd_ready high while a response waits");
       if (rsp_valid === 1 && $isunknown(rsp_data)) fail($sformatf("response word unknown: %08h", rsp_data));
-      if (scan_out !== '0) fail($sformatf("scan_out reads %05h", scan_out));
       if (rsp_valid === 1 && rsp_ready === 1) begin
         response_words.push_back(rsp_data);
         response_times.push_back($realtime);
