@@ -605,9 +605,10 @@ synchronisers and holds every SRAM deselected, so the SRAMs are not tested by
 the chains. Shift runs at 25 MHz (40.0 ns on every clock), and the longest
 chain loads in 60 us.
 
-The tester changes ``scan_en`` only while clk_bx and clk_cav are stopped.
-In the functional mode the port is timed against clk_core for the sixteen
-core chains, and its paths into the clk_bx and clk_cav chains are cut.
+The tester changes ``scan_en`` only while every clock is stopped, so the
+functional mode holds it at 0 and the shift mode at 1, and its own paths are
+timed in neither mode. Timed from the north edge into the clk_bx and clk_cav
+chains it would be a crossing that no 9.6 ns bound can cover.
 
 Power
 -----

@@ -19,11 +19,12 @@ if {[info exists all_corners] && $all_corners} {
 }
 
 # Read the constraints of the functional mode
-# scan_en is static in that mode. The SDC bounds its way into the clk_bx and clk_cav chains by the
-# crossing limit, which counts the whole clk_core tree ahead of the port and cannot be met, so the flow
-# leaves the setup of those paths to the shift mode and still repairs their hold.
+# The SDC holds scan_en at 0. Free it again, so that the shift paths along the chains get hold repair,
+# and leave the setup of its way into the clk_bx and clk_cav chains to the shift mode, since from the
+# north edge it cannot meet the crossing bound.
 proc read_constraints {} {
   read_sdc $::sdc_file
+  unset_case_analysis [get_ports $::scan_enable]
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_false_path -setup -from [get_ports $::scan_enable] -to [get_clocks {clk_bx clk_cav}]
   }
