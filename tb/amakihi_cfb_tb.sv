@@ -1595,7 +1595,7 @@ module amakihi_cfb_tb;
     beam_mode = mode;
   endtask
 
-  logic [31:0] last_processed;
+  logic [31:0] last_processed = 0;
 
   // Each reset alone while clk_bx at 60 MHz keeps the pickup crossing full
   task automatic test_reset_full();
