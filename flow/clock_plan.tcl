@@ -34,13 +34,15 @@ proc net_driver {net} {
   return ""
 }
 
-# Pads standing ahead of a region buffer
+# Pads standing ahead of a region buffer that can come off. A pad whose output also
+# feeds an SRAM buffer stays, and so do the pads above it.
 proc pad_count {region} {
   set count 0
   set inst [[ord::get_db_block] findInst $region]
   while {1} {
-    set driver [net_driver [[$inst findITerm A] getNet]]
-    if {$driver eq "" || ![string match ${region}_pad_* [$driver getName]]} {
+    set net [[$inst findITerm A] getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match ${region}_pad_* [$driver getName]] || [llength [$net getITerms]] > 2} {
       return $count
     }
     incr count
@@ -90,20 +92,25 @@ foreach inst [$block getInsts] {
 }
 set pad_delay [expr {[llength $pad_delays] ? [tcl::mathop::+ {*}$pad_delays] / [llength $pad_delays] : $clock_pad_delay}]
 
-# Pad every region up to the latest, or take pads off where the latest is alone
+# Aim every region at the earliest time that the latest can reach with all its pads taken
+# off, and pad or unpad each towards it. Counts round down from 0.35 of a pad over, so a
+# region overshoots the aim by a third of a pad at most.
 set plan [open $build_dir/clock_plan.txt w]
 set pads [dict create]
 if {[dict size $latest] > 0} {
-  set times [lsort -real [dict values $latest]]
-  set target [lindex $times [expr {min([llength $times] - 1, int([llength $times] * $clock_plan_quantile))}]]
+  set target 0.0
   dict for {region time} $latest {
-    set count [expr {int(round(($target - $time) / $pad_delay))}]
+    set target [expr {max($target, $time - [pad_count $region] * $pad_delay)}]
+  }
+  dict for {region time} $latest {
+    set count [expr {int(floor(($target - $time) / $pad_delay + 0.35))}]
     set count [expr {max($count, -[pad_count $region])}]
     if {$count != 0} {
       puts $plan "pad $region $count"
       dict set pads $region $count
     }
   }
+  set times [lsort -real [dict values $latest]]
   puts [format "clock_plan: regions' latest leaves %.3f to %.3f ns at ss, aimed at %.3f, pads of %.3f ns" \
     [lindex $times 0] [lindex $times end] $target $pad_delay]
 }
@@ -135,7 +142,8 @@ foreach inst [$block getInsts] {
   set best_error [expr {abs([planned_arrival $source] + $delay - $target)}]
   foreach candidate [$block getInsts] {
     set output [$candidate findITerm X]
-    if {![string match clk_core_* [$candidate getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+    if {![string match clk_core_* [$candidate getName]] || [string match *_pad_* [$candidate getName]]
+        || $output eq "NULL" || [$output getNet] eq "NULL"} {
       continue
     }
     set distance 1e12

@@ -34,46 +34,103 @@ foreach inst [$block getInsts] {
   dict set leaf_regions [$inst getName] [$region getName]
 }
 
-# Delay the early regions by whole buffers ahead of their region buffer, so that
-# every region's latest leaf meets the latest of all
-set pad_count 0
-for {set round 0} {$round < $clock_pad_rounds && [dict size $leaf_regions] > 0} {incr round} {
-  estimate_parasitics -placement
+# Latest leaf of each region
+proc region_latest {} {
   set latest [dict create]
-  dict for {leaf region} $leaf_regions {
+  dict for {leaf region} $::leaf_regions {
     set time [arrival $leaf/X late]
     if {![dict exists $latest $region] || $time > [dict get $latest $region]} {
       dict set latest $region $time
     }
   }
-  set target [tcl::mathfunc::max {*}[dict values $latest]]
-  set padded 0
+  return $latest
+}
+
+# Pads standing ahead of a region buffer, nearest first
+proc region_pads {region_inst} {
+  set pads {}
+  set inst $region_inst
+  while {1} {
+    set driver [net_driver [[$inst findITerm A] getNet]]
+    if {$driver eq "" || ![string match [$region_inst getName]_pad_* [$driver getName]]} {
+      return $pads
+    }
+    lappend pads $driver
+    set inst $driver
+  }
+}
+
+# Delay the early regions by whole buffers ahead of their region buffer, so that every
+# region's latest leaf meets the latest region as built. The target stays where it was
+# first measured, and pads come off where a region overshoots it: a target taken anew
+# each round chases the overshoot of the round before.
+estimate_parasitics -placement
+set latest [region_latest]
+set target [tcl::mathfunc::max {*}[dict values $latest]]
+set pad_delay $clock_pad_delay
+set pad_count 0
+for {set round 0} {$round < $clock_pad_rounds && [dict size $latest] > 0} {incr round} {
+  set added 0
+  set removed 0
   dict for {region time} $latest {
     set region_inst [$block findInst $region]
-    for {set pad 0} {$pad < round(($target - $time) / $clock_pad_delay)} {incr pad} {
+    set pads [region_pads $region_inst]
+    set change [expr {max(-[llength $pads], int(round(($target - $time) / $pad_delay)))}]
+    for {set pad 0} {$pad < $change} {incr pad} {
       set input [$region_inst findITerm A]
       set net [$input getNet]
       $input disconnect
       lassign [$region_inst getLocation] x y
       $input connect [clock_buffer ${region}_pad_[incr pad_count] $clock_pad_cell $x $y $net]
-      incr padded
+      incr added
+    }
+    for {set pad 0} {$pad > $change} {incr pad -1} {
+      set input [$region_inst findITerm A]
+      set pad_net [$input getNet]
+      set pad_inst [lindex $pads [expr {-$pad}]]
+      set upper [[$pad_inst findITerm A] getNet]
+      $input disconnect
+      [$pad_inst findITerm A] disconnect
+      [$pad_inst findITerm X] disconnect
+      odb::dbInst_destroy $pad_inst
+      odb::dbNet_destroy $pad_net
+      $input connect $upper
+      incr removed
     }
   }
+  if {$added + $removed == 0} {
+    break
+  }
   detailed_placement
-  puts [format "clock_tune: pad round %d, latest leaf %.3f ns at ss, regions from %.3f, %d pad buffers added" \
-    $round $target [tcl::mathfunc::min {*}[dict values $latest]] $padded]
+  estimate_parasitics -placement
+  set latest [region_latest]
+  set delays {}
+  foreach inst [$block getInsts] {
+    if {[string match clk_core_region_*_pad_* [$inst getName]]} {
+      lappend delays [expr {[arrival [$inst getName]/X late] - [arrival [$inst getName]/A late]}]
+    }
+  }
+  if {[llength $delays] > 0} {
+    set pad_delay [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+  }
+  puts [format "clock_tune: pad round %d, %d pads added, %d removed, regions' latest leaves %.3f to %.3f ns at ss (aim %.3f), pads of %.3f ns" \
+    $round $added $removed [tcl::mathfunc::min {*}[dict values $latest]] [tcl::mathfunc::max {*}[dict values $latest]] $target $pad_delay]
 }
-foreach net $hand_nets {
-  assign_ndr -ndr $clock_ndr -net [$net getName]
+foreach inst [$block getInsts] {
+  if {[string match clk_core_region_*_pad_* [$inst getName]]} {
+    assign_ndr -ndr $clock_ndr -net [[[$inst findITerm X] getNet] getName]
+  }
 }
 
-# The clk_core buffers that may feed an SRAM buffer
+# The clk_core buffers that may feed an SRAM buffer. Pads are left out, so that the
+# routed plan can still take any of them off.
 set candidates {}
 foreach inst [$block getInsts] {
   set output [$inst findITerm X]
-  if {[[$inst getMaster] getName] in [concat $clock_cells $clock_leaf_cell $clock_pad_cell] && $output ne "NULL"
+  if {[[$inst getMaster] getName] in [concat $clock_cells $clock_leaf_cell] && $output ne "NULL"
       && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"
-      && ![string match sram_clock_buffer_* [$inst getName]] && [clock_source [$inst findITerm A]] eq "clk_core"} {
+      && ![string match sram_clock_buffer_* [$inst getName]] && ![string match *_pad_* [$inst getName]]
+      && [clock_source [$inst findITerm A]] eq "clk_core"} {
     lappend candidates $inst
   }
 }

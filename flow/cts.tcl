@@ -113,6 +113,20 @@ if {$hand_tree} {
   set center_net [trunk_segment $port_net $pin_x $top_y $center_x $band_middle \
     [expr {int(ceil($trunk_length / $trunk_step))}]]
 
+  # Fork the trunk at the centre, so that no net there drives more than a few leg buffers.
+  # One net driving every leg start had a slew of 0.8 ns at ss, which slowed its driver
+  # and every first leg buffer by about 0.4 ns each.
+  set by_angle [lsort -real -index 0 [lmap region $regions {
+    lassign [centroid $region] x y
+    list [expr {atan2($y - $band_middle, $x - $center_x)}] $region
+  }]]
+  set fork_count [expr {int(ceil([llength $regions] / double($clock_fork_loads)))}]
+  set fork_size [expr {int(ceil([llength $regions] / double($fork_count)))}]
+  set fork_nets {}
+  for {set fork 0} {$fork < $fork_count} {incr fork} {
+    lappend fork_nets [clock_buffer clk_core_trunk_fork_$fork $trunk_cell $center_x $band_middle $center_net]
+  }
+
   # Give every leg from the centre to a region the same number of buffers, so that
   # the legs differ only in wire
   set longest 0.0
@@ -120,11 +134,15 @@ if {$hand_tree} {
     lassign [centroid $region] x y
     set longest [expr {max($longest, (abs($x - $center_x) + abs($y - $band_middle)) / double($dbu))}]
   }
-  set leg_count [expr {max(1, int(ceil($longest / $trunk_step)))}]
+  set leg_count [expr {max(1, int(ceil($longest / $leg_step)))}]
   set counts [dict create region 0 branch 0 leaf 0]
-  foreach region $regions {
+  set leg 0
+  foreach item $by_angle {
+    set region [lindex $item 1]
+    set fork_net [lindex $fork_nets [expr {$leg / $fork_size}]]
+    incr leg
     lassign [centroid $region] x y
-    set leg_net [trunk_segment $center_net $center_x $band_middle $x $y $leg_count]
+    set leg_net [trunk_segment $fork_net $center_x $band_middle $x $y $leg_count]
     set region_net [clock_buffer clk_core_region_[dict get $counts region] $trunk_cell $x $y $leg_net]
     dict incr counts region
     foreach branch $region {
@@ -141,8 +159,8 @@ if {$hand_tree} {
       }
     }
   }
-  puts [format "cts: clk_core by hand, trunk %.0f um, %d regions on legs of %d buffers (longest %.0f um), %d branches, %d leaves" \
-    $trunk_length [llength $regions] $leg_count $longest [dict get $counts branch] [dict get $counts leaf]]
+  puts [format "cts: clk_core by hand, trunk %.0f um, %d forks, %d regions on legs of %d buffers (longest %.0f um), %d branches, %d leaves" \
+    $trunk_length $fork_count [llength $regions] $leg_count $longest [dict get $counts branch] [dict get $counts leaf]]
 
 } else {
   lappend tree_nets [[[$block findBTerm clk_core] getNet] getName]

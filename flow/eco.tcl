@@ -135,6 +135,69 @@ proc apply_clock_plan {plan} {
   puts "eco: clock plan applied"
 }
 
+# Feed again each SRAM buffer whose bank is off the offset by more than half the tolerance,
+# timed on this stage's own extraction. A feed that the plan moves also changes the load of
+# the nets it leaves and joins, which the plan cannot see, and missed by up to 0.14 ns.
+proc sram_refeeds {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  plain_timing
+  set edits {}
+  dict for {bank pins} [bank_captures] {
+    set buffer [$block findInst sram_clock_buffer_$bank]
+    set clock ""
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "clk0"} {
+        set clock "[[$iterm getInst] getName]/clk0"
+      }
+    }
+    set source ""
+    foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [$iterm getInst]
+      }
+    }
+    set mean [capture_arrival $pins late]
+    set offset [expr {$mean - [arrival $clock late]}]
+    if {abs($offset - $::sram_offset) <= $::sram_offset_tolerance / 2} {
+      continue
+    }
+    set delay [expr {[arrival $clock late] - [arrival [$source getName]/X late]}]
+    lassign [$buffer getLocation] here_x here_y
+    set best ""
+    set best_error [expr {abs($offset - $::sram_offset) - 0.02}]
+    foreach candidate [$block getInsts] {
+      set name [$candidate getName]
+      set output [$candidate findITerm X]
+      if {![string match clk_core_* $name] || [string match *_pad_* $name] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set distance 1e12
+      foreach iterm [[$output getNet] getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {min($distance, abs($x - $here_x) + abs($y - $here_y))}]
+      }
+      if {$distance / double($dbu) > $::sram_feed_reach} {
+        continue
+      }
+      set error [expr {abs($mean - [arrival $name/X late] - $delay - $::sram_offset)}]
+      if {$error < $best_error} {
+        set best $name
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      puts [format "eco: bank %s offset %.3f ns, no nearer feed" $bank $offset]
+    } else {
+      puts [format "eco: bank %s offset %.3f ns, fed again from %s for about %.3f ns" $bank $offset $best \
+        [expr {$mean - [arrival $best/X late] - $delay}]]
+      lappend edits "feed $bank $best"
+    }
+  }
+  aimed_timing
+  return $edits
+}
+
 # Mend in rounds: each round's rerouted nets can detour round the streets and need
 # buffers of their own in the next
 for {set round 0} {$round < $eco_rounds} {incr round} {
@@ -149,7 +212,11 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     report_sram_offsets
     aimed_timing
   }
-  if {$hold_slack >= 0 && !$missed && ($round > 0 || [llength $plan] == 0)
+  set refeeds {}
+  if {$round == 1} {
+    set refeeds [sram_refeeds]
+  }
+  if {$hold_slack >= 0 && !$missed && ($round > 0 || [llength $plan] == 0) && [llength $refeeds] == 0
       && ($round > 0 || $setup_slack >= 0 || $setup_slack < -$eco_setup_reach)} {
     puts "eco: nothing to mend"
     break
@@ -162,10 +229,13 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     }
   }
 
-  # Apply the clock plan in the first round
+  # Apply the clock plan in the first round, and the new SRAM feeds in the second
   global_route -start_incremental
   if {$round == 0 && [llength $plan] > 0} {
     apply_clock_plan $plan
+  }
+  if {[llength $refeeds] > 0} {
+    apply_clock_plan $refeeds
   }
 
   # Hold every placed cell but the new pads; only new and resized cells may move

@@ -113,19 +113,21 @@ set timing_corners  [dict create ss $slow_lib ff $fast_lib]
 # whose branch and leaf buffers stand at the centres of their sinks.
 set hand_tree       [setting HAND_TREE 1]
 set trunk_cell      sky130_fd_sc_hd__clkbuf_16
-set trunk_step      1200.0
+# One trunk buffer at the pin drives the whole trunk to the forks, because a second one
+# halfway costs a whole stage at ss
+set trunk_step      2000.0
+set leg_step        1250.0
+set clock_fork_loads 8
 set clock_region_loads 8
-set clock_region_span 800.0
+set clock_region_span 500.0
 set clock_branch_loads 10
 set clock_branch_span 300.0
 set clock_leaf_sinks 20
 set clock_leaf_span 100.0
 set clock_leaf_cell sky130_fd_sc_hd__clkbuf_8
 set clock_pad_cell  sky130_fd_sc_hd__clkbuf_4
-set clock_pad_delay 0.18
+set clock_pad_delay 0.23
 set clock_pad_rounds 3
-# Routed regions are padded up to this share of the regions' latest leaves
-set clock_plan_quantile 0.9
 set clock_cells     {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew  0.3
