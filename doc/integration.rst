@@ -45,8 +45,8 @@ the port arcs of the timing models do not rest on it.
 Pins and placement
 ------------------
 
-The core is planned at 3,050 x 3,060 um. The outline is fixed at RTL freeze
-from the placed area, and the LEF carries the final size.
+The die is 3,059.86 x 3,062.28 um, with a core of 3,050 x 3,052 um, fixed at
+RTL freeze. The LEF carries this size.
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +91,7 @@ Clocks
    * - ``clk_core``
      - 104.0 MHz
      - the chip tree, north
-     - 3.5 ns planned at ss, at most 4.0 ns at every sink
+     - 3.83 ns at ss at the latest sink (run route-6), at most 4.0 ns
      - 0.6 ns among sinks without a scheduled offset
    * - ``clk_bx``
      - 40.079 MHz
@@ -179,29 +179,29 @@ clk_bx and bit 17 by clk_cav. Each clk_core chain holds at most 1,500
 flip-flops. Shift runs at 25 MHz on every clock (40.0 ns), with input and
 output delays of 10.0 ns on the scan ports.
 
-Hold ``scan_mode`` high for the whole test and use ``scan_en`` to shift. With
+Hold ``scan_mode`` high for the whole test and use ``scan_en`` to shift.
+Change ``scan_en`` only while every clock is stopped, because it is timed in
+neither mode. With
 ``scan_mode`` high the reset synchronisers are bypassed, so the reset pins
 act directly, and every SRAM is deselected, so the chains do not test the
 SRAMs. Keep ``scan_mode`` and ``scan_en`` low in normal operation. In the RTL
 ``scan_out`` is tied low, and the chains drive it only in the netlist.
 
-What is not yet verified
-------------------------
+What is verified and what is not
+--------------------------------
 
-The layout is not routed or signed off yet. No hand-off view exists yet, and
-every layout figure on this page is a planned budget, not a measurement. In
-particular these are still open:
+The block is not signed off. The README's table of targets against measured
+results gives each figure with the run and commit that made it, and
+signoff/pending lists every check that still fails. Check both before you take
+a view into the chip. In particular:
 
-* the clk_core insertion and skew in the routed tree, and the ``sram_read``
-  offset (not yet measured)
-* setup and hold at ss and ff with extracted parasitics, including the
-  port timing above
-* the SRAM read and input timing, which rest on a typical-only model and stay
-  estimates after sign-off
-* the static IR drop and the hold-buffer area
-* the cavity loop latency against 300 ns pin to pin, and the throughput, on
-  the netlist
-* the scan chains in a shift simulation
-
-Check the README's table of targets against measured results before you take
-a view into the chip.
+* the SRAM read and input paths rest on a typical-only model, so their slack
+  at ss and ff is an estimate, and the read data's hold after the next rising
+  edge, which no timing view has, rests on the clock schedule check alone
+* DRC and LVS treat the SRAMs as black boxes, and metal density was not
+  checked
+* the hand-off SDC sources the sign-off command's helper for
+  ``at_mean_arrival``, so you need that command, or an equivalent of the
+  helper, to read it
+* the LEF leaves a strip of about 4.9 um along the south edge without
+  obstructions

@@ -514,36 +514,53 @@ The south edge has no pins.
 Clocking
 --------
 
-clk_core enters at the north edge, in the gap of the north macro row. Its
-trunk of two clkbuf_16 runs down the gap to the centre of the logic band,
-about 1,890 um. From there legs with equal buffer counts spread to 40 regions.
-Regions, branches and leaves are found by halving the sink positions: a leaf
-clkbuf_8 drives up to 20 sinks within 100 um, a branch clkbuf_16 up to 10
-leaves within 300 um, and a region clkbuf_16 up to 8 branches within 800 um.
-Nets between clock buffers use met3 and met4 at double width and spacing.
-Each bank's two SRAMs get their own clkbuf_8, fed from the point of the tree
-that gives the ``sram_read`` offset. The tree is balanced in the sign-off
-timer, first on placement estimates and again on the extracted routed wires,
-where the ECO pads early regions and moves the SRAM feeds.
+clk_core enters at the north edge, in the gap of the north macro row. One
+clkbuf_16 at the pin drives the trunk down the gap to the centre of the logic
+band, about 1,890 um. There, fork buffers of up to 8 legs each start the legs,
+and each leg reaches its region through two clkbuf_16. Regions, branches and
+leaves are found by halving the sink positions: a leaf clkbuf_8 drives up to
+20 sinks within 100 um, a branch clkbuf_16 up to 10 leaves within 300 um, and
+a region clkbuf_16 up to 8 branches within 500 um. Nets between clock buffers
+use met3 and met4 at double width and spacing. Each bank's two SRAMs get their
+own clkbuf_8, fed from the point of the tree that gives the ``sram_read``
+offset.
+
+The tree is balanced in the sign-off timer. After the tree is built, early
+regions get clkbuf_4 pads, whose delay is measured, until each region reaches
+the latest one as built. After routing, the extracted tree is planned again to
+the lowest latest arrival that removing pads can reach, and the ECO applies
+the plan and re-chooses the feed of any bank more than 0.075 ns off its
+offset.
 
 The plan's trunk along the band, with a branch up or down each street, was
-replaced by this star of regions, because the router's tree builder alone gave
-4.8 to 5.0 ns of insertion at ss and the star reaches every region through the
-same number of buffers.
+replaced by this star of forks and legs, because the router's tree builder
+alone gave 4.8 to 5.0 ns of insertion at ss, and the star reaches every region
+through the same number of buffers.
 
-.. list-table:: clk_core insertion at ss
+.. list-table:: clk_core insertion at ss, worst sink
    :header-rows: 1
 
    * - Segment
      - Budget
+     - Measured (run route-6)
    * - pin to the band (trunk)
      - 1.2 ns
-   * - along the band
+     - 0.77 ns
+   * - fork and legs
      - 1.0 ns
-   * - branches and leaves
+     - 1.32 ns
+   * - pads
+     -
+     - 0.50 ns
+   * - regions, branches and leaves
      - 1.3 ns
+     - 1.21 ns
    * - total
-     - 3.5 ns, against the specification's cap of 4.0 ns at every sink
+     - 3.5 ns
+     - 3.83 ns, against the specification's cap of 4.0 ns at every sink
+
+The far corners set the total. The south-east corner lies about 4,100 um of
+wire from the pin, so a star of this shape leaves little room below 3.8 ns.
 
 The cap includes the SRAMs and every scheduled offset. It is shared with the
 converter and control blocks, which see clk_core at the same 4.0 ns, so no
