@@ -98,7 +98,7 @@ set_false_path -hold -from $reset_ports
 
 # Crossings
 # The three clocks have no fixed phase. These paths are bounded, not cut by the asynchronous clock groups of the FPGA
-# timing-closure note ("FPGA时序收敛与Vivado设计优化实践", section 跨时钟域问题), which would leave them untimed.
+# timing-closure note (section on clock domain crossing), which would leave them untimed.
 # Each passes a Gray pointer, a synchroniser, or a FIFO word that a synchronised pointer qualifies, so it gets one
 # clk_core period less margin and no hold check.
 

@@ -451,14 +451,16 @@ within one code of each other at the receiver, because no pointer changes
 faster than once every 19.2 ns. It also makes a FIFO word settle before its
 pointer can be seen, since that takes at least two periods of the receiving
 clock. Asynchronous clock groups and bounded crossing paths follow the
-"FPGA时序收敛与Vivado设计优化实践" note (sections 时序约束与基线约束方法论 and
-跨时钟域问题).
+note on FPGA timing closure and Vivado design optimisation in practice
+(sections on the timing constraint and baseline constraint method, and on
+clock domain crossing).
 
 Floorplan
 ---------
 
-The first outline is a core of 3,050 x 3,060 um (1.0:1). It is set at RTL
-freeze from 55% utilization of the placed area. An SRAM is
+The outline, fixed at RTL freeze, is a die of 3,059.86 x 3,062.28 um with a
+core of 3,049.80 x 3,051.84 um in whole rows (1.0:1), which the placed area of
+5.04 mm2 fills to 54.15% (run signoff-2). An SRAM is
 683.1 x 416.54 um. Each bank pair stacks two of them with their pin edges
 facing a 70 um channel, the upper one in R0 and the lower one in MX, which
 makes the pair 683.1 x 903.1 um. The pair's side pins face a 60 um street on
@@ -578,8 +580,8 @@ delay on every input.
 
 The scheduled skew starts with one offset and grows only from placed timing.
 Skew is the capture clock's arrival less the launch clock's. It adds to setup
-slack and takes from hold slack, as in the "FPGA时序约束" note (sections 时钟偏差,
-建立时间的裕量 and 保持时间的裕量).
+slack and takes from hold slack, as in the note on FPGA timing constraints
+(sections on clock skew, setup margin and hold margin).
 
 .. list-table:: Clock schedule
    :header-rows: 1
