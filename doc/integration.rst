@@ -190,9 +190,9 @@ SRAMs. Keep ``scan_mode`` and ``scan_en`` low in normal operation. In the RTL
 What is verified and what is not
 --------------------------------
 
-The block is not signed off. The README's table of targets against measured
+The block is signed off (run signoff-2, SIGNOFF PASS). The README's table of targets against measured
 results gives each figure with the run and commit that made it, and
-signoff/pending lists every check that still fails. Check both before you take
+signoff/pending lists every check that fails (none at signoff-2). Check both before you take
 a view into the chip. In particular:
 
 * the SRAM read and input paths rest on a typical-only model, so their slack

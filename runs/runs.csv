@@ -7,3 +7,4 @@ route-4,working tree before dab5d2f,eco,-0.373,-45.0,0.040,0,0,,sign-off slack c
 route-5,working tree before dab5d2f,eco,0.034,0,0.085,0,0,1011941,sign-off slack check,tree balanced in OpenROAD; hold buffers 0.85%; area is standard cells
 signoff-1,b39c689,final,-0.037,,0.042,0,0,1011850,sign-off (whole run),SIGNOFF FAIL: gatesim power ir slack constrained; DRC and LVS pass; clk_core insertion 4.837 ns by the own check
 route-6,working tree on 37343c9 (committed as e9194b4),eco,0.292,0,0.071,0,0,,sign-off slack check,forks at the centre; measured pads; clk_core insertion 3.832 ns; hold buffers 0.402%
+signoff-2,f84c044,final,0.292,0,0.071,0,0,1012120,sign-off (whole run),SIGNOFF PASS: 28 passed; own checks 6 of 6; clk_core insertion 3.832 ns; power 288.9 mW
