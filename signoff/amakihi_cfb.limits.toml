@@ -102,3 +102,9 @@ max = 300
 figure = "cavity_multiplies_per_sample"
 value = "bench_cavity_cycles * bench_multipliers"
 max = 80
+
+# Outline, fixed at RTL freeze: 55% utilization of the placed cells and SRAMs (5.04 mm2),
+# rounded up to whole bank-pair slots and routing tiles, near square
+[[goal]]
+figure = "die_area_um2"
+max = 9371000
