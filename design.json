@@ -95,7 +95,9 @@
       "+test=sequence",
       "+test=apply",
       "+test=memory",
-      "+test=commands"
+      "+test=commands",
+      "+test=reset_release",
+      "+test=slow_core"
     ]
   },
   "spec": "doc/specification.rst",

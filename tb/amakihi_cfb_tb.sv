@@ -305,8 +305,11 @@ module amakihi_cfb_tb;
   capture_record_t last_captures[$];
   int bx_lost_allowed;
 
+  realtime bx_edge_time;
+
   always @(posedge clk_bx) begin
     capture_record_t record;
+    bx_edge_time = $realtime;
     record.at = $realtime;
     record.valid = (pu_valid === 1);
     record.accounted = accounted_track.now_low;
@@ -324,6 +327,9 @@ module amakihi_cfb_tb;
 
   // Pickup capture and the bunch model
   int bx_edges;
+  realtime error_times[$];
+  int watch_slot;
+  int watch_pins[4];
   bit restart_error;
   longint valid_presented;
   realtime last_turn_time;
@@ -532,12 +538,17 @@ module amakihi_cfb_tb;
     receiver.step(number, error, accept, turn);
     phase = core_phase($realtime);
     if (error) begin
+      error_times.push_back($realtime);
+      if (error_times.size() > 64) void'(error_times.pop_front());
       restart_error = 0;
       if (bx_edges < 3 || phase == CORE_OFF) sequence_track.add($realtime, 0, 1);
       else sequence_track.add($realtime, 1, 1);
     end else if (was_out && number == 0 && restart_error && since_error >= 27 && since_error <= 37) begin
       undecided($sformatf("slot 0 %0d cycles after the pickup reset release", since_error));
     end
+    if (valid && number == watch_slot)
+      watch_pins = '{int'($signed(pu_diff_a)), int'(pu_sum_a), int'($signed(pu_diff_b)), int'(pu_sum_b)};
+
     // The reset synchroniser holds the pickup side in reset over the first two edges, so nothing is counted
     if (bx_edges < 2) return;
     if (!accept) begin
@@ -2215,6 +2226,264 @@ module amakihi_cfb_tb;
     final_checks(1);
   endtask
 
+  // Core reset in mid-turn: the pickup counts around its release, and the filter taps after it
+  task automatic test_reset_release();
+    time_limit = 300000.0;
+    short_turns();
+    beam_mode = BEAM_FULL;
+    cavity_on = 0;
+    bring_up(600);
+    load_coefficients("tests/cases/coefficients_base.mem");
+    apply_coefficients();
+    wait_turn(2);
+    count_clear_release();
+    wait_clear();
+    wait_turn(source_turn + 1);
+    count_clear_pulse();
+    wait_clear();
+    filter_after_reset();
+    drain(4000.0);
+    final_checks(0);
+  endtask
+
+  // Sequence errors captured from one time and before another
+  function automatic int errors_since(realtime since, realtime limit);
+    int count;
+    count = 0;
+    foreach (error_times[n]) if (error_times[n] >= since && error_times[n] < limit) count++;
+    return count;
+  endfunction
+
+  // The pickup side sees the core's release through its own two-stage synchroniser, so a sequence error captured
+  // before the second clk_bx edge after the core's own release is not counted, and one captured from it on is.
+  // A slot number repeated across the release makes every capture an error.
+  task automatic count_clear_release();
+    realtime released;
+    realtime counted_from;
+    realtime distance;
+    logic [31:0] errors;
+    int counted;
+    int uncounted;
+    wait_position(60);
+    assert_core_reset();
+    #(600.0);
+    repeat (16) script.push_back({15'h0, 1'b0, 16'd77});
+
+    // Release after a clk_core edge whose second successor, the core's own release, lies 2 ns or more from every
+    // clk_bx edge
+    do begin
+      @(posedge clk_core);
+      distance = $realtime + 2 * core_period - bx_edge_time;
+      distance = distance - bx_period * $floor(distance / bx_period);
+    end while (distance < 2.0 || distance > bx_period - 2.0);
+    #(0.5);
+    release_core_reset();
+    released = $realtime;
+    repeat (2) @(posedge clk_core);
+    repeat (2) @(posedge clk_bx);
+    counted_from = $realtime;
+    while (script.size() > 0) @(posedge clk_bx);
+    #(1000.0);
+
+    // Count the errors on either side of the second clk_bx edge
+    read_register(ADDR_SEQUENCE_ERRORS, errors);
+    counted = errors_since(counted_from, $realtime);
+    uncounted = errors_since(released, counted_from);
+    $display("%0.3f ns: %0d sequence errors captured after the rst_core_n release and before the second clk_bx edge after the core's release at %0.3f ns, %0d from it on, SEQUENCE_ERRORS reads %0d",
+             $realtime, uncounted, counted_from, counted, errors);
+    if (uncounted == 0) fail("no sequence error captured between the rst_core_n release and the second clk_bx edge after the core's release");
+    if (errors !== counted)
+      fail($sformatf("SEQUENCE_ERRORS reads %0d after the rst_core_n release, expected the %0d errors captured from the second clk_bx edge after the core's release on",
+                     errors, counted));
+  endtask
+
+  // A core reset pulse that starts and ends between two clk_bx edges clears the pickup counts at once, so that
+  // no count from before the pulse reaches the core after it. The count left must not be a multiple of sixteen.
+  task automatic count_clear_pulse();
+    realtime counted_from;
+    logic [31:0] errors;
+    int counted;
+    wait_position(40);
+    read_register(ADDR_SEQUENCE_ERRORS, errors);
+    if (errors[3:0] == 4'h0) begin
+      script.push_back({15'h0, 1'b0, 16'd77});
+      #(1000.0);
+      read_register(ADDR_SEQUENCE_ERRORS, errors);
+    end
+    $display("%0.3f ns: SEQUENCE_ERRORS reads %0d before a short rst_core_n pulse", $realtime, errors);
+    if (errors[3:0] == 4'h0) undecided("sequence error count a multiple of sixteen before the rst_core_n pulse");
+
+    // Pulse 1 ns after a clk_bx edge whose next clk_core edge comes 2 to 4 ns after it, so that the core's own
+    // reset ends well before the next clk_bx edge
+    do @(posedge clk_bx);
+    while (!(core_edge_time + core_period - $realtime > 2.0 && core_edge_time + core_period - $realtime < 4.0));
+    #(1.0);
+    assert_core_reset();
+    #(0.5);
+    release_core_reset();
+    repeat (2) @(posedge clk_bx);
+    counted_from = $realtime;
+    #(1000.0);
+    read_register(ADDR_SEQUENCE_ERRORS, errors);
+    counted = errors_since(counted_from, $realtime);
+    $display("%0.3f ns: SEQUENCE_ERRORS reads %0d after the rst_core_n pulse, %0d errors captured since", $realtime,
+             errors, counted);
+    if (errors !== counted)
+      fail($sformatf("SEQUENCE_ERRORS reads %0d after a 0.5 ns rst_core_n pulse, expected the %0d errors captured since",
+                     errors, counted));
+  endtask
+
+  // After a core reset the active filter taps are zero until an apply switches them. A CANCEL that lands after the
+  // marked entry has passed the pickup combination and before it reaches the turn filter switches the tilt group
+  // alone, and the turn sums then show the taps that the reset left. Each turn moves the CANCEL one clk_core cycle
+  // later, until the tilt group switches.
+  localparam int CANCEL_START = 6;
+
+  task automatic filter_after_reset();
+    logic [3:0] status;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] sum;
+    int slot;
+    int weight;
+    int ahead;
+    longint at;
+    realtime applied;
+    realtime capture;
+    int history [3];
+    int old_sample;
+    int new_sample;
+    int stored;
+    int old_sum;
+    int new_sum;
+    bit tilt_switched;
+    string outcome;
+    slot = 5;
+    weight = 12288;
+    beam_mode = BEAM_SINGLE;
+    beam_slot = slot;
+    watch_slot = slot;
+    wait_position(200);
+    write_weight(slot, weight, 0);
+    write_coefficient(ADDR_TILT_GAIN_A, 32'h0000_4000);
+    write_coefficient(ADDR_TILT_GAIN_B, 32'h0000_1000);
+    for (int k = 0; k < 4; k++) write_coefficient(ADDR_FIR_TAP + k, 32'h0000_2000 >> k);
+    tilt_switched = 0;
+    for (int trial = 0; trial < 10 && !tilt_switched; trial++) begin
+      wait_position(200);
+      history = '{model.history_1[slot], model.history_2[slot], model.history_3[slot]};
+      command(OP_APPLY, 0, '0, status, low, high);
+      if (status !== STATUS_DONE) fail($sformatf("APPLY before CANCEL trial %0d: status %0d", trial, status));
+      applied = $realtime;
+
+      // Time the CANCEL from the clk_core edge that first sees the turn-start entry written
+      wait (last_turn_time > applied);
+      capture = last_turn_time;
+      ahead = int'($floor((capture + bx_period - core_edge_time) / core_period)) + 1;
+      at = core_cycle + ahead + CANCEL_START + trial;
+      command(OP_CANCEL, 0, '0, status, low, high, at);
+      if (status !== STATUS_DONE) fail($sformatf("CANCEL trial %0d: status %0d", trial, status));
+
+      // The slot's new history shows whether the tilt group switched
+      wait_position(100);
+      command(OP_READ_SLOT, slot, '0, status, low, high);
+      stored = int'($signed(low[15:0]));
+      old_sample = model.tilt_of(watch_pins[0], watch_pins[1], watch_pins[2], watch_pins[3]);
+      new_sample = cfb_model_pkg::tilt_sample(shadow.tilt_gain_a, shadow.tilt_gain_b,
+                                              tilt_ratio(watch_pins[0], watch_pins[1]),
+                                              tilt_ratio(watch_pins[2], watch_pins[3]));
+      if (old_sample == new_sample) undecided($sformatf("slot %0d gives one tilt sample with either tilt group", slot));
+      outcome = (stored == new_sample) ? "the tilt group switched" : "no group switched";
+      $display("%0.3f ns: CANCEL %0d cycles after the turn-start entry was seen, slot %0d stores %0d, %s", $realtime,
+               CANCEL_START + trial, slot, stored, outcome);
+      if (status !== STATUS_DONE || (stored != old_sample && stored != new_sample)) begin
+        fail($sformatf("READ_SLOT %0d after CANCEL trial %0d: status %0d x1 %0d, expected %0d with the old tilt group or %0d with the new one",
+                       slot, trial, status, stored, old_sample, new_sample));
+        break;
+      end
+      tilt_switched = (stored == new_sample);
+    end
+    if (!tilt_switched) begin
+      fail("the CANCEL sweep never let the tilt group switch");
+      return;
+    end
+
+    // The turn sum of that turn shows which taps weighted the slot
+    model.tilt.take_group(shadow, GROUP_TILT);
+    model.history_1[slot] = new_sample;
+    wait_turn(source_turn + 1);
+    wait_position(50);
+    read_register(ADDR_TURN_SUM, sum);
+    old_sum = weighted(fir_estimate(model.filter.fir_tap[0], model.filter.fir_tap[1], model.filter.fir_tap[2],
+                                    model.filter.fir_tap[3], new_sample, history[0], history[1], history[2]), weight);
+    new_sum = weighted(fir_estimate(shadow.fir_tap[0], shadow.fir_tap[1], shadow.fir_tap[2], shadow.fir_tap[3],
+                                    new_sample, history[0], history[1], history[2]), weight);
+    $display("%0.3f ns: TURN_SUM reads %0d, %0d with the filter taps that the reset left and %0d with the new ones",
+             $realtime, $signed(sum), old_sum, new_sum);
+    if ($signed(sum) == new_sum) begin
+      fail("the CANCEL sweep passed the turn filter switch without meeting the window after the tilt switch");
+      model.filter.take_group(shadow, GROUP_FILTER);
+    end else if ($signed(sum) != old_sum) begin
+      fail($sformatf("TURN_SUM reads %0d after the tilt group switched alone, expected %0d with the filter taps zero since the rst_core_n",
+                     $signed(sum), old_sum));
+    end
+    model.turn_sum = longint'($signed(sum));
+    turn_sum_choices.delete();
+    turn_sum_choices.push_back(model.turn_sum);
+    check_pending();
+
+    // Fill the slot's whole history under the taps that the reset left, and hold each turn sum to the model
+    for (int turn = 0; turn < 3; turn++) begin
+      wait_turn(source_turn + 1);
+      wait_position(150);
+      check_slot(slot, 0);
+      check_regulator();
+    end
+    beam_mode = BEAM_OFF;
+  endtask
+
+  // Sequence errors at consecutive clk_bx edges while clk_core runs slower than clk_bx, so that the count moves
+  // by two within one clk_core cycle
+  task automatic test_slow_core();
+    logic [31:0] errors_start;
+    logic [31:0] errors_end;
+    realtime nominal;
+    realtime start;
+    realtime stop;
+    longint first_cycle;
+    int expected;
+    time_limit = 200000.0;
+    beam_mode = BEAM_OFF;
+    cavity_on = 0;
+    bring_up(300);
+    #(2000.0);
+    read_register(ADDR_SEQUENCE_ERRORS, errors_start);
+
+    // Slow clk_core to 25 MHz and repeat one slot number for twelve clk_bx cycles
+    nominal = core_period;
+    core_period = 40.0;
+    #(200.0);
+    start = $realtime;
+    first_cycle = core_cycle;
+    repeat (12) script.push_back({15'h0, 1'b0, 16'd77});
+    while (script.size() > 0) @(posedge clk_bx);
+    @(posedge clk_bx);
+    stop = $realtime;
+    expected = errors_since(start, stop + 1.0);
+    $display("%0.3f ns: %0d sequence errors in %0d clk_core cycles of %0.1f ns", $realtime, expected,
+             core_cycle - first_cycle, core_period);
+    if (expected <= core_cycle - first_cycle + 1) fail("no clk_core cycle met two sequence errors");
+    #(400.0);
+    core_period = nominal;
+    #(1000.0);
+    read_register(ADDR_SEQUENCE_ERRORS, errors_end);
+    $display("%0.3f ns: SEQUENCE_ERRORS rose from %0d to %0d", $realtime, errors_start, errors_end);
+    if (errors_end - errors_start !== expected)
+      fail($sformatf("SEQUENCE_ERRORS rose by %0d over %0d sequence errors with clk_core at 25 MHz", errors_end - errors_start, expected));
+    drain(2000.0);
+    final_checks(1);
+  endtask
+
   // Several packets sent back to back, responses collected afterwards
   task automatic pipelined_commands();
     logic [31:0] words [$];
@@ -2302,6 +2571,8 @@ module amakihi_cfb_tb;
     tilt_bias = 250;
     bx_edges = -1;
     bx_lost_allowed = 0;
+    bx_edge_time = 0;
+    watch_slot = -1;
     restart_error = 1;
     valid_presented = 0;
     last_turn_time = -1.0e9;
@@ -2364,7 +2635,7 @@ module amakihi_cfb_tb;
     if ($value$plusargs("period_ns=%f", core_period)) ;
     $display("test %s, clk_core period %0.3f ns", test_name, core_period);
     if (!(test_name inside {"workload", "saturate", "reset_core", "reset_bx", "reset_cav", "reset_full", "sequence",
-                            "apply", "memory", "commands"})) begin
+                            "apply", "memory", "commands", "reset_release", "slow_core"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2448,6 +2719,22 @@ module amakihi_cfb_tb;
     wait (settings_done);
     if (test_name == "commands") begin
       test_commands();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (settings_done);
+    if (test_name == "reset_release") begin
+      test_reset_release();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (settings_done);
+    if (test_name == "slow_core") begin
+      test_slow_core();
       finish_run();
     end
   end
