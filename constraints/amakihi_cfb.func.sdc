@@ -31,8 +31,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw
 # Hold test mode off, so that the reset synchronisers stay in the path and the SRAMs can be selected.
 set_case_analysis 0 [get_ports scan_mode]
 
-# Hold the scan enable off. The tester changes it only while every clock is stopped, and a path from it into the
-# clk_bx and clk_cav chains would otherwise be a crossing that no 9.6 ns bound can cover from the north edge.
+# Hold the scan enable off. The chip ties scan_en low in operation, and the tester switches it only in test, at the
+# shift mode's 40 ns period, where that mode times it against each clock.
 set_case_analysis 0 [get_ports scan_en]
 
 # Drive and load the ports

@@ -28,9 +28,8 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
-# Hold the chains in shift, with every scan flip-flop on its scan input, the reset synchronisers bypassed and the
-# SRAMs deselected.
-set_case_analysis 1 [get_ports scan_en]
+# Hold test mode on, so that the reset synchronisers are bypassed and the SRAMs deselected. The scan enable stays
+# free, because the tester switches it between shift and capture at this period.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Drive and load the ports
@@ -59,7 +58,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 
 # Command, response and the clk_core chains
-set core_inputs [get_ports [concat {cmd_valid cmd_data* rsp_ready scan_en scan_mode} $core_scan_in]]
+set core_inputs [get_ports [concat {cmd_valid cmd_data* rsp_ready scan_mode} $core_scan_in]]
 set core_outputs [get_ports [concat {cmd_ready rsp_valid rsp_data*} $core_scan_out]]
 set_input_delay {*}$core_outside -max 10.0 $core_inputs
 set_input_delay {*}$core_outside -min 1.0 $core_inputs
@@ -81,6 +80,18 @@ set_input_delay {*}$cav_outside -min 1.0 $cav_inputs
 set_output_delay {*}$cav_outside -max 10.0 $cav_outputs
 set_output_delay {*}$cav_outside -min 0.0 $cav_outputs
 
+# Scan enable, against each clock
+# scan_en reaches the chains of all three clocks, which keep no fixed phase, so the tester keeps its budget against
+# each clock on its own. The pairing of one clock's budget with another clock's registers stays timed at the common
+# 40 ns period, which it meets by far, and the crossing bounds below start at registers so that they leave it alone.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core_outside -max 10.0 $scan_enable
+set_input_delay {*}$core_outside -min 1.0 $scan_enable
+set_input_delay {*}$bx_outside -max 10.0 -add_delay $scan_enable
+set_input_delay {*}$bx_outside -min 1.0 -add_delay $scan_enable
+set_input_delay {*}$cav_outside -max 10.0 -add_delay $scan_enable
+set_input_delay {*}$cav_outside -min 1.0 -add_delay $scan_enable
+
 # Resets
 # The resets are asynchronous, and with the synchronisers bypassed they reach every flip-flop's clear. Bound each from
 # its pin and drop its hold check.
@@ -93,17 +104,17 @@ set_false_path -hold -from $reset_ports
 # cross between them, and they are bounded for the reasons given in the functional mode.
 
 # Bound the pickup crossing
-set_max_delay 9.6 -ignore_clock_latency -from [get_clocks clk_bx] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_bx] -to [get_clocks clk_core]
+set_max_delay 9.6 -ignore_clock_latency -from [all_registers -clock clk_bx] -to [get_clocks clk_core]
+set_false_path -hold -from [all_registers -clock clk_bx] -to [get_clocks clk_core]
 
 # Bound the read pointer and stop handshake back to the pickup side
-set_max_delay 9.6 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_bx]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_bx]
+set_max_delay 9.6 -ignore_clock_latency -from [all_registers -clock clk_core] -to [get_clocks clk_bx]
+set_false_path -hold -from [all_registers -clock clk_core] -to [get_clocks clk_bx]
 
 # Bound the cavity input crossing
-set_max_delay 9.6 -ignore_clock_latency -from [get_clocks clk_cav] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_cav] -to [get_clocks clk_core]
+set_max_delay 9.6 -ignore_clock_latency -from [all_registers -clock clk_cav] -to [get_clocks clk_core]
+set_false_path -hold -from [all_registers -clock clk_cav] -to [get_clocks clk_core]
 
 # Bound the drive crossing
-set_max_delay 9.6 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cav]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cav]
+set_max_delay 9.6 -ignore_clock_latency -from [all_registers -clock clk_core] -to [get_clocks clk_cav]
+set_false_path -hold -from [all_registers -clock clk_core] -to [get_clocks clk_cav]

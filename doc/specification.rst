@@ -624,10 +624,15 @@ synchronisers and holds every SRAM deselected, so the SRAMs are not tested by
 the chains. Shift runs at 25 MHz (40.0 ns on every clock), and the longest
 chain loads in 60 us.
 
-The tester changes ``scan_en`` only while every clock is stopped, so the
-functional mode holds it at 0 and the shift mode at 1, and its own paths are
-timed in neither mode. Timed from the north edge into the clk_bx and clk_cav
-chains it would be a crossing that no 9.6 ns bound can cover.
+The tester switches ``scan_en`` between shift and capture at the 40 ns
+period, so the shift mode leaves it free and times it into every SE pin. Its
+port budget (1.0 to 10.0 ns) is kept against each of the three clocks on its
+own, because they keep no fixed phase in test either. The budget against one
+clock is timed into that clock's chains only, and never through the 9.6 ns
+crossing bound, which a port with a 10 ns budget can't meet. In operation the
+chip ties ``scan_en`` low, so the functional mode holds it at 0. The flow
+buffers it as a tree from the north pin, and repair holds the slew at every
+SE pin within the 1.5 ns limit at ss.
 
 Power
 -----
