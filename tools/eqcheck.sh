@@ -21,16 +21,16 @@ if [ "$stage" = layout ]; then
   constants="{scan_en: 0, scan_mode: 0}"
 fi
 
-echo "eqcheck: reference from the RTL"
+echo "equivalence: reference from the RTL"
 gatesyn ref --top $top --lib "$SLOW_LIB" --lib "$KIT_SRAM_LIB" "${remove[@]}" \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" $(ls rtl/*.sv | sort) > "$work/out/ref.log" 2>&1 \
   || { tail -n 20 "$work/out/ref.log"; exit 5; }
 
 if grep -qE "^(x|z|undriven|full_case|parallel_case) " "$work/in/ref.findings"; then
-  echo "eqcheck: the reference holds unknown values, see $work/in/ref.findings"
+  echo "equivalence: the reference holds unknown values, see $work/in/ref.findings"
 fi
 
-echo "eqcheck: candidate $netlist"
+echo "equivalence: candidate $netlist"
 if [ "$stage" = layout ]; then
   # Turn the scan output port into a wire, as the reference lacks it
   python3 - "$netlist" "$work/in/net.v" <<'PY'
@@ -54,10 +54,55 @@ fi
 sed -e "s|@SLOW_LIB@|$SLOW_LIB|" -e "s|@SRAM_LIB@|$KIT_SRAM_LIB|" -e "s|@CONSTANTS@|$constants|" \
     -e "s|@THREADS@|$EQCHECK_THREADS|" -e "s|@BUDGET@|$EQCHECK_BUDGET|" tools/eqcheck.yaml > "$work/job.yaml"
 
-echo "eqcheck: proving, at most $EQCHECK_BUDGET s"
+echo "equivalence: proving, at most $EQCHECK_BUDGET s"
 start=$SECONDS
 status=0
 (cd "$work" && eqcheck --config job.yaml) > "$work/out/run.log" 2>&1 || status=$?
 tail -n 5 "$work/out/run.log"
-echo "eqcheck: exit $status after $((SECONDS - start)) s, log in $work/out"
+echo "equivalence: exit $status after $((SECONDS - start)) s, log in $work/out"
+
+# Count the compare points in the report. A pass needs every point compared and none open or
+# skipped, so a report that lacks a count, or disagrees with exit 0, fails with exit 6.
+report=0
+python3 - "$work/out/report.json" <<'PY' || report=$?
+import json
+import sys
+try:
+    report = json.load(open(sys.argv[1]))
+    comparison = report["comparison"]
+    compared = comparison["compare_points_compared"]
+    comparable = comparison["compare_points_comparable"]
+    faults = []
+    unproven = 0
+    for design in report["designs"]:
+        points = design["compare_points"]
+        unproven += points["open"] + points["agreed_open"]
+        for key in ("open", "agreed_open", "broken", "one_sided", "cell_mismatch"):
+            if points[key]:
+                faults.append(f"{points[key]} {key} in the {design['role']}")
+        skipped = sum(points["skipped"].values())
+        if skipped:
+            faults.append(f"{skipped} skipped in the {design['role']}")
+    differences = comparison["differences_found"]
+    if differences:
+        faults.append(f"{differences} difference{'s' if differences > 1 else ''} found")
+    if compared == 0:
+        faults.append("no point compared")
+    elif compared != comparable:
+        faults.append(f"{comparable - compared} not compared")
+    verdict = report["verdict"]
+    exit_code = report["exit_code"]
+    counted = report["counted"]
+    outputs, pins, stores = counted["outputs_compared"], counted["box_pins_compared"], counted["stores"]
+except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
+    sys.exit(f"equivalence: report {sys.argv[1]} unreadable or incomplete ({error!r})")
+print(f"equivalence: {verdict}, {compared} of {comparable} compare points compared ({outputs} outputs, "
+      f"{pins} SRAM pins), {unproven} open; registers {stores[0]} in the RTL, {stores[1]} in the netlist")
+if faults or verdict != "EQUIVALENT" or exit_code != 0:
+    sys.exit("equivalence: not a full proof: " + (", ".join(faults) or verdict))
+print("equivalence: full proof, no point open")
+PY
+if [ $status -eq 0 ] && [ $report -ne 0 ]; then
+  status=6
+fi
 exit $status
