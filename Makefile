@@ -20,7 +20,7 @@ ROUTED_STAGE = final
 LAST_STAGE ?= $(ROUTED_STAGE)
 LAST_NETLIST = $(BUILD)/netlist/$(LAST_STAGE).v
 
-.PHONY: synth place routed equivalence equivalence-synth early check-placed check-routed placed-slack check-floorplan ci signoff
+.PHONY: synth place routed equivalence equivalence-synth equivalence-bad early check-placed check-routed placed-slack check-floorplan ci signoff
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -59,6 +59,17 @@ equivalence: $(LAST_NETLIST)
 
 equivalence-synth: $(SYNTH_NETLIST)
 	$(EQUIVALENCE) $(SYNTH_NETLIST) $(BUILD)/equivalence_synth synthesis
+
+# The same proof on a copy of the netlist with one gate before a response register inverted,
+# which has to end as not equivalent
+MUTANT_REGISTER = u_command.rsp_data[2]
+
+equivalence-bad: $(LAST_NETLIST)
+	@mkdir -p $(BUILD)/equivalence_bad
+	python3 scripts/mutate_netlist.py $(LAST_NETLIST) $(BUILD)/equivalence_bad/mutant.v '$(MUTANT_REGISTER)'
+	@status=0; $(EQUIVALENCE) $(BUILD)/equivalence_bad/mutant.v $(BUILD)/equivalence_bad/check layout || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "equivalence-bad: the changed netlist differs from the RTL, as it should"; \
+	else echo "equivalence-bad: exit $$status, where 1 (not equivalent) was expected"; exit 1; fi
 
 # Constraints and taps on the placed layout
 early: $(PLACED_DEF)
@@ -124,8 +135,9 @@ ci:
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi
 
 # Sign-off of the whole design, from a clean checkout to GDS
-# The project's own checks run even when the command fails, and both must pass.
-signoff: synth final
+# The project's own checks run even when the command fails, and both must pass. The hand-off views are built
+# first, so that the command compares the committed ones with views of this layout.
+signoff: synth final handoff
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
