@@ -398,6 +398,14 @@ its write side drops and counts what it is given and its read side reads
 empty. It resumes within 16 cycles of the slower clock after both resets are
 released, and stays stopped while the resetting side's clock is stopped.
 
+After a core reset the drive crossing's read side drains, moving its pointer
+up to the synchronised write pointer, and leaves the drain after two cycles in
+a row that show the crossing empty. An entry still unread in the first drain
+cycle is passed over, never delivered. Leaving the drain one clk_cav cycle
+sooner, as the mutant with ``drained`` stuck at 1 does, only moves the restart
+one cycle earlier inside the 16-cycle bound, so no behaviour that the interface
+states tells it apart. It stays a survivor of the mutant check.
+
 Every pointer is Gray coded and passes a two-flop ``cfb_sync``. In the
 derivations below a pointer reaches the second synchroniser stage within three
 periods of the receiving clock (one period of phase, one for a first stage
@@ -626,13 +634,13 @@ chain loads in 60 us.
 
 The tester switches ``scan_en`` between shift and capture at the 40 ns
 period, so the shift mode leaves it free and times it into every SE pin. Its
-port budget (1.0 to 10.0 ns) is kept against each of the three clocks on its
-own, because they keep no fixed phase in test either. The budget against one
-clock is timed into that clock's chains only, and never through the 9.6 ns
-crossing bound, which a port with a 10 ns budget can't meet. In operation the
-chip ties ``scan_en`` low, so the functional mode holds it at 0. The flow
-buffers it as a tree from the north pin, and repair holds the slew at every
-SE pin within the 1.5 ns limit at ss.
+port budget (1.0 to 10.0 ns) is kept against each of the three clocks, because
+they keep no fixed phase in test either. Every budget is timed at the common
+40 ns period, and the shift mode's crossing bounds start at registers, so
+``scan_en`` never falls under the 9.6 ns bound, which a port with a 10 ns
+budget can't meet. In operation the chip ties ``scan_en`` low, so the
+functional mode holds it at 0. The flow buffers it as a tree from the north
+pin, and repair holds the slew at every SE pin within the 1.5 ns limit at ss.
 
 Power
 -----
@@ -693,6 +701,17 @@ Sizes and margins
        specification's 1.3:1
    * - hold buffers
      - under 2% of the standard-cell area, at most about 0.02 mm2 (estimate)
+   * - repair margins
+     - The routed ECO judges and repairs in the router's plain timing on its
+       own extraction, to a setup margin of 0 and a hold margin of 0.015 ns.
+       On one routed layout (run route-7), sign-off's extraction gave clock
+       arrivals 0.01 to 0.15 ns earlier at ss (0.07 to 0.13 ns on average in
+       each region, the SRAMs' clk0 included) and within 0.03 ns at ff, setup 0.03 to 0.16 ns more slack on the 20 worst endpoints at ss,
+       and hold from 0.011 ns less to 0.004 ns more on the 20 worst at ff.
+       Setup needs no margin, and the hold margin covers the 0.011 ns. The
+       router's aimed timing read the worst setup 1.5 ns below sign-off's, so
+       the ECO does not use it. The tree stage repairs to 0 on estimated
+       wires, since the routed ECO follows it.
 
 The 300 ns pin-to-pin limit of the cavity loop is worked out below, from the
 clk_cav edge that captures a sample at the pins to the drive sample at the

@@ -5,6 +5,10 @@ set all_corners 1
 set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 
+# Judge and repair in plain timing. On one routed layout it read the worst setup and hold within
+# 0.015 ns of sign-off's, where the aimed timing read the worst setup 1.5 ns short.
+plain_timing
+
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
@@ -141,7 +145,6 @@ proc apply_clock_plan {plan} {
 proc sram_refeeds {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  plain_timing
   set edits {}
   dict for {bank pins} [bank_captures] {
     set buffer [$block findInst sram_clock_buffer_$bank]
@@ -194,7 +197,6 @@ proc sram_refeeds {} {
       lappend edits "feed $bank $best"
     }
   }
-  aimed_timing
   return $edits
 }
 
@@ -207,17 +209,15 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   puts [format "eco: round %d, setup slack %.3f ns, hold slack %.3f ns, limits %s" $round $setup_slack $hold_slack \
     [expr {$missed ? "missed" : "met"}]]
   if {$round == 0} {
-    plain_timing
     report_clock_latency
     report_sram_offsets
-    aimed_timing
   }
   set refeeds {}
   if {$round == 1} {
     set refeeds [sram_refeeds]
   }
-  if {$hold_slack >= 0 && !$missed && ($round > 0 || [llength $plan] == 0) && [llength $refeeds] == 0
-      && ($round > 0 || $setup_slack >= 0 || $setup_slack < -$eco_setup_reach)} {
+  if {$hold_slack >= $eco_hold_margin && !$missed && ($round > 0 || [llength $plan] == 0) && [llength $refeeds] == 0
+      && ($round > 0 || $setup_slack >= $eco_setup_margin || $setup_slack < -$eco_setup_reach)} {
     puts "eco: nothing to mend"
     break
   }
@@ -249,10 +249,10 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 
   # Repair limits in every round, setup only in the first and within reach
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_wire_length $max_wire_length
-  if {$round == 0 && $setup_slack < 0 && $setup_slack >= -$eco_setup_reach} {
-    repair_timing -setup -setup_margin 0
+  if {$round == 0 && $setup_slack < $eco_setup_margin && $setup_slack >= -$eco_setup_reach} {
+    repair_timing -setup -setup_margin $eco_setup_margin
   }
-  if {[sta::worst_slack -min] < 0} {
+  if {[sta::worst_slack -min] < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin
   }
   foreach inst $held {
@@ -286,10 +286,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   extract_corners
 }
 puts [format "eco: final setup slack %.3f ns, hold slack %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
-plain_timing
-puts [format "eco: final setup slack %.3f ns, hold slack %.3f ns, timed plainly" [sta::worst_slack -max] [sta::worst_slack -min]]
 report_clock_latency
 report_sram_offsets
-aimed_timing
 
 write_stage eco

@@ -172,8 +172,10 @@ set eco_slew_margin 10
 set eco_cap_margin  10
 # The SDC's slew limit, tightened by the margin while the misses are judged
 set sdc_max_slew    1.5
-# Just under zero, so that ends which meet hold narrowly get no padding
-set eco_hold_margin -0.005
+# Margins over sign-off's timing, which read up to 0.011 ns less hold and no less setup than this
+# stage's own extraction on the same layout
+set eco_setup_margin 0.0
+set eco_hold_margin 0.015
 set rcx_rules_dir   $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set extraction_rules [dict create ss $rcx_rules_dir/rules.openrcx.sky130A.max.calibre \
                                   ff $rcx_rules_dir/rules.openrcx.sky130A.min.calibre]

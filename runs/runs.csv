@@ -8,3 +8,5 @@ route-5,working tree before dab5d2f,eco,0.034,0,0.085,0,0,1011941,sign-off slack
 signoff-1,b39c689,final,-0.037,,0.042,0,0,1011850,sign-off (whole run),SIGNOFF FAIL: gatesim power ir slack constrained; DRC and LVS pass; clk_core insertion 4.837 ns by the own check
 route-6,working tree on 37343c9 (committed as e9194b4),eco,0.292,0,0.071,0,0,,sign-off slack check,forks at the centre; measured pads; clk_core insertion 3.832 ns; hold buffers 0.402%
 signoff-2,f84c044,final,0.292,0,0.071,0,0,1012120,sign-off (whole run),SIGNOFF PASS: 28 passed; own checks 6 of 6; clk_core insertion 3.832 ns; power 288.9 mW
+route-7,a382971,final,0.292,0,0.071,0,0,,sign-off timing checks,signoff-2's layout rebuilt; flow against sign-off timing compared (runs/09); scan_en timed in shift
+route-8,working tree on 2a659e8,final,0.242,0,0.029,0,0,,sign-off timing and layout checks,ECO in plain timing with 0.015 ns hold margin; flow read 0.163 / 0.036; hold buffers 0.36%
