@@ -202,6 +202,11 @@ from = ["u_core_reset.second_stage"]
 modes = ["func"]
 reason = "the core reset clears the pickup side's event counts through a reset synchroniser of clk_bx, which releases them on a clk_bx edge"
 
+# Mutant survivor, listed: u_drive_out.u_reader_control.drained stuck at 1 (rtl/cfb_crossing_reader_control.sv,
+# line 65). It only moves the drive crossing's restart after a core reset one clk_cav cycle earlier, inside the
+# 16-cycle bound that the interface states, so no test written from the documents catches it (specification,
+# Crossings). The mutant bars pass with it.
+
 # Coverage exclusions
 [[coverage.exclude]]
 module = "cfb_slot_memory"
