@@ -2,37 +2,51 @@
 
 HANDOFF_DIR      ?= build/handoff
 HANDOFF_LAYOUT   ?= build/$(TOP)
+HANDOFF_SAVED    ?= handoff
 HANDOFF_COPY     := $(HANDOFF_DIR)/layout
 HANDOFF_WORK     := $(HANDOFF_DIR)/work
 HANDOFF_BAD      := $(HANDOFF_DIR)/bad
 HANDOFF_KEY      := $(HANDOFF_COPY)/layout.key
 HANDOFF_SCRIPT_KEY := $(HANDOFF_WORK)/scripts.key
+HANDOFF_WRITER_KEY := $(HANDOFF_WORK)/writer.key
 HANDOFF_THREADS  := 4
-HANDOFF_CORNERS  := ss ff
+HANDOFF_CORNERS  := ss tt ff
 HANDOFF_MODES    := func shift
 HANDOFF_SOURCES  := $(addprefix $(HANDOFF_LAYOUT)/,final.def final.v final.gds \
                       views/$(SRAM).lef views/$(SRAM)_TT_1p8V_25C.lib)
 HANDOFF_SCRIPTS  := flow/handoff_views.tcl flow/settings.tcl
+HANDOFF_WRITER   := scripts/write_handoff_sdc.tcl
 HANDOFF_ENV      := BUILD_DIR=$(HANDOFF_COPY) VIEWS_DIR=$(HANDOFF_COPY) LAYOUT_DEF=$(HANDOFF_COPY)/final.def \
                     HANDOFF_THREADS=$(HANDOFF_THREADS)
 HANDOFF_RUN      := $(OPENROAD) -no_init -threads $(HANDOFF_THREADS) -exit flow/handoff_views.tcl
 
+# Name the layout in the first line of every view by the sum of its DEF, not by its folder, so that
+# a view built elsewhere from the same layout is the same file
+HANDOFF_ORIGIN    = the routed final.def, sha256 $$(awk '$$2 ~ /final.def$$/ { print substr($$1, 1, 16) }' $(HANDOFF_KEY))
+
 HANDOFF_SPEF     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP).$(corner).spef)
 HANDOFF_LIBERTY  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP).$(mode).$(corner).lib))
-HANDOFF_SDC      := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP).$(mode).sdc)
-HANDOFF_FILES    := $(addprefix $(HANDOFF_DIR)/$(TOP).,gds v def lef) $(HANDOFF_SPEF) $(HANDOFF_LIBERTY) $(HANDOFF_SDC)
+HANDOFF_SDC      := $(HANDOFF_LIBERTY:.lib=.sdc)
+HANDOFF_SMALL    := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBERTY) $(HANDOFF_SDC)
+HANDOFF_FILES    := $(addprefix $(HANDOFF_DIR)/$(TOP).,gds v def) $(HANDOFF_SPEF) $(HANDOFF_SMALL)
 HANDOFF_CHECK    := tclsh scripts/check_handoff.tcl
 
-.PHONY: handoff check_handoff check_handoff_bad handoff_clean handoff_always
+.PHONY: handoff handoff_save check_handoff check_handoff_bad handoff_clean handoff_always time_views time_views_bad
 
 # Each session takes all the threads, so the views are written one at a time.
-.NOTPARALLEL: handoff check_handoff check_handoff_bad
+.NOTPARALLEL: handoff check_handoff check_handoff_bad time_views time_views_bad
 
 handoff: $(HANDOFF_FILES)
 	@$(HANDOFF_CHECK) $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).def $(HANDOFF_DIR)/$(TOP).lef \
-	  $(HANDOFF_LIBERTY) $(HANDOFF_SPEF)
+	  $(HANDOFF_LIBERTY) $(HANDOFF_SPEF) $(HANDOFF_SDC)
 	@echo "handoff: views in $(HANDOFF_DIR)"
 	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_FILES)) | awk '{ printf "  %-28s %12d bytes\n", $$NF, $$5 }'
+
+# Copy the small views that integration takes into the folder that is committed
+handoff_save: handoff
+	@mkdir -p $(HANDOFF_SAVED)
+	@cp $(HANDOFF_SMALL) $(HANDOFF_SAVED)/
+	@echo "handoff: $(words $(HANDOFF_SMALL)) views copied to $(HANDOFF_SAVED)"
 
 # Copy the routed layout, once its content changes, and drop the views of the last copy. The GDS
 # and the netlist must be newer than the DEF, because the layout is rewritten in place and a copy
@@ -57,29 +71,32 @@ $(HANDOFF_KEY): handoff_always
 	  echo "handoff: copied the layout of $(HANDOFF_LAYOUT) to $(HANDOFF_COPY)"; \
 	fi
 
-# Key the views on the content of the view script and the settings, so that dates never start them
-$(HANDOFF_SCRIPT_KEY): handoff_always
-	@mkdir -p $(@D)
-	@sha256sum $(HANDOFF_SCRIPTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "handoff: key of the view script changed"; fi
-
-# Copy the merged GDS, the routed netlist and the DEF
-define handoff_copy
-$(HANDOFF_DIR)/$(TOP).$(1): $(HANDOFF_KEY)
-	@cp $(HANDOFF_COPY)/$(2) $$@
-	@echo "handoff: wrote $$@"
+# Key the views on the content of the view script and the settings, and the models and constraints also on
+# the constraints writer, so that dates never start them
+define handoff_key
+$(1): handoff_always
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "handoff: key of $(2) changed"; fi
 endef
-$(eval $(call handoff_copy,gds,final.gds))
-$(eval $(call handoff_copy,v,final.v))
-$(eval $(call handoff_copy,def,final.def))
+$(eval $(call handoff_key,$(HANDOFF_SCRIPT_KEY),$(HANDOFF_SCRIPTS)))
+$(eval $(call handoff_key,$(HANDOFF_WRITER_KEY),$(HANDOFF_WRITER)))
 
-# Copy the constraints of each mode, and a copy without the port drivers for the timing models,
-# since a model written with a driver on the clock port counts that driver into every arc
-$(HANDOFF_DIR)/$(TOP).%.sdc: constraints/$(TOP).%.sdc
-	@mkdir -p $(@D)
-	@cp $< $@
+# Copy the merged GDS as it is, and the routed netlist and the DEF under the origin line
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_KEY)
+	@cp $(HANDOFF_COPY)/final.gds $@
 	@echo "handoff: wrote $@"
 
+$(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_KEY)
+	@{ echo "// Generated by make handoff from $(HANDOFF_ORIGIN)"; cat $(HANDOFF_COPY)/final.v; } > $@
+	@echo "handoff: wrote $@"
+
+$(HANDOFF_DIR)/$(TOP).def: $(HANDOFF_KEY)
+	@{ echo "# Generated by make handoff from $(HANDOFF_ORIGIN)"; cat $(HANDOFF_COPY)/final.def; } > $@
+	@echo "handoff: wrote $@"
+
+# Leave out the port drivers for the timing models, since a model written with a driver on the
+# clock port counts that driver into every arc
 $(HANDOFF_WORK)/$(TOP).%.sdc: constraints/$(TOP).%.sdc
 	@mkdir -p $(@D)
 	@grep -v '^ *set_driving_cell ' $< > $@.new
@@ -89,18 +106,19 @@ $(HANDOFF_WORK)/$(TOP).%.sdc: constraints/$(TOP).%.sdc
 # Run one session of the view script: the target, its prerequisites, the log's name and the settings.
 # A SPEF whose nodes do not fit the netlist loses those wires with a warning only, so that stops the session.
 define handoff_view
-$(1): $(2) $(HANDOFF_KEY) $(HANDOFF_SCRIPT_KEY)
+$(1)$(if $(5), $(basename $(5)) &:,:) $(2) $(HANDOFF_KEY) $(HANDOFF_SCRIPT_KEY)
 	@mkdir -p $(HANDOFF_WORK)
-	@echo "handoff: writing $$@"
+	@echo "handoff: writing $(1)"
 	@start=$$$$(date +%s); \
-	env $(HANDOFF_ENV) HANDOFF_OUTPUT=$$@.new $(4) $(HANDOFF_RUN) > $(HANDOFF_WORK)/$(strip $(3)).log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/$(strip $(3)).log; exit 1; }; \
+	env $(HANDOFF_ENV) HANDOFF_OUTPUT=$(1).new HANDOFF_ORIGIN="$$(HANDOFF_ORIGIN)" $(4) $(HANDOFF_RUN) \
+	  > $(HANDOFF_WORK)/$(strip $(3)).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(strip $(3)).log; exit 1; }; \
 	if grep -q 'STA-1652' $(HANDOFF_WORK)/$(strip $(3)).log; then \
 	  grep -m 3 'STA-1652' $(HANDOFF_WORK)/$(strip $(3)).log; \
-	  echo "handoff: the SPEF names nodes that the netlist does not have"; rm $$@.new; exit 1; \
+	  echo "handoff: the SPEF names nodes that the netlist does not have"; rm -f $(1).new $(5); exit 1; \
 	fi; \
-	mv $$@.new $$@; \
-	echo "handoff: wrote $$@ in $$$$(( $$$$(date +%s) - start )) s"
+	mv $(1).new $(1); \
+	$(if $(5),mv $(5) $(basename $(5));) \
+	echo "handoff: wrote $(1)$(if $(5), and $(basename $(5))) in $$$$(( $$$$(date +%s) - start )) s"
 endef
 
 # Write the abstract
@@ -110,23 +128,32 @@ $(eval $(call handoff_view,$(HANDOFF_DIR)/$(TOP).lef,,lef,HANDOFF_VIEW=lef))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(HANDOFF_DIR)/$(TOP).$(corner).spef,,spef_$(corner),\
   HANDOFF_VIEW=spef HANDOFF_CORNER=$(corner))))
 
-# Write the timing model of each mode at each corner, in a session of its own
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,\
-  $(HANDOFF_DIR)/$(TOP).$(mode).$(corner).lib,$(HANDOFF_DIR)/$(TOP).$(corner).spef $(HANDOFF_WORK)/$(TOP).$(mode).sdc,\
+# Write the timing model of each mode at each corner, each corner in a run of its own, and the mode's constraints
+# with that corner's mean clock arrivals as numbers
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(HANDOFF_DIR)/$(TOP).$(mode).$(corner).lib,\
+  $(HANDOFF_DIR)/$(TOP).$(corner).spef $(HANDOFF_WORK)/$(TOP).$(mode).sdc constraints/$(TOP).$(mode).sdc \
+  $(HANDOFF_WRITER_KEY),\
   liberty_$(mode)_$(corner),HANDOFF_VIEW=liberty HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner) \
-  HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP).$(corner).spef HANDOFF_SDC=$(HANDOFF_WORK)/$(TOP).$(mode).sdc))))
+  HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP).$(corner).spef HANDOFF_SDC=$(HANDOFF_WORK)/$(TOP).$(mode).sdc \
+  HANDOFF_PROJECT_SDC=constraints/$(TOP).$(mode).sdc \
+  HANDOFF_SDC_OUTPUT=$(HANDOFF_DIR)/$(TOP).$(mode).$(corner).sdc.new,$(HANDOFF_DIR)/$(TOP).$(mode).$(corner).sdc.new))))
 
-# Check the views: the abstract's pins against the netlist's ports, the clocks and the drive and
-# response arcs of each model, and a SPEF for every net
+# Check the views: the abstract's pins, supplies and obstructions against the netlist's ports, the clocks and
+# the drive and response arcs of each model, a SPEF for every net, and constraints in plain commands
 check_handoff: $(HANDOFF_FILES)
 	$(HANDOFF_CHECK) $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).def $(HANDOFF_DIR)/$(TOP).lef \
-	  $(HANDOFF_LIBERTY) $(HANDOFF_SPEF)
+	  $(HANDOFF_LIBERTY) $(HANDOFF_SPEF) $(HANDOFF_SDC)
 
-# Show that the check fails on an abstract without one pin, on a model whose clk_cav is no clock
-# and has no arcs, and on a SPEF without one net and with another named after an instance
+# Show that the check fails on an abstract without one pin, without its met4 supply pins and with an obstruction
+# short of the south edge, on a model whose clk_cav is no clock and has no arcs, on a SPEF without one net and
+# with another named after an instance, and on constraints that source the sign-off command's procedures and lack
+# the origin line
 check_handoff_bad: $(HANDOFF_FILES)
 	@mkdir -p $(HANDOFF_BAD)
 	awk '!done && /^  PIN / && $$2 != "VDD" && $$2 != "VSS" { skip = $$2 } \
+	  /^  PIN V(DD|SS)$$/ { supply = 1 } /^  END V(DD|SS)$$/ { supply = 0 } \
+	  supply && /LAYER met4/ { drop = 1; next } supply && /LAYER/ { drop = 0 } supply && drop && /RECT/ { next } \
+	  /^  OBS/ { obs = 1 } obs && /RECT/ && !cut { $$3 = 5.2; cut = 1 } \
 	  !skip { print } skip && $$1 == "END" && $$2 == skip { skip = ""; done = 1 }' \
 	  $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_BAD)/$(TOP).lef
 	awk '/pin\("clk_cav"\)/ { cav = 1 } cav && /clock : true/ { cav = 0; next } \
@@ -138,15 +165,53 @@ check_handoff_bad: $(HANDOFF_FILES)
 	  $$1 == net && NF == 2 && !renamed { print net, name[inst]; renamed = 1; next } \
 	  !dropped && /^\*D_NET/ { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; dropped = 1 }' \
 	  $(HANDOFF_DIR)/$(TOP).ss.spef $(HANDOFF_DIR)/$(TOP).ss.spef > $(HANDOFF_BAD)/$(TOP).ss.spef
+	awk 'NR == 1 { next } /^set_input_delay/ && !done { print "source /opt/signoff/sdc.tcl"; \
+	  sub(/-clock [a-z_]+/, "{*}[at_mean_arrival clk_core]"); done = 1 } { print }' \
+	  $(HANDOFF_DIR)/$(TOP).func.ss.sdc > $(HANDOFF_BAD)/$(TOP).func.ss.sdc
 	@if $(HANDOFF_CHECK) $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).def $(HANDOFF_BAD)/$(TOP).lef \
-	    $(HANDOFF_BAD)/$(TOP).func.ss.lib $(HANDOFF_BAD)/$(TOP).ss.spef > $(HANDOFF_BAD)/check.log 2>&1; then \
+	    $(HANDOFF_BAD)/$(TOP).func.ss.lib $(HANDOFF_BAD)/$(TOP).ss.spef $(HANDOFF_BAD)/$(TOP).func.ss.sdc \
+	    > $(HANDOFF_BAD)/check.log 2>&1; then \
 	  cat $(HANDOFF_BAD)/check.log; echo "check_handoff passed the faulty views"; exit 1; \
 	fi
 	@grep '^FAIL' $(HANDOFF_BAD)/check.log
-	@for item in 'lef pin count' 'lef pins' 'func.ss.lib clocks' 'func.ss.lib arcs' 'ss.spef nets' 'ss.spef names'; do \
+	@for item in 'lef pin count' 'lef pins' 'lef supply pins' 'lef obstruction span' 'func.ss.lib clocks' 'func.ss.lib arcs' \
+	    'ss.spef nets' 'ss.spef names' 'func.ss.sdc origin' 'func.ss.sdc commands'; do \
 	  grep -q "^FAIL .*$$item" $(HANDOFF_BAD)/check.log || { echo "check_handoff missed the fault of $$item"; exit 1; }; \
 	done
-	@echo "check_handoff failed on the missing pin, the lost clock, the missing net and the net named after an instance, as it must"
+	@echo "check_handoff failed on the missing pin and supply straps, the short obstruction, the lost clock, the missing net, the net named after an instance and the sourced procedures in the constraints, as it must"
+
+# Time the ports of each mode at each corner from the views alone, as the chip sees the block
+TIME_VIEWS_DIR  ?= $(HANDOFF_DIR)
+TIME_VIEWS_WORK ?= $(HANDOFF_DIR)/timing
+TIME_VIEWS_RUN   = env TIME_TECH_LEF=$(TECH_LEF) TIME_LEF=$(TIME_VIEWS_DIR)/$(TOP).lef TIME_WORK=$(TIME_VIEWS_WORK) \
+                   $(OPENROAD) -no_init -threads $(HANDOFF_THREADS) -exit scripts/time_views.tcl
+
+time_views: $(if $(filter $(HANDOFF_DIR),$(TIME_VIEWS_DIR)),$(HANDOFF_SMALL))
+	@mkdir -p $(TIME_VIEWS_WORK)
+	@failed=""; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  log=$(TIME_VIEWS_WORK)/$$mode.$$corner.log; \
+	  TIME_LIB=$(TIME_VIEWS_DIR)/$(TOP).$$mode.$$corner.lib TIME_SDC=$(TIME_VIEWS_DIR)/$(TOP).$$mode.$$corner.sdc \
+	    TIME_NAME=$$mode.$$corner $(TIME_VIEWS_RUN) > $$log 2>&1; status=$$?; \
+	  grep '^time_views:' $$log; \
+	  if [ $$status -ne 0 ]; then tail -5 $$log; failed="$$failed $$mode.$$corner"; fi; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "time_views: failed:$$failed"; exit 1; fi; \
+	echo "time_views: every port of both modes met at $(HANDOFF_CORNERS)"
+
+# Show that the timing fails on constraints whose first input budget lies past the clock period
+time_views_bad: $(if $(filter $(HANDOFF_DIR),$(TIME_VIEWS_DIR)),$(HANDOFF_SMALL))
+	@mkdir -p $(HANDOFF_BAD)
+	awk '/^set_input_delay .* -max / && !done { $$5 = "30.0"; done = 1 } { print }' \
+	  $(TIME_VIEWS_DIR)/$(TOP).func.ss.sdc > $(HANDOFF_BAD)/$(TOP).func.ss.sdc
+	@grep -m 1 '^set_input_delay .* -max 30.0 ' $(HANDOFF_BAD)/$(TOP).func.ss.sdc
+	@if TIME_LIB=$(TIME_VIEWS_DIR)/$(TOP).func.ss.lib TIME_SDC=$(HANDOFF_BAD)/$(TOP).func.ss.sdc TIME_NAME=bad.func.ss \
+	    $(TIME_VIEWS_RUN) > $(HANDOFF_BAD)/time_views.log 2>&1; then \
+	  grep '^time_views:' $(HANDOFF_BAD)/time_views.log; echo "time_views passed a budget past the period"; exit 1; \
+	fi
+	@grep '^time_views:' $(HANDOFF_BAD)/time_views.log
+	@grep -q '^time_views: FAIL .*negative' $(HANDOFF_BAD)/time_views.log
+	@echo "time_views failed on the budget past the period, as it must"
 
 handoff_clean:
 	rm -rf $(HANDOFF_DIR)

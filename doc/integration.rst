@@ -14,33 +14,100 @@ the Amakihi-CFB interface, and the design in the Amakihi-CFB specification.
 Hand-off views
 --------------
 
+``make handoff`` builds the views from the final routed layout, and checks
+them against the netlist's ports. Every view but the binary GDS starts with a
+line that names the layout it was made from by the sum of its DEF. The LEF,
+the six timing
+models and the six SDC files are committed in the repository's handoff folder,
+and the sign-off run builds them again and compares them with the committed
+ones. The GDS, the netlist and the SPEF stay in the build folder.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 14 46 16 24
 
    * - View
      - Content
+     - Mode, corner
+     - Made by
    * - GDS
      - the routed block, with the SRAM and standard-cell layouts merged in
+     - all
+     - the flow's stream-out of the final DEF
    * - LEF
-     - the abstract, with pins on the west, east and north edges and
-       obstructions on every layer up to met5
+     - the abstract: the die size, every signal pin, the supply pins VDD and
+       VSS on the met4 and met5 straps of the grid, and obstructions on li1
+       to met4 over the whole die
+     - all
+     - the router's abstract writer on the final layout, with the met4 straps
+       added to the supply pins and the obstructions widened to the die
    * - Liberty
-     - one timing model for each mode (``func`` and ``shift``) at each corner
-       (ss 1.60 V 100 C and ff 1.95 V -40 C), four in all
+     - one timing model of the block's ports, with the clock insertion of
+       each clock pin
+     - ``func`` and ``shift`` at ss (1.60 V, 100 C), tt (1.80 V, 25 C) and
+       ff (1.95 V, -40 C), six in all
+     - the timer on the final layout, that corner's SPEF, cells and the
+       SRAM's typical view, propagated clocks and the mode's constraints
+       without port drivers, one corner in each timer run
    * - netlist
      - the routed Verilog netlist, with the scan chains stitched
+     - all
+     - the flow
    * - SPEF
      - the extracted parasitics of the routed block
+     - ss, tt and ff
+     - the router's extraction with the kit's max, nominal and min rules
    * - SDC
-     - the constraints of each mode, arranged by clock and interface
+     - the constraints of one mode at one corner, in plain commands that any
+       timer reads: clocks propagated from the pins, derates, case analysis,
+       loads, port budgets and the reset bounds
+     - ``func`` and ``shift`` at ss, tt and ff, six in all
+     - the same timer run as the corner's model, from the mode's
+       constraints with the mean clock arrivals as numbers
    * - clock schedule
      - every scheduled offset with its sinks, the paths it serves, its hold
        cost at ff and its value measured in the routed tree
+     - ss and ff
+     - the specification (Clocking)
 
 The block's ports are registered at the edges, and no SRAM path reaches a
 port. The SRAM's typical-only model therefore affects only internal paths, and
 the port arcs of the timing models do not rest on it.
+
+Read the model and the SDC of the same mode and corner together. The
+project's own constraints count the command, response and scan budgets from
+the mean arrival of their clock at the block's registers, which the sign-off
+command measures in the layout. In the hand-off SDC these budgets count from
+the clock edge at the block's pin, where the model's arcs start. The
+registers outside launch and capture at the mean arrival, so the arrival at
+that corner is added to each such input delay and taken from each such output
+delay. Each SDC lists the arrivals it used in a comment. It leaves out the
+port drivers, which are the chip's, and the SRAM derate and the crossings,
+which lie inside the models.
+
+The SDC propagates the clocks from the block's pins. Each model's clock pin
+carries the block's own tree, and the model's arcs count from the edge at the
+pin, so a timer that takes the clock as ideal at the block's registers takes
+the tree off a second time. Give the block its clocks through the chip's tree,
+or straight from a port, propagated.
+
+The models carry no derate. The SDC sets the block's 5% derates, which reach
+the models' clock-to-output arcs, while the setup and hold values of the
+inputs stay as written. These values are single numbers taken with an ideal
+edge at the pin, and the clock-to-output arcs depend on the load alone. The
+reset bounds of 9.6 ns count from the pin without the clock tree, but a
+model's recovery value already takes in the tree. The views therefore read
+more slack at the inputs and the resets, and less at the outputs, than the
+flat timing of the same layout, which stays the sign-off.
+
+To time the ports as the chip sees the block, run ``make time_views``. It
+reads only the technology LEF, the block's LEF, and the model and SDC of each
+mode and corner, puts the block under a top whose ports drive its pins
+directly, and reports the worst setup and hold slack into and out of the
+block. It fails on a negative slack, on a port that has an arc but no
+constraint, and on an SDC line that names anything the views do not have.
+``make time_views_bad`` shows it failing on an input budget past the clock
+period.
 
 Pins and placement
 ------------------
@@ -54,24 +121,29 @@ RTL freeze. The LEF carries this size.
    * - Side
      - Ports
      - Pins
+     - Layer
      - Clock
    * - west
      - ``pu_*``, ``clk_bx``, ``rst_bx_n``
      - 71
+     - met3
      - clk_bx
    * - east
      - ``cav_*``, ``drv_*``, ``clk_cav``, ``rst_cav_n``
      - 228
+     - met3
      - clk_cav
    * - north
      - ``cmd_*``, ``rsp_*``, ``scan_*``, ``clk_core``, ``rst_core_n``
      - 108
+     - met2
      - clk_core, and each chain's clock for ``scan_*``
 
 The south edge has no pins. The west and east pins lie on the middle part of
 their edge, between the SRAM rows, and the north pins lie in the gap of the
-north SRAM row. Signals inside the block use met1 to met4, and the power grid
-uses met4 and met5, so no chip signal can be routed over the block.
+north SRAM row. Signals inside the block use met1 to met4, which the LEF
+obstructs over the whole die. met5 carries only the supply straps, so a chip
+signal may cross the block on met5 between them.
 
 Every input is timed as driven by sky130_fd_sc_hd__buf_4 (clocks by
 clkbuf_8), and every output as loading 20 fF. Keep the chip's drivers and
@@ -164,28 +236,90 @@ cannot arrive.
 Power
 -----
 
-The grid uses met4 and met5, with the cell rails and the SRAM rings tied to
-it. The block holds its static drop within 3% of the supply on each rail,
-measured from its own power pins with 3 mA per SRAM. The chip grid's drop up
-to those pins adds to this, so the chip's budget for each rail must cover its
-own share plus the block's 3%.
+The grid uses met4 straps running north to south and met5 straps running
+east to west, with the cell rails and the SRAM rings tied to it. Both supplies
+are pins of the LEF on both layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Layer
+     - Straps
+     - Width, pitch
+     - Span
+   * - ``VDD``, ``VSS``
+     - met5
+     - 112 each, alternating, the first VSS strap at y = 17.44 um
+     - 3.2 um, 27.2 um between straps of one net
+     - the whole width, x = 5.06 to 3,054.86 um
+   * - ``VDD``, ``VSS``
+     - met4
+     - north to south over the logic band, each bank pair's channel, the
+       streets and the north gap, under the obstruction
+     - 1.6 um, 55.2 um between straps of one net
+     - the core
+
+Join the block on met5. The block's static drop is measured with the chip
+feeding every met5 strap at both of its ends (x = 6.0 and 3,054.0 um), so
+connect each strap at its west and east ends. The met4 pins are given for
+reference and cannot be reached through the obstruction.
+
+The block holds its static drop within 3% of the supply on each rail,
+measured from those feed points with 3 mA per SRAM. The chip grid's drop up
+to them adds to this, so the chip's budget for each rail must cover its own
+share plus the block's 3%.
 
 Test mode
 ---------
 
-The block has eighteen mux-D scan chains. ``scan_in[0]`` to ``scan_in[15]``
-and ``scan_out[0]`` to ``scan_out[15]`` are clocked by clk_core, bit 16 by
-clk_bx and bit 17 by clk_cav. Each clk_core chain holds at most 1,500
-flip-flops. Shift runs at 25 MHz on every clock (40.0 ns), with input and
-output delays of 10.0 ns on the scan ports.
+The block has eighteen mux-D scan chains, each with its own ``scan_in`` and
+``scan_out`` bit. No chain mixes clocks or ends on the first stage of a
+synchroniser. Each chain starts at the flip-flop nearest its ``scan_in`` pin
+and ends at the one nearest its ``scan_out`` pin, through a buffer at each
+end. The flow lists every chain in order, from ``scan_in`` to ``scan_out``,
+under the netlist's names.
 
-Hold ``scan_mode`` high for the whole test and use ``scan_en`` to shift.
-Change ``scan_en`` only while every clock is stopped, because it is timed in
-neither mode. With
-``scan_mode`` high the reset synchronisers are bypassed, so the reset pins
-act directly, and every SRAM is deselected, so the chains do not test the
-SRAMs. Keep ``scan_mode`` and ``scan_en`` low in normal operation. In the RTL
-``scan_out`` is tied low, and the chains drive it only in the netlist.
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+   * - 0 to 15
+     - clk_core
+     - 818 or 819, at most 1,500
+   * - 16
+     - clk_bx
+     - 1,243
+   * - 17
+     - clk_cav
+     - 706
+
+Shift runs at 25 MHz on every clock (40.0 ns), so the longest chain loads in
+1,243 cycles, about 50 us. To test the block:
+
+#. Hold ``scan_mode`` high for the whole test. It bypasses the reset
+   synchronisers, so the reset pins reach every flip-flop's clear directly,
+   and it deselects every SRAM, so the chains do not test the SRAMs.
+#. Hold ``rst_core_n``, ``rst_bx_n`` and ``rst_cav_n`` high (released) while
+   you shift and capture. A reset asserted in test mode clears the flip-flops
+   at once.
+#. Run clk_core, clk_bx and clk_cav at the shift period, and raise
+   ``scan_en`` to shift. Drive ``scan_in`` and sample ``scan_out`` against
+   each chain's own clock.
+#. Lower ``scan_en`` for the capture cycles and raise it again to unload.
+
+The shift mode times every port at 40 ns against the mean register arrival
+of the port's own clock, with input delays of 1.0 to 10.0 ns and output
+delays of 0.0 to 10.0 ns. The resets stay bounded by 9.6 ns from their pins,
+since they reach every flip-flop's clear in test mode. ``scan_en`` switches
+between shift and capture at the shift period, and its budget is kept against
+each of the three clocks, because they keep no fixed phase in test either.
+Keep
+``scan_mode`` and ``scan_en`` low in normal operation, where the functional
+mode holds them at 0. In the RTL ``scan_out`` is tied low, and the chains
+drive it only in the netlist.
 
 What is verified and what is not
 --------------------------------
@@ -200,8 +334,10 @@ a view into the chip. In particular:
   edge, which no timing view has, rests on the clock schedule check alone
 * DRC and LVS treat the SRAMs as black boxes, and metal density was not
   checked
-* the hand-off SDC sources the sign-off command's helper for
-  ``at_mean_arrival``, so you need that command, or an equivalent of the
-  helper, to read it
-* the LEF leaves a strip of about 4.9 um along the south edge without
-  obstructions
+* the timing models carry no derate, and their setup and hold values are
+  single numbers at an ideal edge, so the views read more slack at the inputs
+  and less at the outputs than the flat sign-off timing of the same layout,
+  and more at the resets by about the clock insertion; the flat timing is
+  the sign-off
+* the SDC's mean clock arrivals hold for the layout named in its first line
+  only, and change with every new layout

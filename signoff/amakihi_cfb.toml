@@ -23,6 +23,19 @@ sdc = ["constraints/amakihi_cfb.shift.sdc"]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/amakihi_cfb/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
+# Hand-off views that integration takes, committed, and built again by make handoff before the run
+[[rebuilt]]
+committed = "handoff/amakihi_cfb.lef"
+built = "build/handoff/amakihi_cfb.lef"
+
+[[rebuilt]]
+committed = "handoff/amakihi_cfb.*.lib"
+built = "build/handoff/amakihi_cfb.*.lib"
+
+[[rebuilt]]
+committed = "handoff/amakihi_cfb.*.sdc"
+built = "build/handoff/amakihi_cfb.*.sdc"
+
 [[timing.macro_pin]]
 name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
 reason = "the SRAM view limits its address and mask pins to 0.04 ns, which no cell reaches at the slow corner, so the SDC's 1.5 ns binds them"
