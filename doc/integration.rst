@@ -157,24 +157,35 @@ Clocks
 
    * - Clock
      - Frequency
-     - Source
-     - Insertion in the block
-     - Skew
+     - Entry pin
+     - Insertion, ss
+     - Insertion, ff
+     - Skew, ss
    * - ``clk_core``
      - 104.0 MHz
-     - the chip tree, north
-     - 3.83 ns at ss at the latest sink (run route-6), at most 4.0 ns
-     - 0.6 ns among sinks without a scheduled offset
+     - north edge, met2, from the chip tree
+     - 3.832 ns at the latest sink, SRAMs and offsets included (cap 4.0 ns)
+     - 1.234 to 1.404 ns
+     - 0.449 ns among sinks without an offset (limit 0.6 ns)
    * - ``clk_bx``
      - 40.079 MHz
-     - forwarded with the pickup data, west
-     - at most 3.5 ns
-     - 0.5 ns
+     - west edge, met3, forwarded with the pickup data
+     - 1.881 ns (limit 3.5 ns)
+     - 0.697 to 0.720 ns
+     - 0.030 ns (limit 0.5 ns)
    * - ``clk_cav``
      - 50.099 MHz
-     - forwarded with the cavity I/Q, east
-     - at most 3.5 ns
-     - 0.5 ns
+     - east edge, met3, forwarded with the cavity I/Q
+     - 1.772 ns (limit 3.5 ns)
+     - 0.641 to 0.671 ns
+     - 0.037 ns (limit 0.5 ns)
+
+The figures come from run signoff-3, measured by the project's clock schedule
+check. One offset is scheduled: ``sram_read`` clocks each bank's SRAMs ahead of
+its capture registers by 0.30 ns, measured at 0.201 to 0.393 ns at ss, with
+the latest capture register 0.467 ns after clk0 at ss and at most 0.7 ns at
+every corner. It stays inside the 4.0 ns cap. The specification (Clocking)
+keeps the schedule with its sinks, paths and hold cost.
 
 The three clocks are asynchronous to each other, and every path between them
 passes through a synchronised crossing inside the block. No clock is divided
@@ -266,7 +277,9 @@ connect each strap at its west and east ends. The met4 pins are given for
 reference and cannot be reached through the obstruction.
 
 The block holds its static drop within 3% of the supply on each rail,
-measured from those feed points with 3 mA per SRAM. The chip grid's drop up
+measured from those feed points with 3 mA per SRAM. Run signoff-3 measured
+0.47% on VDD (8.42 mV) and 0.48% on VSS (8.57 mV) at the workload's 288.9 mW,
+an estimate because the SRAM's power rests on its typical-only model. The chip grid's drop up
 to them adds to this, so the chip's budget for each rail must cover its own
 share plus the block's 3%.
 
@@ -324,9 +337,10 @@ drive it only in the netlist.
 What is verified and what is not
 --------------------------------
 
-The block is signed off (run signoff-2, SIGNOFF PASS). The README's table of targets against measured
-results gives each figure with the run and commit that made it, and
-signoff/pending lists every check that fails (none at signoff-2). Check both before you take
+The block is signed off as release 1.0 (run signoff-3, SIGNOFF PASS, and the
+release run). The README's table of targets against measured results gives
+each figure with the run that made it, and signoff/pending lists every check
+that fails (none at signoff-3). Check both before you take
 a view into the chip. In particular:
 
 * the SRAM read and input paths rest on a typical-only model, so their slack

@@ -468,7 +468,7 @@ Floorplan
 
 The outline, fixed at RTL freeze, is a die of 3,059.86 x 3,062.28 um with a
 core of 3,049.80 x 3,051.84 um in whole rows (1.0:1), which the placed area of
-5.04 mm2 fills to 54.15% (run signoff-2). An SRAM is
+5.04 mm2 fills to 54.15% (run signoff-3). An SRAM is
 683.1 x 416.54 um. Each bank pair stacks two of them with their pin edges
 facing a 70 um channel, the upper one in R0 and the lower one in MX, which
 makes the pair 683.1 x 903.1 um. The pair's side pins face a 60 um street on
@@ -547,27 +547,33 @@ replaced by this star of forks and legs, because the router's tree builder
 alone gave 4.8 to 5.0 ns of insertion at ss, and the star reaches every region
 through the same number of buffers.
 
-.. list-table:: clk_core insertion at ss, worst sink
+.. list-table:: clk_core insertion at ss, latest sink
    :header-rows: 1
 
    * - Segment
      - Budget
-     - Measured (run route-6)
-   * - pin to the band (trunk)
+     - Measured (run signoff-3)
+   * - pin to the trunk buffer's output
      - 1.2 ns
-     - 0.77 ns
-   * - fork and legs
+     - 0.59 ns
+   * - trunk wire, fork and legs
      - 1.0 ns
-     - 1.32 ns
+     - 1.65 ns
    * - pads
      -
-     - 0.50 ns
+     - 0.59 ns
    * - regions, branches and leaves
      - 1.3 ns
-     - 1.21 ns
+     - 0.95 ns
    * - total
      - 3.5 ns
-     - 3.83 ns, against the specification's cap of 4.0 ns at every sink
+     - 3.78 ns, against the specification's cap of 4.0 ns at every sink
+
+Each segment ends at a buffer's output, on the path to the latest sink at ss
+with sign-off's parasitics and the 5% derates (``scripts/clock_segments.tcl``).
+The same sink's clock arrives at 1.26 ns at ff. The project's clock schedule
+check, which extracts the layout again with OpenROAD and reads slightly heavier
+clock wires, gives 3.832 ns at ss and at most 1.404 ns at ff.
 
 The far corners set the total. The south-east corner lies about 4,100 um of
 wire from the pin, so a star of this shape leaves little room below 3.8 ns.
@@ -610,7 +616,8 @@ slack and takes from hold slack, as in the note on FPGA timing constraints
        see, keeps at least 0.3 ns of the model's 1.0 ns after the next rising
        edge (estimate).
      - 0.3 ns before the bank's capture registers
-     - 0.22 to 0.36 ns at ss (run route-5)
+     - 0.201 to 0.393 ns at ss, latest capture 0.467 ns after clk0 (run
+       signoff-3)
 
 Every offset is met within 150 ps in the routed tree at ss. Each bank's
 capture registers are clocked at most 0.7 ns after its SRAMs' clk0 at ss and
