@@ -637,7 +637,7 @@ and chain 17 the clk_cav chain. No chain mixes clocks or ends on the first
 stage of a synchroniser. ``scan_mode`` bypasses the reset
 synchronisers and holds every SRAM deselected, so the SRAMs are not tested by
 the chains. Shift runs at 25 MHz (40.0 ns on every clock), and the longest
-chain loads in 60 us.
+chain (1,243 flip-flops) loads in about 50 us.
 
 The tester switches ``scan_en`` between shift and capture at the 40 ns
 period, so the shift mode leaves it free and times it into every SE pin. Its
