@@ -33,8 +33,20 @@ passed.
    SIGNOFF PASS amakihi_cfb: 30 passed; not applicable: frozen, levels, faults, record
 
 The record check reads N/A because ``--record`` wrote the figures to
-runs/signoff.csv instead of comparing them. The release run's verdict is not
-recorded yet.
+runs/signoff.csv instead of comparing them. The release run, with the
+release bars, also ended in SIGNOFF PASS, and its record check found the main
+figures within 2% of the ones just recorded::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      13 of 13 items passed, 2 s
+   PASS  bench        17 of 17 items passed, 58 s
+   PASS  slack        45 of 45 items passed, 1046 s
+   PASS  mutants      2 of 2 items passed, 1108 s
+   PASS  lvs          10 of 10 items passed, 2438 s
+   PASS  drc          3 of 3 items passed, 4817 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS amakihi_cfb: 31 passed; not applicable: frozen, levels, faults
 
 Own checks (``make checks``)::
 

@@ -15,13 +15,13 @@ sky130_sram_2kbyte_1rw1r_32x512_8 macros. It is clocked at 104 MHz (clk_core), 4
 Release 1.0 is signed off. Every figure below comes from commit 2becc18, rebuilt from a clean checkout beside the
 locked limits with `make signoff`: run signoff-3 ended in SIGNOFF PASS with 30 checks passed in both modes (`func`,
 `shift`) at ss, tt and ff, the lock check among them, and the project's six own checks passed. The release bars
-(`signoff run signoff/amakihi_cfb.toml --release`, run release-1.0) follow on the same build, and `make handoff`
-built the views that handoff/ holds. The level is flat, so its flat timing is the sign-off timing.
+(`signoff run signoff/amakihi_cfb.toml --release`, run release-1.0) passed on the same build, and `make handoff`
+built the views that handoff/ holds. Tag v1.0 marks the release commit. The level is flat, so its flat timing is the sign-off timing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Whole sign-off (`signoff run signoff/amakihi_cfb.toml`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks, lock included | signoff-3 |
-| Release bars (`--release`) | nothing open | not recorded yet | release-1.0 |
+| Release bars (`--release`) | nothing open | SIGNOFF PASS, 31 checks, record included | release-1.0 |
 | clk_core period, 104 MHz | 9.615 ns | setup slack +0.242 ns, hold +0.029 ns, all modes and corners | signoff-3 |
 | Die area (outline goal) | at most 9,371,000 um2 | 9,370,148 um2 (3,059.86 x 3,062.28 um) | signoff-3 |
 | Slots dropped in the workload | 0 | 0 | signoff-3 |
