@@ -118,7 +118,7 @@ placed-slack: $(PLACED_DEF)
 
 # Continuous integration
 # Every step runs, so that one failure does not hide the next, and each prints its time.
-CI_STEPS = bench synth place early check-placed routed check-routed check-floorplan equivalence
+CI_STEPS = bench checks_rtl synth place early check-placed routed check-routed check-floorplan equivalence
 
 ci:
 	@passed=0; failures=0; failed=""; \

@@ -33,11 +33,22 @@ CHECK_OPENROAD = $(OPENROAD) -threads $(CHECK_THREADS)
 CHECK_ENV = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) CHECK_THREADS=$(CHECK_THREADS)
 CHECK_READ_VIEWS = read_lef $(TECH_LEF); read_lef $(CELL_LEF); read_lef $(LAYOUT_BUILD)/views/$(SRAM).lef
 
-.PHONY: checks checks_bad check_clock_schedule check_clock_schedule_bad check_hold_area check_hold_area_bad \
-        check_loop_latency check_loop_latency_bad check_outline check_outline_bad check_reset_xcheck \
+.PHONY: checks checks_bad checks_rtl check_clock_schedule check_clock_schedule_bad check_hold_area check_hold_area_bad \
+        check_drain_rule check_drain_rule_bad check_loop_latency check_loop_latency_bad check_outline check_outline_bad check_reset_xcheck \
         check_reset_xcheck_bad check_scan_shift check_scan_shift_bad
 
-CHECKS = check_clock_schedule check_hold_area check_loop_latency check_outline check_reset_xcheck check_scan_shift
+CHECKS = check_clock_schedule check_drain_rule check_hold_area check_loop_latency check_outline check_reset_xcheck check_scan_shift
+
+# The checks that need only the RTL, with their failures on bad inputs, for CI
+CHECKS_RTL = check_drain_rule check_drain_rule_bad check_loop_latency check_loop_latency_bad
+
+checks_rtl:
+	@status=0; \
+	for check in $(CHECKS_RTL); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
+	done; \
+	exit $$status
 
 # Run every check, each to its end, and list the failures
 checks checks_bad:
@@ -164,6 +175,28 @@ check_loop_latency_bad:
 	@grep -E '^FAIL (control|data)' $(CHECK_BAD)/loop_latency.log | head -n 3
 	@grep '^FAIL data' $(CHECK_BAD)/loop_latency.log
 	@echo "check_loop_latency failed on the longer loop, as it must"
+
+# Drive crossing drain after core resets that leave an entry unread, by a simulation assertion on the RTL
+check_drain_rule:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "drain rule: drive writes at the nominal clk_cav, core resets at a clk_cav of 21.0 ns, on the RTL"
+	@$(call check_sim,$(CHECK_RTL_SIM),drain_rule_tb,tb/drain_rule_tb.sv $(RTL),tb,$(CHECKS_DIR)/drain_rule.log,drain rule check passed)
+
+# Show that it fails on an RTL copy whose read side leaves the drain after one empty cycle
+check_drain_rule_bad:
+	@rm -rf $(CHECK_BAD)/drain_rtl
+	@mkdir -p $(CHECK_BAD)/drain_rtl
+	cp $(RTL) $(CHECK_BAD)/drain_rtl/
+	sed -i 's/drained_before <= drained & (state == Drain);/drained_before <= 1'"'"'b1 \& (state == Drain);/' \
+	  $(CHECK_BAD)/drain_rtl/cfb_crossing_reader_control.sv
+	@! cmp -s rtl/cfb_crossing_reader_control.sv $(CHECK_BAD)/drain_rtl/cfb_crossing_reader_control.sv \
+	  || { echo "the read side copy is unchanged"; exit 1; }
+	@if $(call check_sim,$(CHECK_RTL_SIM),drain_rule_tb,tb/drain_rule_tb.sv $(patsubst rtl/%,$(CHECK_BAD)/drain_rtl/%,$(RTL)),tb,$(CHECK_BAD)/drain_rule.log,drain rule check passed) \
+	    > /dev/null; then \
+	  echo "check_drain_rule passed a drain that ends after one empty cycle"; exit 1; \
+	fi
+	@grep -m 3 '^FAIL drain' $(CHECK_BAD)/drain_rule.log
+	@echo "check_drain_rule failed on the drain that ends after one empty cycle, as it must"
 
 # Outline: aspect ratio and utilization, on the placed and on the routed layout
 check_outline:
