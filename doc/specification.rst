@@ -401,10 +401,23 @@ released, and stays stopped while the resetting side's clock is stopped.
 After a core reset the drive crossing's read side drains, moving its pointer
 up to the synchronised write pointer, and leaves the drain after two cycles in
 a row that show the crossing empty. An entry still unread in the first drain
-cycle is passed over, never delivered. Leaving the drain one clk_cav cycle
-sooner, as the mutant with ``drained`` stuck at 1 does, only moves the restart
-one cycle earlier inside the 16-cycle bound, so no behaviour that the interface
-states tells it apart. It stays a survivor of the mutant check.
+cycle is passed over, never delivered. Such an entry is left only when two
+drive writes reach the read side in one clk_cav cycle and the core reset stops
+the write side in that same cycle. At the nominal clocks the cavity loop writes
+each drive sample 5.3 to 14.9 ns after a clk_cav edge (run drain-1), so no two
+writes fall between two edges and a simulation at those clocks never reaches
+the case; at a clk_cav of 21.0 ns it does. The drain rule check
+(``make check_drain_rule``) runs there, resets the core at that moment 24
+times, and asserts the rule in every drain.
+
+With ``drained`` stuck at 1 the read side leaves the drain one clk_cav cycle
+sooner. In run drain-1, after core resets of 20 and 50 ns its drive pins showed
+one or two drive words more than the design's in the following 2.5 us, and as
+many after resets of 200 ns. The restart stays inside the 16-cycle bound, so no
+behaviour that the interface states tells the two apart. The drain rule check
+catches this mutant. The sign-off mutant check cannot, because its bench also
+runs on the netlist, where the read side's state has no name, and it lists the
+mutant as a survivor.
 
 Every pointer is Gray coded and passes a two-flop ``cfb_sync``. In the
 derivations below a pointer reaches the second synchroniser stage within three

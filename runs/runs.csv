@@ -11,4 +11,5 @@ signoff-2,f84c044,final,0.292,0,0.071,0,0,1012120,sign-off (whole run),SIGNOFF P
 route-7,a382971,final,0.292,0,0.071,0,0,,sign-off timing checks,signoff-2's layout rebuilt; flow against sign-off timing compared (runs/09); scan_en timed in shift
 route-8,working tree on 2a659e8,final,0.242,0,0.029,0,0,,sign-off timing and layout checks,ECO in plain timing with 0.015 ns hold margin; flow read 0.163 / 0.036; hold buffers 0.36%
 signoff-3,2becc18,final,0.242,0,0.029,0,0,1011580,sign-off (whole run),SIGNOFF PASS: 30 passed incl. lock and rebuilt; own checks 6 of 6; clk_core insertion 3.832 ns; power 288.9 mW
-release-1.0,2becc18,final,0.242,0,0.029,0,0,1011580,sign-off --release,SIGNOFF PASS: 31 passed incl. lock, rebuilt and record
+release-1.0,2becc18,final,0.242,0,0.029,0,0,1011580,sign-off --release,"SIGNOFF PASS: 31 passed incl. lock, rebuilt and record"
+drain-1,4feea56,rtl,,,,,,,drain rule check (RTL simulation),24 of 24 drains with an entry unread met the rule; drained stuck at 1 fails it; own checks 7 of 7 on the signoff-3 layout

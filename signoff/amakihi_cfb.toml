@@ -216,9 +216,11 @@ modes = ["func"]
 reason = "the core reset clears the pickup side's event counts through a reset synchroniser of clk_bx, which releases them on a clk_bx edge"
 
 # Mutant survivor, listed: u_drive_out.u_reader_control.drained stuck at 1 (rtl/cfb_crossing_reader_control.sv,
-# line 65). It only moves the drive crossing's restart after a core reset one clk_cav cycle earlier, inside the
-# 16-cycle bound that the interface states, so no test written from the documents catches it (specification,
-# Crossings). The mutant bars pass with it.
+# line 65). It moves the drive crossing's restart after a core reset one clk_cav cycle earlier, inside the 16-cycle
+# bound that the interface states, and only after a drain that starts with an entry unread, which the nominal clocks
+# never give. The project's drain rule check (make check_drain_rule) catches it in an RTL run that reads the read
+# side's state; this bench also runs on the netlist, where that state has no name (specification, Crossings). The
+# mutant bars pass with it.
 
 # Coverage exclusions
 [[coverage.exclude]]

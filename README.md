@@ -18,6 +18,10 @@ locked limits with `make signoff`: run signoff-3 ended in SIGNOFF PASS with 30 c
 (`signoff run signoff/amakihi_cfb.toml --release`, run release-1.0) passed on the same build, and `make handoff`
 built the views that handoff/ holds. Tag v1.0 marks the release commit. The level is flat, so its flat timing is the sign-off timing.
 
+After the release a seventh own check was added, the drain rule check, which needs only the RTL; RTL, constraints,
+layout and views are those of the release. Its figures come from run drain-1 on commit 4feea56, which also ran all
+seven own checks on a copy of the signoff-3 layout and passed them ([runs/11_drain_rule.rst](runs/11_drain_rule.rst)).
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Whole sign-off (`signoff run signoff/amakihi_cfb.toml`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks, lock included | signoff-3 |
@@ -43,6 +47,7 @@ built the views that handoff/ holds. Tag v1.0 marks the release commit. The leve
 | Equivalence, routed netlist against the RTL | full proof | 973 of 973 compare points proven, none open | `make equivalence`, CI run on 2becc18 |
 | DRC, LVS, antennas | clean | clean (SRAMs black boxes, density unchecked) | signoff-3 |
 | Ports timed from the hand-off views | no negative slack | met in both modes at ss, tt and ff | `make time_views`, runs/10 |
+| Drive crossing drain after a core reset | leaves after two empty cycles in a row | 24 of 24 drains with an entry unread met it | own check, drain-1 |
 
 ## Status
 
@@ -50,17 +55,20 @@ Closed: the whole design at full size from RTL to a merged GDS and hand-off view
 nothing listed in signoff/pending. Since signoff-2, scan_en is timed in the shift mode, the routed ECO repairs to
 margins measured against sign-off's timing, three surviving mutants are caught by new tests, the equivalence check is a
 full proof, and the hand-off views (LEF, six Liberty models, six plain SDCs) are committed in handoff/ and proved
-current by every whole run.
+current by every whole run. Since the release, the drain rule check catches the fourth surviving mutant, outside the
+sign-off bench.
 
 RTL freeze stands at the RTL of commit 396e61d, with the outline fixed at it: die 3,059.86 x 3,062.28 um, core
 3,049.80 x 3,051.84 um (1.0:1).
 
 Open, and not failing any check:
 
-- One mutant survives (the bars pass): the drive reader's `drained` stuck at 1. It only moves the drive crossing's
-  restart after a core reset one clk_cav cycle earlier, inside the 16-cycle bound that the interface states, so no
-  test written from the documents catches it (specification, Crossings). The `slow_core` test that catches the error
-  receiver's `increment[1]` mutant runs clk_core at 25 MHz, below its operating frequency.
+- One mutant survives the sign-off mutant check (the bars pass): the drive reader's `drained` stuck at 1. It moves the
+  drive crossing's restart after a core reset one clk_cav cycle earlier, inside the 16-cycle bound that the interface
+  states, and only after a drain that starts with an entry unread, which the nominal clocks never give in simulation.
+  The drain rule check catches it at a clk_cav of 21.0 ns by reading the read side's state, which the sign-off bench
+  cannot do because it also runs on the netlist (specification, Crossings; run drain-1). The `slow_core` test that catches
+  the error receiver's `increment[1]` mutant runs clk_core at 25 MHz, below its operating frequency.
 - The sign-off command's own rtl check settles 364 of its 46,129 compare points, in the turn filter's tap products,
   on 20,000 random cycles. The project's equivalence check proves the same netlist in full (runs/08).
 - The SRAM model is typical only, so SRAM paths, power and IR drop are estimates; DRC and LVS treat the SRAMs as black
@@ -79,7 +87,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the layout through routing,
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the own checks that need only the RTL
+(drain rule and loop latency) with their failures on bad inputs, synthesis, the layout through routing,
 the ECO and fill, the early sign-off run on the placed layout, the sign-off command's placement, macro, grid, routing and
 slack checks on the placed and routed layouts, the floorplan and scan check with its failure on bad layouts, and the
 equivalence of the routed netlist with the RTL. A step fails on anything that signoff/pending does not list, and every
@@ -90,7 +99,8 @@ step runs even after one has failed.
 | `make bench` | the twelve testbench runs on the RTL, and `make bench-coverage` their line and branch coverage |
 | `make synth` | synthesis to build/amakihi_cfb/synth.v |
 | `make place`, `make routed`, `make final` | the layout to detailed placement, to the routed and filled DEF, and to the GDS and picture |
-| `make checks` | the project's own checks on the layout, and `make checks_bad` their failure on bad inputs |
+| `make checks` | the project's own checks on the layout and the RTL, and `make checks_bad` their failure on bad inputs |
+| `make checks_rtl` | the own checks that need only the RTL, each with its failure on a bad input |
 | `make handoff` | the hand-off views (GDS, LEF, netlist, DEF, SPEF at ss, tt and ff, a Liberty model and a plain SDC per mode and corner) in build/handoff, and `make handoff_save` copies the small ones into handoff/ |
 | `make time_views` | the ports timed from the committed views alone, in every mode and corner |
 | `make equivalence` | the proof of the routed netlist against the RTL, and `make equivalence-bad` its failure on a changed netlist |
