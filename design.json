@@ -5,6 +5,7 @@
     "rtl/cfb_bunch_path.sv",
     "rtl/cfb_cavity_crossing.sv",
     "rtl/cfb_cavity_loop.sv",
+    "rtl/cfb_clock_gate.sv",
     "rtl/cfb_command_port.sv",
     "rtl/cfb_cordic.sv",
     "rtl/cfb_crab_regulator.sv",

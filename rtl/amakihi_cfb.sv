@@ -80,6 +80,7 @@ module amakihi_cfb #(
   logic        pickup_stopped;
 
   cfb_pickup_crossing u_pickup (
+    .scan_en            (scan_en),
     .clk_bx             (clk_bx),
     .bx_rst_n           (bx_rst_n),
     .pu_valid           (pu_valid),
@@ -151,6 +152,7 @@ module amakihi_cfb #(
   cfb_command_port #(
     .MULTIPLIERS (MULTIPLIERS)
   ) u_command (
+    .scan_en             (scan_en),
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
     .cmd_valid           (cmd_valid),
@@ -204,6 +206,7 @@ module amakihi_cfb #(
 
   // Bunch path: tilt former, slot memory, turn filter, crab regulator
   cfb_bunch_path u_bunch (
+    .scan_en            (scan_en),
     .clk                (clk_core),
     .rst_n              (core_rst_n),
     .scan_mode          (scan_mode),
@@ -251,6 +254,7 @@ module amakihi_cfb #(
   logic [55:0] sample_q;
 
   cfb_cavity_crossing u_cavity_in (
+    .scan_en      (scan_en),
     .clk_cav      (clk_cav),
     .cav_rst_n    (cav_rst_n),
     .cav_valid    (cav_valid),
@@ -275,6 +279,7 @@ module amakihi_cfb #(
   cfb_cavity_loop #(
     .MULTIPLIERS (MULTIPLIERS)
   ) u_loop (
+    .scan_en           (scan_en),
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .sample_ready      (sample_ready),
@@ -299,6 +304,7 @@ module amakihi_cfb #(
 
   // Drive crossing
   cfb_drive_crossing u_drive_out (
+    .scan_en     (scan_en),
     .clk_core    (clk_core),
     .core_rst_n  (core_rst_n),
     .drive_valid (drive_valid),

@@ -1,6 +1,7 @@
 // Bunch path
 
 module cfb_bunch_path (
+  input  logic        scan_en,   // test enable of the clock gates
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_mode,

@@ -1,6 +1,7 @@
 // Cavity input crossing
 
 module cfb_cavity_crossing (
+  input  logic        scan_en,   // test enable of the clock gates
   input  logic        clk_cav,
   input  logic        cav_rst_n,
   input  logic        cav_valid,

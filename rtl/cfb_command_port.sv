@@ -3,6 +3,7 @@
 module cfb_command_port #(
   parameter int MULTIPLIERS = 40
 ) (
+  input  logic         scan_en,   // test enable of the clock gates
   input  logic         clk,
   input  logic         rst_n,
 

@@ -1,6 +1,7 @@
 // Drive crossing
 
 module cfb_drive_crossing (
+  input  logic        scan_en,   // test enable of the clock gates
   input  logic        clk_core,
   input  logic        core_rst_n,
   input  logic        drive_valid,

@@ -1,6 +1,7 @@
 // Pickup crossing
 
 module cfb_pickup_crossing (
+  input  logic        scan_en,   // test enable of the clock gates
   input  logic        clk_bx,
   input  logic        bx_rst_n,
   input  logic        pu_valid,
