@@ -11,9 +11,9 @@ CHECK_GATE_SIM = timeout $(CHECK_SIM_TIMEOUT) poppy sim --timescale 1ns/1ps --th
   -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
   $(SRAM_MODEL_FILE)
 
-# An RTL run
+# An RTL run, with the project's model of the clock gate cell
 CHECK_RTL_SIM = timeout $(CHECK_SIM_TIMEOUT) poppy sim --timescale 1ns/1ps --threads $(CHECK_SIM_THREADS) \
-  $(SRAM_MODEL_FILE)
+  $(SRAM_MODEL_FILE) sim/sky130_fd_sc_hd__sdlclkp_4.v
 
 # Run a bench: top, files, include folder and log; fails unless the bench exits
 # cleanly and prints its closing line

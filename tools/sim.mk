@@ -5,6 +5,8 @@ SIM_BUILD ?= build/sim
 SIM_RTL ?= $(sort $(wildcard rtl/*.sv))
 SIM_THREADS ?= 3
 SRAM_MODEL = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+# The clock gate cell that the RTL instantiates, by the project's own model
+CELL_MODEL = sim/sky130_fd_sc_hd__sdlclkp_4.v
 BENCH_TOP = amakihi_cfb_tb
 BENCH_FILES = model/cfb_model_pkg.sv tb/cfb_tb_pkg.sv tb/amakihi_cfb_tb.sv
 BENCH_TESTS = workload saturate reset_core reset_bx reset_cav reset_full sequence apply memory commands reset_release slow_core
@@ -17,11 +19,11 @@ POPPY_FILES = $(SIM_BUILD)/poppy/files.f
 
 bench-build: $(BENCH_BINARY)
 
-$(BENCH_BINARY): $(SIM_RTL) $(BENCH_FILES) tools/sim.mk
+$(BENCH_BINARY): $(SIM_RTL) $(BENCH_FILES) $(CELL_MODEL) tools/sim.mk
 	@mkdir -p $(SIM_BUILD)/verilator
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --top-module $(BENCH_TOP) -Mdir $(SIM_BUILD)/verilator -o V$(BENCH_TOP) -j $(SIM_THREADS) \
-	  $(BENCH_FILES) $(SIM_RTL) $(SRAM_MODEL) > $(SIM_BUILD)/verilator/build.log 2>&1 \
+	  $(BENCH_FILES) $(SIM_RTL) $(SRAM_MODEL) $(CELL_MODEL) > $(SIM_BUILD)/verilator/build.log 2>&1 \
 	  || { tail -n 40 $(SIM_BUILD)/verilator/build.log; exit 1; }
 
 # Run one test in Verilator, report its wall time, and fail unless it ends in BENCH PASS
@@ -49,9 +51,9 @@ bench-one: $(BENCH_BINARY)
 	@test -n "$(TEST)" || { echo "give TEST=name"; exit 1; }
 	@$(call RUN_VERILATOR,$(TEST))
 
-$(POPPY_FILES): $(SIM_RTL) $(BENCH_FILES) tools/sim.mk
+$(POPPY_FILES): $(SIM_RTL) $(BENCH_FILES) $(CELL_MODEL) tools/sim.mk
 	@mkdir -p $(SIM_BUILD)/poppy
-	@printf "%s\n" $(BENCH_FILES) $(SIM_RTL) $(SRAM_MODEL) > $@
+	@printf "%s\n" $(BENCH_FILES) $(SIM_RTL) $(SRAM_MODEL) $(CELL_MODEL) > $@
 
 bench-four-state: $(POPPY_FILES)
 	@status=0; \
@@ -76,11 +78,11 @@ COVERAGE_MIN = 90
 COVERAGE_CONSTANT_FUNCTIONS = product_of negated busy_passes sum_passes negated_passes user_count \
   user_lane held_data terms_after level_count row_offset
 
-$(COVERAGE_BINARY): $(SIM_RTL) $(BENCH_FILES) tools/sim.mk
+$(COVERAGE_BINARY): $(SIM_RTL) $(BENCH_FILES) $(CELL_MODEL) tools/sim.mk
 	@mkdir -p $(COVERAGE_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --coverage-line \
 	  --top-module $(BENCH_TOP) -Mdir $(COVERAGE_DIR) -o V$(BENCH_TOP) -j $(SIM_THREADS) \
-	  $(BENCH_FILES) $(SIM_RTL) $(SRAM_MODEL) > $(COVERAGE_DIR)/build.log 2>&1 \
+	  $(BENCH_FILES) $(SIM_RTL) $(SRAM_MODEL) $(CELL_MODEL) > $(COVERAGE_DIR)/build.log 2>&1 \
 	  || { tail -n 40 $(COVERAGE_DIR)/build.log; exit 1; }
 
 # Count one file's lines and branch arms from the merged lcov data, skipping properties and constant functions
