@@ -35,7 +35,7 @@ CHECK_READ_VIEWS = read_lef $(TECH_LEF); read_lef $(CELL_LEF); read_lef $(LAYOUT
 
 .PHONY: checks checks_bad checks_rtl check_clock_schedule check_clock_schedule_bad check_hold_area check_hold_area_bad \
         check_drain_rule check_drain_rule_bad check_loop_latency check_loop_latency_bad check_outline check_outline_bad check_reset_xcheck \
-        check_reset_xcheck_bad check_scan_shift check_scan_shift_bad
+        check_reset_xcheck_bad check_scan_shift check_scan_shift_bad gate_activity
 
 CHECKS = check_clock_schedule check_drain_rule check_hold_area check_loop_latency check_outline check_reset_xcheck check_scan_shift
 
@@ -319,3 +319,30 @@ check_scan_shift_bad:
 	@grep -E '^FAIL chain (3|16):' $(CHECK_BAD)/scan_shift.log
 	@test "$$(grep -c '^FAIL chain' $(CHECK_BAD)/scan_shift.log)" -eq 2
 	@echo "check_scan_shift failed on chains 3 and 16 alone, as it must"
+
+# Clock gate activity at the workload, and an enable known at every edge after reset, on the RTL
+GATE_MONITOR = tb/gate_activity.sv
+GATE_RUN = $(BENCH_FILES) $(GATE_MONITOR) +test=workload +period_ns=$(BENCH_PERIOD)
+
+# Run the workload with the monitor on the given RTL files into the given log, and fail on any error
+define gate_activity_sim
+{ { $(call check_sim,$(CHECK_RTL_SIM),$(BENCH_TOP),$(GATE_RUN) $(1),tb,$(2),BENCH PASS); } > /dev/null \
+  && ! grep -q -E '^(ERROR|BENCH FAIL)' $(2); }
+endef
+
+gate_activity:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "gate activity: every cfb_clock_gate in the workload run, on the RTL"
+	@start=$$(date +%s); status=0; \
+	if $(call gate_activity_sim,$(RTL),$(CHECKS_DIR)/gate_activity.log); then \
+	  echo "gate activity: workload run passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  grep -E '^(ERROR|BENCH|[0-9]+ failing)' $(CHECKS_DIR)/gate_activity.log | head -n 20; \
+	  echo "gate_activity: the workload run failed after $$(( $$(date +%s) - start )) s, see $(CHECKS_DIR)/gate_activity.log"; \
+	  status=1; \
+	fi; \
+	python3 scripts/gate_activity.py $(CHECKS_DIR)/gate_activity.log --netlist $(CHECK_NETLIST) --sources $(RTL) \
+	  --gates $(CHECKS_DIR)/gate_activity_gates.txt > $(CHECKS_DIR)/gate_activity.txt || status=1; \
+	cat $(CHECKS_DIR)/gate_activity.txt; \
+	echo "gate activity: each gate in $(CHECKS_DIR)/gate_activity_gates.txt"; \
+	exit $$status
