@@ -35,7 +35,7 @@ CHECK_READ_VIEWS = read_lef $(TECH_LEF); read_lef $(CELL_LEF); read_lef $(LAYOUT
 
 .PHONY: checks checks_bad checks_rtl check_clock_schedule check_clock_schedule_bad check_hold_area check_hold_area_bad \
         check_drain_rule check_drain_rule_bad check_loop_latency check_loop_latency_bad check_outline check_outline_bad check_reset_xcheck \
-        check_reset_xcheck_bad check_scan_shift check_scan_shift_bad gate_activity
+        check_reset_xcheck_bad check_scan_shift check_scan_shift_bad gate_activity gate_activity_bad
 
 CHECKS = check_clock_schedule check_drain_rule check_hold_area check_loop_latency check_outline check_reset_xcheck check_scan_shift
 
@@ -346,3 +346,63 @@ gate_activity:
 	cat $(CHECKS_DIR)/gate_activity.txt; \
 	echo "gate activity: each gate in $(CHECKS_DIR)/gate_activity_gates.txt"; \
 	exit $$status
+
+# Feed the first clock gate's enable from a register without reset, which holds an unknown
+define UNRESET_ENABLE_AWK
+function connection(text, port,    start, depth, position, character) {
+  start = match(text, "\\." port "[ \t\n]*\\(");
+  if (!start) return "";
+  position = start + RLENGTH;
+  depth = 1;
+  for (; position <= length(text); position++) {
+    character = substr(text, position, 1);
+    if (character == "(") depth++;
+    if (character == ")" && --depth == 0) break;
+  }
+  connection_start = start + RLENGTH;
+  connection_length = position - connection_start;
+  return substr(text, connection_start, connection_length);
+}
+!done && !holding && /^[ \t]*cfb_clock_gate[ \t]/ { holding = 1; held = $$0; indent = $$0; sub(/[^ \t].*/, "", indent);
+  name = $$2; if (/\);/) { holding = 0 } else next }
+holding { held = held "\n" $$0; if (!/\);/) next; holding = 0 }
+held != "" {
+  clock = connection(held, "clk");
+  enable = connection(held, "enable");
+  if (clock == "" || enable == "") { print "no .clk or .enable connection in " name > "/dev/stderr"; exit 1 }
+  held = substr(held, 1, connection_start - 1) "unreset_enable" substr(held, connection_start + connection_length);
+  print indent "logic unreset_enable;";
+  print "";
+  print indent "always_ff @(posedge " clock ") begin";
+  print indent "  unreset_enable <= unreset_enable;";
+  print indent "end";
+  print "";
+  print held;
+  print name > gate_file;
+  held = ""; done = 1; next
+}
+{ print }
+END { if (holding) exit 1 }
+endef
+export UNRESET_ENABLE_AWK
+
+# Show that it fails on an RTL copy whose first gate takes its enable from a register without reset
+gate_activity_bad:
+	@rm -rf $(CHECK_BAD)/gate_rtl $(CHECK_BAD)/unreset_gate.txt
+	@mkdir -p $(CHECK_BAD)/gate_rtl
+	cp $(RTL) $(CHECK_BAD)/gate_rtl/
+	@file=$$(grep -l -E '^[[:space:]]*cfb_clock_gate[[:space:]]' $(filter-out rtl/cfb_clock_gate.sv,$(RTL)) | head -n 1); \
+	test -n "$$file" || { echo "gate_activity_bad: no cfb_clock_gate instance in rtl/"; exit 1; }; \
+	copy=$(CHECK_BAD)/gate_rtl/$$(basename $$file); \
+	awk -v gate_file=$(CHECK_BAD)/unreset_gate.txt "$$UNRESET_ENABLE_AWK" $$file > $$copy \
+	  || { echo "gate_activity_bad: could not edit the gate in $$file"; exit 1; }; \
+	! cmp -s $$file $$copy || { echo "gate_activity_bad: the copy of $$file is unchanged"; exit 1; }; \
+	echo "gate_activity_bad: $$(cat $(CHECK_BAD)/unreset_gate.txt) in $$file takes its enable from a register without reset"
+	@if $(call gate_activity_sim,$(patsubst rtl/%,$(CHECK_BAD)/gate_rtl/%,$(RTL)),$(CHECK_BAD)/gate_activity.log); then \
+	  echo "gate_activity passed a gate enable without reset"; exit 1; \
+	fi
+	@grep -m 3 -E "^ERROR: .*clock gate [^ ]*\.$$(cat $(CHECK_BAD)/unreset_gate.txt): enable is [xz] at a rising edge" \
+	  $(CHECK_BAD)/gate_activity.log
+	@grep -m 1 '^ERROR' $(CHECK_BAD)/gate_activity.log | grep -q 'clock gate .*: enable is [xz] at a rising edge' \
+	  || { echo "gate_activity_bad: the run failed first on another check"; exit 1; }
+	@echo "gate_activity failed on the gate enable without reset, as it must"
