@@ -83,9 +83,19 @@ module cfb_cavity_crossing (
     .index     (write_index)
   );
 
-  always_ff @(posedge clk_cav) begin
-    if (capture_valid) begin
-      memory[write_index] <= {capture_q, capture_i};
+  // Gate each entry on its own write
+  for (genvar k = 0; k < 4; k++) begin : g_entry
+    logic entry_clk;
+
+    cfb_clock_gate u_entry_gate (
+      .clk         (clk_cav),
+      .enable      (capture_valid && (write_index == 2'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      memory[k] <= {capture_q, capture_i};
     end
   end
 

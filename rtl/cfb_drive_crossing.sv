@@ -71,9 +71,19 @@ module cfb_drive_crossing (
     .index     (write_index)
   );
 
-  always_ff @(posedge clk_core) begin
-    if (write) begin
-      memory[write_index] <= {drive_q, drive_i};
+  // Gate each entry on its own write
+  for (genvar k = 0; k < 8; k++) begin : g_entry
+    logic entry_clk;
+
+    cfb_clock_gate u_entry_gate (
+      .clk         (clk_core),
+      .enable      (write && (write_index == 3'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      memory[k] <= {drive_q, drive_i};
     end
   end
 

@@ -63,6 +63,7 @@ module cfb_pickup_crossing (
   );
 
   cfb_pickup_writer u_writer (
+    .scan_en        (scan_en),
     .clk            (clk_bx),
     .rst_n          (bx_rst_n),
     .entry          (entry),

@@ -1,6 +1,7 @@
 // Pickup crossing, write side
 
 module cfb_pickup_writer (
+  input  logic              scan_en,
   input  logic              clk,
   input  logic              rst_n,
 
@@ -57,9 +58,19 @@ module cfb_pickup_writer (
     .index     (write_index)
   );
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      memory[write_index] <= entry_word;
+  // Gate each entry on its own write
+  for (genvar k = 0; k < 16; k++) begin : g_entry
+    logic entry_clk;
+
+    cfb_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (write && (write_index == 4'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      memory[k] <= entry_word;
     end
   end
 
