@@ -38,6 +38,7 @@ module cfb_cavity_crossing (
   logic [1:0]        newest;
   logic              resumed;
   logic              take;
+  logic              sample_clk;
 
   // Capture the cavity samples at the pins
   always_ff @(posedge clk_cav or negedge cav_rst_n) begin
@@ -165,11 +166,19 @@ module cfb_cavity_crossing (
     end
   end
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  // Load the sample outputs only on a take
+  cfb_clock_gate u_sample_gate (
+    .clk         (clk_core),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       sample_i <= '0;
       sample_q <= '0;
-    end else if (take) begin
+    end else begin
       sample_q <= memory[newest][111:56];
       sample_i <= memory[newest][55:0];
     end

@@ -103,6 +103,7 @@ module cfb_pickup_crossing (
 
   // Core domain
   cfb_pickup_reader u_reader (
+    .scan_en        (scan_en),
     .clk            (clk_core),
     .rst_n          (core_rst_n),
     .writer_running (writer_running),

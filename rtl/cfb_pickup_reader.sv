@@ -1,6 +1,7 @@
 // Pickup crossing, read side
 
 module cfb_pickup_reader (
+  input  logic              scan_en,
   input  logic              clk,
   input  logic              rst_n,
 
@@ -31,6 +32,7 @@ module cfb_pickup_reader (
   logic       head_free;
   logic       discard;
   logic       load;
+  logic       head_clk;
 
   cfb_crossing_reader_control u_control (
     .clk            (clk),
@@ -86,10 +88,16 @@ module cfb_pickup_reader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      entry_word <= memory[read_index];
-    end
+  // Capture the head only on its load
+  cfb_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    entry_word <= memory[read_index];
   end
 
   assign entry_valid = head_valid & deliver;
