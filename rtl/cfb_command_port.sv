@@ -412,6 +412,7 @@ module cfb_command_port #(
   end
 
   cfb_register_shadow u_shadow (
+    .scan_en     (scan_en),
     .clk         (clk),
     .rst_n       (rst_n),
     .write       (shadow_write),
