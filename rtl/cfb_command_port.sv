@@ -434,6 +434,7 @@ module cfb_command_port #(
   cfb_register_status #(
     .MULTIPLIERS (MULTIPLIERS)
   ) u_status (
+    .scan_en            (scan_en),
     .clk                (clk),
     .rst_n              (rst_n),
     .index              (address[3:0]),

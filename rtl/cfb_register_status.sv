@@ -3,6 +3,7 @@
 module cfb_register_status #(
   parameter int MULTIPLIERS = 40
 ) (
+  input  logic             scan_en,
   input  logic             clk,
   input  logic             rst_n,
   input  logic [3:0]       index,
@@ -54,6 +55,7 @@ module cfb_register_status #(
 
   for (genvar n = 0; n < 7; n++) begin : g_counter
     cfb_register_counter u_counter (
+      .scan_en   (scan_en),
       .clk       (clk),
       .rst_n     (rst_n),
       .increment (increment[n]),
