@@ -200,36 +200,47 @@ module cfb_cavity_loop #(
   logic [255:0] active_im;
   logic [63:0]  active_kp;
   logic [63:0]  active_ki;
+  logic         matrix_clk;
+  logic         gains_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the active matrix on its switch
+  cfb_clock_gate u_matrix_gate (.clk(clk), .enable(matrix_switch), .test_enable(scan_en), .gated_clk(matrix_clk));
+
+  always_ff @(posedge matrix_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_re <= '0;
       active_im <= '0;
-    end else if (matrix_switch) begin
+    end else begin
       active_re <= matrix_re;
       active_im <= matrix_im;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the active gains on their switch
+  cfb_clock_gate u_gains_gate (.clk(clk), .enable(pi_switch), .test_enable(scan_en), .gated_clk(gains_clk));
+
+  always_ff @(posedge gains_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_kp <= '0;
       active_ki <= '0;
-    end else if (pi_switch) begin
+    end else begin
       active_kp <= kp_gains;
       active_ki <= ki_gains;
     end
   end
+
+  // Clock the held samples and setpoints on a taken sample
+  logic sample_clk;
+
+  cfb_clock_gate u_sample_gate (.clk(clk), .enable(sample_valid), .test_enable(scan_en), .gated_clk(sample_clk));
 
   // Hold the cavity data for the later passes
   for (genvar index = 0; index < 8; index++) begin : held
     if (HELD[index]) begin : kept
       logic [13:0] value;
 
-      always_ff @(posedge clk) begin
-        if (sample_valid) begin
-          value <= (index >= 4) ? sample_q[14*(index%4) +: 14] : sample_i[14*(index%4) +: 14];
-        end
+      always_ff @(posedge sample_clk) begin
+        value <= (index >= 4) ? sample_q[14*(index%4) +: 14] : sample_i[14*(index%4) +: 14];
       end
     end
   end
@@ -237,12 +248,10 @@ module cfb_cavity_loop #(
   // Take the negated setpoints with the sample
   logic [7:0][14:0] setpoint_negated;
 
-  always_ff @(posedge clk) begin
-    if (sample_valid) begin
-      for (int cavity = 0; cavity < 4; cavity++) begin
-        setpoint_negated[cavity] <= -{setpoint_i[14*cavity+13], setpoint_i[14*cavity +: 14]};
-        setpoint_negated[4+cavity] <= -{setpoint_q[14*cavity+13], setpoint_q[14*cavity +: 14]};
-      end
+  always_ff @(posedge sample_clk) begin
+    for (int cavity = 0; cavity < 4; cavity++) begin
+      setpoint_negated[cavity] <= -{setpoint_i[14*cavity+13], setpoint_i[14*cavity +: 14]};
+      setpoint_negated[4+cavity] <= -{setpoint_q[14*cavity+13], setpoint_q[14*cavity +: 14]};
     end
   end
 
@@ -384,6 +393,7 @@ module cfb_cavity_loop #(
     cfb_loop_matrix_sum #(
       .USERS (USERS)
     ) u_sum (
+      .scan_en          (scan_en),
       .clk              (clk),
       .product_sum      (user_sum),
       .product_carry    (user_carry),
@@ -493,11 +503,12 @@ module cfb_cavity_loop #(
       localparam int COMPONENT_LANE = t * UNITS + i;
 
       logic [13:0] value;
+      logic        drive_clk;
 
-      always_ff @(posedge clk) begin
-        if (valid_at[STEP_STAGE+t]) begin
-          value <= unit_drive[i];
-        end
+      cfb_clock_gate u_drive_gate (.clk(clk), .enable(valid_at[STEP_STAGE+t]), .test_enable(scan_en), .gated_clk(drive_clk));
+
+      always_ff @(posedge drive_clk) begin
+        value <= unit_drive[i];
       end
 
       if (COMPONENT_LANE >= 4) begin : quadrature

@@ -3,6 +3,7 @@
 module cfb_loop_matrix_sum #(
   parameter int USERS = 4
 ) (
+  input  logic                scan_en,
   input  logic                clk,
   input  logic [USERS*34-1:0] product_sum,
   input  logic [USERS*34-1:0] product_carry,
@@ -26,6 +27,7 @@ module cfb_loop_matrix_sum #(
   logic [WIDTH-1:0]       addend;
   logic [WIDTH-1:0]       total;
   logic [19:0]            scaled;
+  logic                   error_clk;
 
   // Gate the products of this pass and the setpoint of the first pass
   for (genvar u = 0; u < USERS; u++) begin : user
@@ -59,18 +61,18 @@ module cfb_loop_matrix_sum #(
     partial <= total;
   end
 
-  // Scale and saturate the error
+  // Scale and saturate the error on its load
   assign scaled = total[WIDTH-1:14];
 
-  always_ff @(posedge clk) begin
-    if (load_error) begin
-      if (!scaled[19] && scaled[18:17] != 2'b00) begin
-        error <= 18'h1ffff;
-      end else if (scaled[19] && scaled[18:17] != 2'b11) begin
-        error <= 18'h20000;
-      end else begin
-        error <= scaled[17:0];
-      end
+  cfb_clock_gate u_error_gate (.clk(clk), .enable(load_error), .test_enable(scan_en), .gated_clk(error_clk));
+
+  always_ff @(posedge error_clk) begin
+    if (!scaled[19] && scaled[18:17] != 2'b00) begin
+      error <= 18'h1ffff;
+    end else if (scaled[19] && scaled[18:17] != 2'b11) begin
+      error <= 18'h20000;
+    end else begin
+      error <= scaled[17:0];
     end
   end
 
