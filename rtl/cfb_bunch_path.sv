@@ -157,6 +157,7 @@ module cfb_bunch_path (
   cfb_slot_memory u_memory (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .scan_mode      (scan_mode),
     .request_valid  (bunch_flag[LOOKUP_STAGE]),
     .request_slot   (slot_number[LOOKUP_STAGE]),

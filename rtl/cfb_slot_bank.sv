@@ -3,6 +3,7 @@
 module cfb_slot_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        scan_mode,
 
   input  logic        read_select,
@@ -49,32 +50,58 @@ module cfb_slot_bank (
   end
 
   // Register the access at the macro pins
-  always_ff @(posedge clk) begin
+  logic access;
+  logic access_clk;
+
+  assign access = write_select || read_select || command_select;
+
+  cfb_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (write_select) begin
       address <= write_address;
       write_enable <= 1'b1;
-      history_write <= 1'b1;
-      weight_write <= write_clear;
     end else if (read_select) begin
       address <= read_address;
       write_enable <= 1'b0;
-    end else if (command_select) begin
+    end else begin
       address <= command_address;
       write_enable <= command_write;
+    end
+  end
+
+  // Hold the write masks through reads, which ignore them
+  always_ff @(posedge clk) begin
+    if (write_select) begin
+      history_write <= 1'b1;
+      weight_write <= write_clear;
+    end else if (command_select) begin
       history_write <= 1'b0;
       weight_write <= 1'b1;
     end
   end
 
   // Register the write data
-  always_ff @(posedge clk) begin
-    if (write_select) begin
-      low_wdata <= write_low;
-      x3_wdata <= write_x3;
-    end
-    if (write_select || command_select) begin
-      weight_wdata <= command_weight;
-    end
+  // A command write masks the history bytes and a command read writes
+  // nothing, so one gate serves all the write data.
+  logic write_data_clk;
+
+  cfb_clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (write_select || (command_select && command_write)),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    low_wdata <= write_low;
+    x3_wdata <= write_x3;
+    weight_wdata <= command_weight;
   end
 
   // Low macro holds {x2, x1}, high macro {weight, x3}
@@ -100,14 +127,47 @@ module cfb_slot_bank (
     .rdata     (high_rdata)
   );
 
+  // Follow each read to the edges that take its data
+  // The macros sample the access one edge after it is registered and the
+  // capture registers take the data on the edge after that. Every read
+  // selects the low macro, and no write does without the write enable.
+  logic capture_load;
+  logic hold_load;
+  logic capture_clk;
+  logic hold_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_load <= 1'b0;
+      hold_load <= 1'b0;
+    end else begin
+      capture_load <= low_cs && !write_enable;
+      hold_load <= capture_load;
+    end
+  end
+
   // Capture read data straight from the macro outputs
-  always_ff @(posedge clk) begin
+  cfb_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_load),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     low_capture <= low_rdata;
     high_capture <= high_rdata;
   end
 
   // Hold it one more cycle before it leaves the bank
-  always_ff @(posedge clk) begin
+  cfb_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     read_low <= low_capture;
     read_high <= high_capture;
   end
