@@ -128,10 +128,11 @@ module cfb_crab_regulator (
     .A_WIDTH (16),
     .B_WIDTH (17)
   ) u_product (
-    .clk     (clk),
-    .a       (gain_operand),
-    .b       (sum_operand),
-    .product (product)
+    .partial_clk (clk),
+    .product_clk (clk),
+    .a           (gain_operand),
+    .b           (sum_operand),
+    .product     (product)
   );
 
   // Join the halves into (gain * sum) >> 20
