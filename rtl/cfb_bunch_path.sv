@@ -234,6 +234,7 @@ module cfb_bunch_path (
   cfb_crab_regulator u_regulator (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .slot_valid         (bunch_flag[SUM_STAGE]),
     .turn_start         (turn_flag[SUM_STAGE]),
     .turn_mark          (mark_flag[SUM_STAGE]),

@@ -3,7 +3,6 @@
 module cfb_cordic (
   input  logic               clk,
   input  logic               start,
-  input  logic               advance,
   input  logic [3:0]         iteration,
   input  logic signed [13:0] amplitude,
   input  logic [15:0]        phase,
@@ -48,21 +47,21 @@ module cfb_cordic (
   assign y_shifted = y >>> iteration;
 
   // Rotate towards z = 0
+  // The clock comes gated to the start and the iterations, so every edge
+  // that is not a start advances.
   always_ff @(posedge clk) begin
     if (start) begin
       x <= opposite ? -radius : radius;
       y <= 18'sd0;
       z <= opposite ? $signed(phase ^ 16'h8000) : $signed(phase);
-    end else if (advance) begin
-      if (!z[15]) begin
-        x <= x - y_shifted;
-        y <= y + x_shifted;
-        z <= z - angle;
-      end else begin
-        x <= x + y_shifted;
-        y <= y - x_shifted;
-        z <= z + angle;
-      end
+    end else if (!z[15]) begin
+      x <= x - y_shifted;
+      y <= y + x_shifted;
+      z <= z - angle;
+    end else begin
+      x <= x + y_shifted;
+      y <= y - x_shifted;
+      z <= z + angle;
     end
   end
 
