@@ -4,8 +4,7 @@ module cfb_bunch_multiplier #(
   parameter int A_WIDTH = 16,
   parameter int B_WIDTH = 16
 ) (
-  input  logic                              partial_clk,
-  input  logic                              product_clk,
+  input  logic                              clk,
   input  logic signed [A_WIDTH-1:0]         a,
   input  logic signed [B_WIDTH-1:0]         b,
   output logic signed [A_WIDTH+B_WIDTH-1:0] product
@@ -27,13 +26,13 @@ module cfb_bunch_multiplier #(
   assign b_lower = LOWER_WIDTH'($unsigned(b[7:0]));
 
   // Multiply by the signed upper bits and the unsigned low byte of b
-  always_ff @(posedge partial_clk) begin
+  always_ff @(posedge clk) begin
     upper_part <= a_upper * b_upper;
     lower_part <= a_lower * b_lower;
   end
 
   // Add the two partial products
-  always_ff @(posedge product_clk) begin
+  always_ff @(posedge clk) begin
     product <= $signed({upper_part, 8'h00}) + (A_WIDTH+B_WIDTH)'(lower_part);
   end
 

@@ -112,24 +112,6 @@ module cfb_bunch_path (
     end
   end
 
-  // Clock each stage only on the edge that brings it a bunch entry
-  // stage_clk[k] clocks the registers that take an entry k cycles after its
-  // pop. Other entries leave the stages holding their last bunch, whose data
-  // no later stage reads.
-  logic [SUM_STAGE:1] stage_load;
-  logic [SUM_STAGE:1] stage_clk;
-
-  assign stage_load = {bunch_flag[SUM_STAGE-1:1], accepted && entry_bunch};
-
-  for (genvar stage = 1; stage <= SUM_STAGE; stage++) begin : stage_gate
-    cfb_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (stage_load[stage]),
-      .test_enable (scan_en),
-      .gated_clk   (stage_clk[stage])
-    );
-  end
-
   // Register the popped entry
   logic [11:0] slot_number [LOOKUP_STAGE:1];
   logic [13:0] diff_a;
@@ -137,27 +119,15 @@ module cfb_bunch_path (
   logic [13:0] diff_b;
   logic [13:0] sum_b;
 
-  always_ff @(posedge stage_clk[1]) begin
+  always_ff @(posedge clk) begin
+    slot_number[1] <= entry_slot;
     diff_a <= entry_diff_a;
     sum_a <= entry_sum_a;
     diff_b <= entry_diff_b;
     sum_b <= entry_sum_b;
-  end
-
-  for (genvar stage = 1; stage <= LOOKUP_STAGE; stage++) begin : slot_stage
-    logic [11:0] held;
-
-    if (stage == 1) begin : first
-      always_ff @(posedge stage_clk[1]) begin
-        held <= entry_slot;
-      end
-    end else begin : next
-      always_ff @(posedge stage_clk[stage]) begin
-        held <= slot_number[stage-1];
-      end
+    for (int stage = 2; stage <= LOOKUP_STAGE; stage++) begin
+      slot_number[stage] <= slot_number[stage-1];
     end
-
-    assign slot_number[stage] = held;
   end
 
   // Tilt former
@@ -167,7 +137,6 @@ module cfb_bunch_path (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .stage_clk    (stage_clk[FILTER_STAGE:2]),
     .diff_a       (diff_a),
     .sum_a        (sum_a),
     .diff_b       (diff_b),
@@ -217,7 +186,6 @@ module cfb_bunch_path (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
-    .stage_clk   (stage_clk[SUM_STAGE:FILTER_STAGE+1]),
     .x0          (tilt_sample),
     .x1          (entry_x1),
     .x2          (entry_x2),

@@ -145,7 +145,6 @@ module cfb_crab_regulator (
   logic signed [32:0] product;
   logic [1:0]         issue_cavity;
   logic               operand_clk;
-  logic               product_clk;
 
   assign issue_cavity = step[2:1];
 
@@ -161,23 +160,14 @@ module cfb_crab_regulator (
     sum_operand <= step[0] ? {1'b0, turn_sum[15:0]} : {turn_sum[31], turn_sum[31:16]};
   end
 
-  // Run the product only through the update
-  cfb_clock_gate u_product_gate (
-    .clk         (clk),
-    .enable      (busy),
-    .test_enable (scan_en),
-    .gated_clk   (product_clk)
-  );
-
   cfb_bunch_multiplier #(
     .A_WIDTH (16),
     .B_WIDTH (17)
   ) u_product (
-    .partial_clk (product_clk),
-    .product_clk (product_clk),
-    .a           (gain_operand),
-    .b           (sum_operand),
-    .product     (product)
+    .clk     (clk),
+    .a       (gain_operand),
+    .b       (sum_operand),
+    .product (product)
   );
 
   // Join the halves into (gain * sum) >> 20

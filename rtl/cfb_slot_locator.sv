@@ -2,9 +2,6 @@
 
 module cfb_slot_locator (
   input  logic        clk,
-  input  logic        scan_en,
-  input  logic        load_digits,
-  input  logic        load_result,
   input  logic [11:0] slot,
   output logic [2:0]  bank,
   output logic [8:0]  address
@@ -27,17 +24,7 @@ module cfb_slot_locator (
   assign digit_0 = slot[2:0];
 
   // Sum the digits and their multiples of seven
-  logic digit_clk;
-  logic result_clk;
-
-  cfb_clock_gate u_digit_gate (
-    .clk         (clk),
-    .enable      (load_digits),
-    .test_enable (scan_en),
-    .gated_clk   (digit_clk)
-  );
-
-  always_ff @(posedge digit_clk) begin
+  always_ff @(posedge clk) begin
     base <= {digit_3, digit_3, digit_3} + {3'b000, digit_2, digit_2} + {6'b000000, digit_1};
     digit_sum <= {2'b00, digit_3} + {2'b00, digit_2} + {2'b00, digit_1} + {2'b00, digit_0};
   end
@@ -57,14 +44,7 @@ module cfb_slot_locator (
     remainder = 3'(digit_sum - {3'b000, sevens} * 5'd7);
   end
 
-  cfb_clock_gate u_result_gate (
-    .clk         (clk),
-    .enable      (load_result),
-    .test_enable (scan_en),
-    .gated_clk   (result_clk)
-  );
-
-  always_ff @(posedge result_clk) begin
+  always_ff @(posedge clk) begin
     bank <= remainder;
     address <= base + {7'b0000000, sevens};
   end

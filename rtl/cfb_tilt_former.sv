@@ -4,7 +4,6 @@ module cfb_tilt_former (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
-  input  logic [9:0]         stage_clk,  // divider stages, product stages, saturation
   input  logic signed [13:0] diff_a,
   input  logic [13:0]        sum_a,
   input  logic signed [13:0] diff_b,
@@ -20,14 +19,14 @@ module cfb_tilt_former (
   logic signed [15:0] ratio_b;
 
   cfb_divider u_divider_a (
-    .stage_clk  (stage_clk[6:0]),
+    .clk        (clk),
     .difference (diff_a),
     .sum        (sum_a),
     .ratio      (ratio_a)
   );
 
   cfb_divider u_divider_b (
-    .stage_clk  (stage_clk[6:0]),
+    .clk        (clk),
     .difference (diff_b),
     .sum        (sum_b),
     .ratio      (ratio_b)
@@ -62,26 +61,24 @@ module cfb_tilt_former (
   logic signed [18:0] scaled;
 
   cfb_bunch_multiplier u_product_a (
-    .partial_clk (stage_clk[7]),
-    .product_clk (stage_clk[8]),
-    .a           (gain_a),
-    .b           (ratio_a),
-    .product     (product_a)
+    .clk     (clk),
+    .a       (gain_a),
+    .b       (ratio_a),
+    .product (product_a)
   );
 
   cfb_bunch_multiplier u_product_b (
-    .partial_clk (stage_clk[7]),
-    .product_clk (stage_clk[8]),
-    .a           (gain_b),
-    .b           (ratio_b),
-    .product     (product_b)
+    .clk     (clk),
+    .a       (gain_b),
+    .b       (ratio_b),
+    .product (product_b)
   );
 
   assign combined = 33'(product_a) + 33'(product_b);
   assign scaled = 19'(combined >>> 14);
 
   // Saturate to 16 bits
-  always_ff @(posedge stage_clk[9]) begin
+  always_ff @(posedge clk) begin
     if (scaled > 19'sd32767) begin
       tilt_sample <= 16'sd32767;
     end else if (scaled < -19'sd32768) begin

@@ -4,7 +4,6 @@ module cfb_turn_filter (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
-  input  logic [6:0]         stage_clk,  // tap products, sum, estimate, weight product, saturation
   input  logic signed [15:0] x0,
   input  logic signed [15:0] x1,
   input  logic signed [15:0] x2,
@@ -49,11 +48,10 @@ module cfb_turn_filter (
 
   for (genvar k = 0; k < 4; k++) begin : tap_product
     cfb_bunch_multiplier u_product (
-      .partial_clk (stage_clk[0]),
-      .product_clk (stage_clk[1]),
-      .a           (tap[k]),
-      .b           (sample[k]),
-      .product     (product[k])
+      .clk     (clk),
+      .a       (tap[k]),
+      .b       (sample[k]),
+      .product (product[k])
     );
   end
 
@@ -63,14 +61,14 @@ module cfb_turn_filter (
 
   assign total = 34'(product[0]) + 34'(product[1]) + 34'(product[2]) + 34'(product[3]);
 
-  always_ff @(posedge stage_clk[2]) begin
+  always_ff @(posedge clk) begin
     total_scaled <= 20'(total >>> 14);
   end
 
   // Saturate the estimate
   logic signed [15:0] estimate;
 
-  always_ff @(posedge stage_clk[3]) begin
+  always_ff @(posedge clk) begin
     if (total_scaled > 20'sd32767) begin
       estimate <= 16'sd32767;
     end else if (total_scaled < -20'sd32768) begin
@@ -83,20 +81,11 @@ module cfb_turn_filter (
   // Delay the weight to meet the estimate
   logic signed [15:0] weight_delay [4];
 
-  for (genvar stage = 0; stage < 4; stage++) begin : weight_stage
-    logic signed [15:0] held;
-
-    if (stage == 0) begin : first
-      always_ff @(posedge stage_clk[0]) begin
-        held <= weight;
-      end
-    end else begin : next
-      always_ff @(posedge stage_clk[stage]) begin
-        held <= weight_delay[stage-1];
-      end
+  always_ff @(posedge clk) begin
+    weight_delay[0] <= weight;
+    for (int stage = 1; stage < 4; stage++) begin
+      weight_delay[stage] <= weight_delay[stage-1];
     end
-
-    assign weight_delay[stage] = held;
   end
 
   // Weight the estimate
@@ -104,16 +93,15 @@ module cfb_turn_filter (
   logic signed [17:0] weight_scaled;
 
   cfb_bunch_multiplier u_weight_product (
-    .partial_clk (stage_clk[4]),
-    .product_clk (stage_clk[5]),
-    .a           (estimate),
-    .b           (weight_delay[3]),
-    .product     (weight_product)
+    .clk     (clk),
+    .a       (estimate),
+    .b       (weight_delay[3]),
+    .product (weight_product)
   );
 
   assign weight_scaled = 18'(weight_product >>> 14);
 
-  always_ff @(posedge stage_clk[6]) begin
+  always_ff @(posedge clk) begin
     if (weight_scaled > 18'sd32767) begin
       weighted <= 16'sd32767;
     end else if (weight_scaled < -18'sd32768) begin
