@@ -87,20 +87,29 @@ module cfb_slot_bank (
   end
 
   // Register the write data
-  // A command write masks the history bytes and a command read writes
-  // nothing, so one gate serves all the write data.
-  logic write_data_clk;
+  logic history_data_clk;
+  logic weight_data_clk;
 
-  cfb_clock_gate u_write_data_gate (
+  cfb_clock_gate u_history_data_gate (
     .clk         (clk),
-    .enable      (write_select || (command_select && command_write)),
+    .enable      (write_select),
     .test_enable (scan_en),
-    .gated_clk   (write_data_clk)
+    .gated_clk   (history_data_clk)
   );
 
-  always_ff @(posedge write_data_clk) begin
+  always_ff @(posedge history_data_clk) begin
     low_wdata <= write_low;
     x3_wdata <= write_x3;
+  end
+
+  cfb_clock_gate u_weight_data_gate (
+    .clk         (clk),
+    .enable      (write_select || command_select),
+    .test_enable (scan_en),
+    .gated_clk   (weight_data_clk)
+  );
+
+  always_ff @(posedge weight_data_clk) begin
     weight_wdata <= command_weight;
   end
 
@@ -131,6 +140,9 @@ module cfb_slot_bank (
   // The macros sample the access one edge after it is registered and the
   // capture registers take the data on the edge after that. Every read
   // selects the low macro, and no write does without the write enable.
+  // Reset sets both flags so that the gates stay open through reset and on
+  // the first edges after it, as a reset may cut a read short between its
+  // data edges.
   logic capture_load;
   logic hold_load;
   logic capture_clk;
@@ -138,8 +150,8 @@ module cfb_slot_bank (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      capture_load <= 1'b0;
-      hold_load <= 1'b0;
+      capture_load <= 1'b1;
+      hold_load <= 1'b1;
     end else begin
       capture_load <= low_cs && !write_enable;
       hold_load <= capture_load;

@@ -57,13 +57,10 @@ module cfb_slot_memory (
   logic [8:0] read_address;
 
   cfb_slot_locator u_bunch_locator (
-    .clk         (clk),
-    .scan_en     (scan_en),
-    .load_digits (request_valid),
-    .load_result (request_stage[0]),
-    .slot        (request_slot),
-    .bank        (read_bank),
-    .address     (read_address)
+    .clk     (clk),
+    .slot    (request_slot),
+    .bank    (read_bank),
+    .address (read_address)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -91,37 +88,13 @@ module cfb_slot_memory (
     end
   end
 
-  // Clock each flight stage only when a read moves into it
-  logic [WRITEBACK_DELAY:1] flight_load;
-
-  assign flight_load = {flight_valid[WRITEBACK_DELAY-1:1], read_valid};
-
-  for (genvar stage = 1; stage <= WRITEBACK_DELAY; stage++) begin : flight_stage
-    logic       flight_clk;
-    logic [2:0] bank_held;
-    logic [8:0] address_held;
-
-    cfb_clock_gate u_flight_gate (
-      .clk         (clk),
-      .enable      (flight_load[stage]),
-      .test_enable (scan_en),
-      .gated_clk   (flight_clk)
-    );
-
-    if (stage == 1) begin : first
-      always_ff @(posedge flight_clk) begin
-        bank_held <= read_bank;
-        address_held <= read_address;
-      end
-    end else begin : next
-      always_ff @(posedge flight_clk) begin
-        bank_held <= flight_bank[stage-1];
-        address_held <= flight_address[stage-1];
-      end
+  always_ff @(posedge clk) begin
+    flight_bank[1] <= read_bank;
+    flight_address[1] <= read_address;
+    for (int stage = 2; stage <= WRITEBACK_DELAY; stage++) begin
+      flight_bank[stage] <= flight_bank[stage-1];
+      flight_address[stage] <= flight_address[stage-1];
     end
-
-    assign flight_bank[stage] = bank_held;
-    assign flight_address[stage] = address_held;
   end
 
   logic       write_valid;
@@ -144,13 +117,10 @@ module cfb_slot_memory (
   logic           command_accept;
 
   cfb_slot_locator u_command_locator (
-    .clk         (clk),
-    .scan_en     (scan_en),
-    .load_digits (mem_req_valid),
-    .load_result (command_state == COMMAND_LOOKUP),
-    .slot        (mem_req_slot),
-    .bank        (command_bank),
-    .address     (command_address)
+    .clk     (clk),
+    .slot    (mem_req_slot),
+    .bank    (command_bank),
+    .address (command_address)
   );
 
   // Give the command a cycle of its bank that the bunch path leaves free
@@ -268,18 +238,7 @@ module cfb_slot_memory (
     end
   end
 
-  logic entry_clk;
-  logic response_clk;
-
-  // Take the word only on the edges that bring it
-  cfb_clock_gate u_entry_gate (
-    .clk         (clk),
-    .enable      (flight_valid[DATA_DELAY]),
-    .test_enable (scan_en),
-    .gated_clk   (entry_clk)
-  );
-
-  always_ff @(posedge entry_clk) begin
+  always_ff @(posedge clk) begin
     entry_x1 <= entry_word[15:0];
     entry_x2 <= entry_word[31:16];
     entry_x3 <= entry_word[47:32];
@@ -294,9 +253,15 @@ module cfb_slot_memory (
     end
   end
 
+  // Take the response word only while it can change
+  // The word is zero on every edge without a response, so after the edge that
+  // follows a response it only reloads zero; the clear after reset opens the
+  // gate until the first zero is in.
+  logic response_clk;
+
   cfb_clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (response_valid[DATA_DELAY]),
+    .enable      (response_valid[DATA_DELAY] || mem_rsp_valid || clear_busy),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
