@@ -136,6 +136,7 @@ module cfb_bunch_path (
   cfb_tilt_former u_tilt (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .diff_a       (diff_a),
     .sum_a        (sum_a),
     .diff_b       (diff_b),
@@ -157,6 +158,7 @@ module cfb_bunch_path (
   cfb_slot_memory u_memory (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .scan_mode      (scan_mode),
     .request_valid  (bunch_flag[LOOKUP_STAGE]),
     .request_slot   (slot_number[LOOKUP_STAGE]),
@@ -183,6 +185,7 @@ module cfb_bunch_path (
   cfb_turn_filter u_filter (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .x0          (tilt_sample),
     .x1          (entry_x1),
     .x2          (entry_x2),
@@ -199,6 +202,7 @@ module cfb_bunch_path (
   cfb_crab_regulator u_regulator (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .slot_valid         (bunch_flag[SUM_STAGE]),
     .turn_start         (turn_flag[SUM_STAGE]),
     .turn_mark          (mark_flag[SUM_STAGE]),

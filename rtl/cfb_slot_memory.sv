@@ -3,6 +3,7 @@
 module cfb_slot_memory (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        scan_mode,
 
   input  logic        request_valid,
@@ -202,6 +203,7 @@ module cfb_slot_memory (
     cfb_slot_bank u_bank (
       .clk             (clk),
       .rst_n           (rst_n),
+      .scan_en         (scan_en),
       .scan_mode       (scan_mode),
       .read_select     (read_select[bank]),
       .read_address    (read_address),
@@ -251,7 +253,20 @@ module cfb_slot_memory (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Take the response word only while it can change
+  // The word is zero on every edge without a response, so after the edge that
+  // follows a response it only reloads zero; the clear after reset opens the
+  // gate until the first zero is in.
+  logic response_clk;
+
+  cfb_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_valid[DATA_DELAY] || mem_rsp_valid || clear_busy),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     mem_rsp_data <= response_word;
   end
 

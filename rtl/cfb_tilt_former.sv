@@ -3,6 +3,7 @@
 module cfb_tilt_former (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic signed [13:0] diff_a,
   input  logic [13:0]        sum_a,
   input  logic signed [13:0] diff_b,
@@ -34,12 +35,20 @@ module cfb_tilt_former (
   // Active gains, loaded as the marked entry's ratios arrive
   logic signed [15:0] gain_a;
   logic signed [15:0] gain_b;
+  logic               gain_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  cfb_clock_gate u_gain_gate (
+    .clk         (clk),
+    .enable      (switch_gains),
+    .test_enable (scan_en),
+    .gated_clk   (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_a <= 16'sd0;
       gain_b <= 16'sd0;
-    end else if (switch_gains) begin
+    end else begin
       gain_a <= tilt_gain_a;
       gain_b <= tilt_gain_b;
     end

@@ -3,6 +3,7 @@
 module cfb_turn_filter (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic signed [15:0] x0,
   input  logic signed [15:0] x1,
   input  logic signed [15:0] x2,
@@ -15,13 +16,21 @@ module cfb_turn_filter (
 
   // Active taps, loaded as the marked entry arrives
   logic signed [15:0] tap [4];
+  logic               tap_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  cfb_clock_gate u_tap_gate (
+    .clk         (clk),
+    .enable      (switch_taps),
+    .test_enable (scan_en),
+    .gated_clk   (tap_clk)
+  );
+
+  always_ff @(posedge tap_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
         tap[k] <= 16'sd0;
       end
-    end else if (switch_taps) begin
+    end else begin
       for (int k = 0; k < 4; k++) begin
         tap[k] <= fir_taps[16*k +: 16];
       end
