@@ -84,13 +84,15 @@ module cfb_cavity_crossing (
     .index     (write_index)
   );
 
-  // Gate each entry on its own write
+  // Gate each entry on its own write. No entry takes the sample of the clear edge,
+  // because the pointer holds no known value before its first clear after power-up;
+  // the reader follows the cleared pointer and never reads that entry.
   for (genvar k = 0; k < 4; k++) begin : g_entry
     logic entry_clk;
 
     cfb_clock_gate u_entry_gate (
       .clk         (clk_cav),
-      .enable      (capture_valid && (write_index == 2'(k))),
+      .enable      (capture_valid && !pointer_clear && (write_index == 2'(k))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
