@@ -56,10 +56,10 @@ proc region_of {inst} {
     if {[regexp {^clk_core_region_[0-9]+$} [$inst getName]]} {
       return [$inst getName]
     }
-    if {![regexp {^clk_core_(leaf|branch)_} [$inst getName]]} {
+    if {![regexp {^clk_core_(leaf|branch)_} [$inst getName]] && [[$inst getMaster] getName] ni $::clock_gate_masters} {
       return ""
     }
-    set inst [net_driver [[$inst findITerm A] getNet]]
+    set inst [net_driver [[$inst findITerm [lindex [clock_pins $inst] 0]] getNet]]
   }
   return ""
 }
@@ -71,22 +71,24 @@ proc planned_arrival {inst} {
   if {$region ne "" && [dict exists $::pads $region]} {
     set shift [expr {[dict get $::pads $region] * $::pad_delay}]
   }
-  return [expr {[arrival [$inst getName]/X late] + $shift}]
+  return [expr {[arrival [$inst getName]/[lindex [clock_pins $inst] 1] late] + $shift}]
 }
 
 # Latest leaf of each region, and the pads ahead of each region buffer
 set latest [dict create]
 set pad_delays {}
+foreach leaf [core_leaves] {
+  lassign $leaf inst output
+  set branch [net_driver [[$inst findITerm [lindex [clock_pins $inst] 0]] getNet]]
+  set region [[net_driver [[$branch findITerm A] getNet]] getName]
+  set time [arrival [$inst getName]/$output late]
+  if {![dict exists $latest $region] || $time > [dict get $latest $region]} {
+    dict set latest $region $time
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match clk_core_leaf_* $name]} {
-    set branch [net_driver [[$inst findITerm A] getNet]]
-    set region [[net_driver [[$branch findITerm A] getNet]] getName]
-    set time [arrival $name/X late]
-    if {![dict exists $latest $region] || $time > [dict get $latest $region]} {
-      dict set latest $region $time
-    }
-  } elseif {[regexp {^clk_core_region_[0-9]+_pad_} $name]} {
+  if {[regexp {^clk_core_region_[0-9]+_pad_} $name]} {
     lappend pad_delays [expr {[arrival $name/X late] - [arrival $name/A late]}]
   }
 }
@@ -133,7 +135,7 @@ foreach inst [$block getInsts] {
   set sum 0.0
   foreach pin [dict get $captures $bank] {
     set leaf [net_driver [[[$block findInst [string range $pin 0 end-4]] findITerm CLK] getNet]]
-    set sum [expr {$sum + [arrival $pin late] + [planned_arrival $leaf] - [arrival [$leaf getName]/X late]}]
+    set sum [expr {$sum + [arrival $pin late] + [planned_arrival $leaf] - [arrival [$leaf getName]/[lindex [clock_pins $leaf] 1] late]}]
   }
   set target [expr {$sum / [llength [dict get $captures $bank]] - $sram_offset}]
   set here_x [[$inst getBBox] xMin]

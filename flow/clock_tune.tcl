@@ -23,22 +23,20 @@ proc net_driver {net} {
   return ""
 }
 
-# Region buffer above each leaf buffer of the hand-built tree
+# Region buffer above each leaf of the hand-built tree, leaf buffers and clock gates alike
 set leaf_regions [dict create]
-foreach inst [$block getInsts] {
-  if {![string match clk_core_leaf_* [$inst getName]]} {
-    continue
-  }
-  set branch [net_driver [[$inst findITerm A] getNet]]
+foreach leaf [core_leaves] {
+  lassign $leaf inst output
+  set branch [net_driver [[$inst findITerm [lindex [clock_pins $inst] 0]] getNet]]
   set region [net_driver [[$branch findITerm A] getNet]]
-  dict set leaf_regions [$inst getName] [$region getName]
+  dict set leaf_regions [$inst getName]/$output [$region getName]
 }
 
 # Latest leaf of each region
 proc region_latest {} {
   set latest [dict create]
   dict for {leaf region} $::leaf_regions {
-    set time [arrival $leaf/X late]
+    set time [arrival $leaf late]
     if {![dict exists $latest $region] || $time > [dict get $latest $region]} {
       dict set latest $region $time
     }

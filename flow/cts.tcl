@@ -52,8 +52,9 @@ proc trunk_segment {net x0 y0 x1 y1 count} {
   return $net
 }
 
-# Split placed items {x y item} in halves across their longer side until each part is small enough
-proc split_groups {items max_count max_span} {
+# Split placed items {x y item} across their longer side until each part is small enough: in
+# halves, or with 'full' at a multiple of the count, so that the parts come near the count
+proc split_groups {items max_count max_span {full 0}} {
   set groups {}
   set stack [list $items]
   while {[llength $stack] > 0} {
@@ -69,6 +70,10 @@ proc split_groups {items max_count max_span} {
     }
     set sorted [lsort -real -index [expr {$dx >= $dy ? 0 : 1}] $group]
     set half [expr {[llength $sorted] / 2}]
+    set parts [expr {int(ceil([llength $sorted] / double($max_count)))}]
+    if {$full && $parts > 1} {
+      set half [expr {int(round([llength $sorted] * ($parts / 2) / double($parts)))}]
+    }
     lappend stack [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
   }
   return $groups
@@ -85,21 +90,92 @@ proc centroid {group} {
   return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
 }
 
+# Move a placed cell to the nearest row and site
+proc place_near {inst x y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set row_height [$site getHeight]
+  set rows [expr {round(($y - [$core yMin]) / double($row_height))}]
+  set rows [expr {max(0, min($rows, ([$core yMax] - [$core yMin]) / $row_height - 1))}]
+  set row_y [expr {[$core yMin] + $rows * $row_height}]
+  set sites [expr {round(($x - [[$inst getMaster] getWidth] / 2 - [$core xMin]) / double([$site getWidth]))}]
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $row_y} {
+      $inst setOrient [$row getOrient]
+      break
+    }
+  }
+  $inst setLocation [expr {[$core xMin] + $sites * [$site getWidth]}] $row_y
+  $inst setPlacementStatus PLACED
+}
+
+# Clone each clock gate by load: one clone for each group of nearby registers, at their centre
+set gate_count 0
+set clone_count 0
+set largest_load 0
+set gate_master [$db findMaster $clock_gate_cell]
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ni $clock_gate_masters} {
+    continue
+  }
+  incr gate_count
+  if {[[$gate getMaster] getName] ne $clock_gate_cell} {
+    $gate swapMaster $gate_master
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] $iterm]
+    }
+  }
+  set index 0
+  foreach group [split_groups $sinks $clock_gate_sinks $clock_gate_span 1] {
+    set largest_load [expr {max($largest_load, [llength $group])}]
+    set clone $gate
+    if {$index > 0} {
+      set clone [odb::dbInst_create $block $gate_master "[$gate getName]_clone_$index"]
+      foreach pin {CLK GATE SCE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gate getName]_clone_${index}_clk"]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach sink $group {
+        [lindex $sink 2] disconnect
+        [lindex $sink 2] connect $net
+      }
+      incr clone_count
+    }
+    place_near $clone {*}[centroid $group]
+    incr index
+  }
+}
+puts "cts: $gate_count clock gates, $clone_count clones added, at most $largest_load registers behind one"
+
 # Build the clk_core tree by hand, or leave it to the builder
 set tree_nets {}
 if {$hand_tree} {
-  # Free the clk_core port net of its sinks
+  # Free the clk_core port net of its sinks; clock gates stand as leaves of their own
   set port_net [[$block findBTerm clk_core] getNet]
   set sinks {}
+  set gate_points {}
   foreach iterm [$port_net getITerms] {
     set box [[$iterm getInst] getBBox]
-    lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] $iterm]
+    set point [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    if {[[[$iterm getInst] getMaster] getName] in $clock_gate_masters} {
+      lappend gate_points [concat $point [list {} $iterm]]
+    } else {
+      lappend sinks [concat $point [list $iterm]]
+    }
     $iterm disconnect
   }
 
-  # Group the sinks under leaf buffers, the leaves under branch buffers and those under region buffers
+  # Group the sinks under leaf buffers, the leaves and gates under branch buffers and those under region buffers
   set leaves [split_groups $sinks $clock_leaf_sinks $clock_leaf_span]
-  set leaf_points [lmap group $leaves {concat [centroid $group] [list $group]}]
+  set leaf_points [concat [lmap group $leaves {concat [centroid $group] [list $group {}]}] $gate_points]
   set branches [split_groups $leaf_points $clock_branch_loads $clock_branch_span]
   set branch_points [lmap group $branches {concat [centroid $group] [list $group]}]
   set regions [split_groups $branch_points $clock_region_loads $clock_region_span]
@@ -135,7 +211,7 @@ if {$hand_tree} {
     set longest [expr {max($longest, (abs($x - $center_x) + abs($y - $band_middle)) / double($dbu))}]
   }
   set leg_count [expr {max(1, int(ceil($longest / $leg_step)))}]
-  set counts [dict create region 0 branch 0 leaf 0]
+  set counts [dict create region 0 branch 0 leaf 0 gate 0]
   set leg 0
   foreach item $by_angle {
     set region [lindex $item 1]
@@ -150,7 +226,12 @@ if {$hand_tree} {
       set branch_net [clock_buffer clk_core_branch_[dict get $counts branch] $trunk_cell $bx $by $region_net]
       dict incr counts branch
       foreach leaf $leaves_here {
-        lassign $leaf lx ly sinks_here
+        lassign $leaf lx ly sinks_here gate_pin
+        if {$gate_pin ne ""} {
+          $gate_pin connect $branch_net
+          dict incr counts gate
+          continue
+        }
         set leaf_net [clock_buffer clk_core_leaf_[dict get $counts leaf] $clock_leaf_cell $lx $ly $branch_net]
         dict incr counts leaf
         foreach sink $sinks_here {
@@ -159,8 +240,8 @@ if {$hand_tree} {
       }
     }
   }
-  puts [format "cts: clk_core by hand, trunk %.0f um, %d forks, %d regions on legs of %d buffers (longest %.0f um), %d branches, %d leaves" \
-    $trunk_length $fork_count [llength $regions] $leg_count $longest [dict get $counts branch] [dict get $counts leaf]]
+  puts [format "cts: clk_core by hand, trunk %.0f um, %d forks, %d regions on legs of %d buffers (longest %.0f um), %d branches, %d leaves and %d gates" \
+    $trunk_length $fork_count [llength $regions] $leg_count $longest [dict get $counts branch] [dict get $counts leaf] [dict get $counts gate]]
 
 } else {
   lappend tree_nets [[[$block findBTerm clk_core] getNet] getName]
@@ -186,7 +267,7 @@ foreach inst [$block getInsts] {
   lappend clock_buffers $inst
   set inner 1
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ni $clock_cells} {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ni [concat $clock_cells $clock_gate_masters]} {
       set inner 0
     }
   }

@@ -46,7 +46,7 @@ if {$step eq "global_place"} {
       foreach other [$net getITerms] {
         set inst [$other getInst]
         set name [[$other getMTerm] getName]
-        if {$inst ne $sram && [[$inst getMaster] findMTerm $scan_enable_pin] ne "NULL" && $name in {D Q}} {
+        if {$inst ne $sram && [[$inst getMaster] findMTerm $scan_data_pin] ne "NULL" && $name in {D Q}} {
           lappend pins [list [expr {([$pin xMin] + [$pin xMax]) / 2}] $inst]
         }
       }

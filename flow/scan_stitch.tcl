@@ -54,7 +54,11 @@ proc trace_back {iterm} {
     }
     set inst [$driver getInst]
     set master [$inst getMaster]
-    if {[$master findMTerm $::scan_enable_pin] ne "NULL"} {
+    if {[$master getName] in $::clock_gate_masters} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    if {[$master findMTerm $::scan_data_pin] ne "NULL"} {
       return [list register $inst $inversions]
     }
     if {[$master getName] eq [lindex $::tie_cell 0]} {
@@ -80,7 +84,7 @@ proc trace_back {iterm} {
 set flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master findMTerm $scan_enable_pin] eq "NULL"} {
+  if {[$master findMTerm $scan_data_pin] eq "NULL"} {
     continue
   }
   set clock_pin [$inst findITerm CLK]

@@ -215,6 +215,37 @@ proc clock_buffer {name cell x y input} {
   return $output
 }
 
+# Clock input and output pins of a tree cell: a clock gate or a buffer
+proc clock_pins {inst} {
+  if {[[$inst getMaster] getName] in $::clock_gate_masters} {
+    return {CLK GCLK}
+  }
+  return {A X}
+}
+
+# Leaves of the hand-built clk_core tree: leaf buffers and the clock gates that branch
+# buffers drive, each as {instance output-pin}
+proc core_leaves {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match clk_core_leaf_* $name]} {
+      lappend leaves [list $inst X]
+    } elseif {[[$inst getMaster] getName] in $::clock_gate_masters} {
+      set net [[$inst findITerm CLK] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match clk_core_branch_* [[$iterm getInst] getName]]} {
+          lappend leaves [list $inst GCLK]
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
 # Trace a clock buffer's input back to its clock port
 proc clock_source {iterm} {
   set net [$iterm getNet]

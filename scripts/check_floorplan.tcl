@@ -326,7 +326,9 @@ proc clock_of {iterm} {
     }
     set next "NULL"
     foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal] && [passes [[$driver getInst] getMaster]]} {
+      if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] in $::clock_gate_masters} {
+        set next [[[$driver getInst] findITerm CLK] getNet]
+      } elseif {[$driver isOutputSignal] && [passes [[$driver getInst] getMaster]]} {
         foreach input [[$driver getInst] getITerms] {
           if {[$input isInputSignal]} {
             set next [$input getNet]
@@ -392,7 +394,7 @@ proc first_stage {inst clock} {
       }
       set source [$driver getInst]
       set master [$source getMaster]
-      if {[$master findMTerm $::scan_enable_pin] ne "NULL"} {
+      if {[$master findMTerm $::scan_data_pin] ne "NULL"} {
         set constant 0
         if {[clock_of [$source findITerm CLK]] ne $clock} {
           return 1
@@ -412,7 +414,7 @@ proc first_stage {inst clock} {
 # Trace every chain from its scan input to its scan output
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm $scan_enable_pin] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm $scan_data_pin] ne "NULL"} {
     incr scan_flops
   }
 }
