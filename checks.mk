@@ -37,10 +37,10 @@ CHECK_READ_VIEWS = read_lef $(TECH_LEF); read_lef $(CELL_LEF); read_lef $(LAYOUT
         check_drain_rule check_drain_rule_bad check_loop_latency check_loop_latency_bad check_outline check_outline_bad check_reset_xcheck \
         check_reset_xcheck_bad check_scan_shift check_scan_shift_bad gate_activity gate_activity_bad
 
-CHECKS = check_clock_schedule check_drain_rule check_hold_area check_loop_latency check_outline check_reset_xcheck check_scan_shift
+CHECKS = check_clock_schedule check_drain_rule check_hold_area check_loop_latency check_outline check_reset_xcheck check_scan_shift gate_activity
 
 # The checks that need only the RTL, with their failures on bad inputs, for CI
-CHECKS_RTL = check_drain_rule check_drain_rule_bad check_loop_latency check_loop_latency_bad
+CHECKS_RTL = check_drain_rule check_drain_rule_bad check_loop_latency check_loop_latency_bad gate_activity gate_activity_bad
 
 checks_rtl:
 	@status=0; \
