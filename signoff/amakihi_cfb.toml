@@ -238,3 +238,13 @@ reason = "the state register holds only the listed codes, so no input reaches th
 what = "unread_input"
 names = ["cmd_data[16]", "cmd_data[17]", "cmd_data[18]", "cmd_data[19]", "cmd_data[20]", "cmd_data[21]", "cmd_data[22]", "cmd_data[23]", "cmd_data[24]", "cmd_data[25]", "cmd_data[26]", "cmd_data[27]"]
 reason = "bits 27:16 of a command header are zero by the interface, and the command port does not read them"
+
+# Release 1.1: workload power with the clock gates, from the sign-off power check at the same period
+[[goal]]
+figure = "power_mw"
+max = 245
+
+# A bank's capture registers on the access enable (design review, G2) must fail the testbench
+[[fault]]
+patch = "tests/faults/capture_on_access.patch"
+fails = "bench"
