@@ -6,8 +6,9 @@ cases, to find faults that a case can show. The cases cover ordinary
 operation, limits, errors and mode changes, and the budgets across boundaries
 and corners. Each row gives the failing case, its severity, the fix now in the
 Amakihi-CFB specification or the Amakihi-CFB interface, and the test or run
-that covers it. R1 to R10 come from the first reading, and S1 to S5 from a
-second reading of the fixed plan.
+that covers it. R1 to R10 come from the first reading, S1 to S5 from a
+second reading of the fixed plan, and G1 and G2 from the reading of the clock
+gating added in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +169,41 @@ second reading of the fixed plan.
        synchronised write pointer when that pointer has moved.
      - ``+test=workload`` (no skipped or repeated sample at 40) and
        ``+test=saturate``
+   * - G1
+     - A gate in the place of a leaf buffer is slower than the buffer.
+       sdlclkp_4 drives like a clkbuf_4, and at ss with 0.30 ns input slew it
+       is 0.14 ns slower than the clkbuf_8 leaf at 0.05 pF, 0.21 ns at 0.10 pF
+       and 0.47 ns at 0.30 pF, with a slew of 0.47 to 1.34 ns. A bank's 64
+       capture registers behind one gate (about 0.2 pF) come 0.34 ns later, so
+       the ``sram_read`` offset becomes 0.64 to 0.79 ns against 0.30 ns and
+       the 0.7 ns capture limit, and the latest sink reaches 4.04 to 4.11 ns
+       against the 4.0 ns cap. The slower slew adds 0.12 to 0.27 ns of
+       clock-to-Q at ss against +0.242 ns of setup slack.
+     - high
+     - Gates are cloned by load, at most 12 flip-flops (about 0.03 pF) on a
+       clone, and each clone is placed at the centre of its registers in the
+       place of a leaf buffer. The clock plan budgets the gate's Liberty delay
+       at ss and ff before the tree is built.
+     - The project's clock schedule check on the gated, routed tree (insertion
+       at every clk_core sink, gated ones included, skew, each ``sram_read``
+       offset and the capture limit at ss and ff), and the record of the
+       first gated layout, which gives the gate count, the largest gate load
+       and the worst gate delay at ss
+   * - G2
+     - One enable per bank clocks registers that load two edges apart. The
+       address register loads slot s's address at edge n, the SRAM samples it
+       at n+1 and the read data is captured at n+2. A gate opened only on the
+       bank's access and on the write-back gives the capture registers no edge
+       at n+2, so they still hold slot s-7's entry. Slot s is then filtered
+       with slot s-7's history and weight, and written back, from the first
+       turn on. Command reads return the same wrong entry.
+     - high
+     - Every gate's enable is the load condition of exactly the registers
+       behind it. Each bank has three gates: address and control on the
+       access, write data on write-backs and command writes, and read capture
+       on the read-data edge, from a registered flag two edges after the
+       access.
+     - ``+test=memory`` and ``+test=workload``, which compare every entry read
+       and every drive sample with the model, and a fault in the sign-off
+       configuration that gives the capture registers the access enable and
+       must fail the testbench

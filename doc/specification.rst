@@ -100,8 +100,9 @@ replace with a count. The cavity loop is more than half of the logic, and the
 SRAMs are most of the area.
 
 ``MULTIPLIERS`` sizes the cavity loop. Its default is 40, and 16 to 40 are
-accepted. No clock is divided or generated inside the block, and the design
-contains no clock gate. The two-cycle cadence of the bunch path is a clock
+accepted. No clock is divided or generated inside the block. From release
+1.1 the register groups that hold their value in most cycles sit behind clock
+gates (see Clock gating). The two-cycle cadence of the bunch path is a clock
 enable.
 
 Bunch path
@@ -638,6 +639,223 @@ at ff. Offsets on the cavity loop, such as early product registers that lend
 time to the accumulating stages, are added only where placed timing shows that
 the carry-save form is not enough. Their hold buffers count against the 2%
 budget, and each enters this table with its sinks, paths and hold cost.
+
+Clock gating
+------------
+
+Release 1.0 clocked all 15,046 flip-flops on every edge, and 3,581 of them
+were enable flip-flops whose feedback multiplexer switched on every edge. In
+release 1.1 every register group that loads in at most about half the cycles
+of the workload sits behind a clock gate, and its registers become plain
+flip-flops. No port and no register shows a different value on any cycle. The
+target is the workload power of the sign-off power check, at most 245 mW
+against 288.9 mW in release 1.0 (run signoff-3).
+
+Gate cell
+~~~~~~~~~
+
+``cfb_clock_gate`` instantiates sky130_fd_sc_hd__sdlclkp_4. The cell latches
+its enable while the clock is low and passes the next rising edge when the
+latched value is 1. Synthesis infers no gate of its own. The gate's test
+enable (``SCE``) is driven by ``scan_en``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - Gates
+   * - functional
+     - held at 0
+     - the functional enables decide
+   * - scan shift
+     - 1
+     - every gate passes the clock, so every chain shifts
+   * - scan capture
+     - 0
+     - the functional enables decide, so the chains test them
+
+``scan_mode`` is not used for the test enable. A test enable held at 1 would
+leave the registers behind the gate untimed, since the timer passes no
+rising edge through a gate whose enable is constant 1. The latch is not
+scanned, and no chain changes length. The RTL runs use a model of the cell
+(``sim/sky130_fd_sc_hd__sdlclkp_4.v``); gate-level runs use the kit's model.
+
+Gate groups
+~~~~~~~~~~~
+
+The enable of a gate is the load condition of exactly the registers behind it.
+Registers that load on different edges, such as an address and the read data
+that it returns two edges later, never share a gate. An enable comes from
+registers with a reset or from shallow logic of them, so it is known after
+every reset and settles before the rising edge at the gate, which the tree
+reaches one stage before the registers. A register whose synchronous clear,
+apply switch or memory clear needs an edge after reset keeps that condition
+in its enable.
+
+.. list-table:: Gate groups (flip-flops from the synthesized netlist; share of clock edges that the gates pass in the workload run, make gate_activity on commit e63d8c7)
+   :header-rows: 1
+   :widths: 26 8 10 30 13 13
+
+   * - Group
+     - Gates
+     - Flip-flops
+     - Enable
+     - Planned share
+     - Measured share
+   * - pickup FIFO entries, 16 x 70 (clk_bx)
+     - 16
+     - 1,120
+     - that entry's write
+     - 1 write in 16
+     - 0.048 per entry
+   * - cavity FIFO entries, 4 x 112 (clk_cav)
+     - 4
+     - 448
+     - that entry's write, not on the pointer's clear edge
+     - 1 write in 4
+     - 0.245 per entry
+   * - drive FIFO entries, 8 x 112
+     - 8
+     - 896
+     - that entry's write
+     - 1 write in 8
+     - 0.059 per entry
+   * - crossing read registers (pickup head word, cavity sample)
+     - 2
+     - 182
+     - the read's load
+     - at most 0.5
+     - 0.295 and 0.472
+   * - configuration (command shadow registers, one gate each; the loop's
+       active matrix and PI gains; tilt gains, filter taps, regulator group)
+     - 64
+     - 1,840
+     - the register's write or its group's apply switch
+     - almost none
+     - 0.000
+   * - slot memory, per bank: address and control, history write data,
+       weight write data, read capture, output hold
+     - 35
+     - 1,414
+     - the access; a write-back or clear; a write-back, clear or command
+       write; the read-data edge (a registered flag); the edge after it
+     - 2 in 14 at the full slot rate
+     - 0.116, 0.064, 0.074, 0.046, 0.046
+   * - slot memory response word
+     - 1
+     - 64
+     - a response, the edge after it, and the clear after reset
+     - small
+     - 0.075
+   * - regulator accumulation (running sum)
+     - 1
+     - 32
+     - a turn start or a valid slot
+     - about 0.39
+     - 0.295
+   * - per-turn state (turn sum, operands, correction, update steps, CORDIC,
+       setpoints)
+     - 10
+     - 511
+     - running, by step
+     - a few hundred cycles a turn
+     - at most 0.002
+   * - cavity loop (held samples and setpoints, errors, drive lanes)
+     - 19
+     - 432
+     - the sample's valid, or the stage's valid
+     - about 0.5
+     - 0.472
+   * - command port (header, data, slot request, response, response words)
+     - 6
+     - 163
+     - the state's load
+     - small
+     - 0.027 to 0.174
+   * - status counters, bits 31:4 and their carry lookahead
+     - 14
+     - 385
+     - the carry out of bits 3:0, and that carry one edge later
+     - small
+     - 0.007
+   * - total
+     - 177
+     - 7,487
+     -
+     -
+     - 0.079 of the edges of their clocks
+
+Release 1.0 loads the tilt former's and turn filter's stages, the dividers,
+the slot memory's locators and flight stages, the multiplier products and
+operands of the cavity loop and its integrators on every cycle, so these
+registers stay on the free clock: a gate on the stage's valid would change
+their values on the cycles in between. Of the plan's "bunch path stages" only
+the regulator's running sum is gated, and of the cavity loop's 6,330
+flip-flops 432 besides the active matrix and gains. The read capture and
+output hold registers of a bank keep the last read data on edges where the
+SRAM model drives unknown data, which release 1.0 captured. The cavity FIFO no
+longer writes the sample of the pointer's clear edge into the entry at the old
+pointer, which the reader never reads.
+
+The share is measured by ``make gate_activity``: a monitor bound to every
+``cfb_clock_gate`` counts the rising edges that the latched enable passes in
+the testbench's workload run, on the RTL, and fails on an enable that is
+unknown at an edge after its domain's reset.
+
+Gated clock tree
+~~~~~~~~~~~~~~~~
+
+Gates are nodes of the clock tree. The netlist has one gate per enable, and
+the clock tree stage clones each gate by load. Its registers are split across
+their longer side into groups of at most 12 within 200 um, and each clone
+stands at the centre of its group. In clk_core a clone takes the place of a
+leaf buffer, driven by a branch buffer. In clk_bx and clk_cav the tree builder
+builds the tree to the clones and balances the gated registers against the
+free ones.
+
+The load limit follows from the cell. sdlclkp_4 drives like a clkbuf_4, and
+the latest clk_core sink had only 0.17 ns of room under the 4.0 ns cap in
+release 1.0. The clock plan budgets the gate's Liberty delay against the leaf
+buffer that it replaces, at 0.3 ns input slew:
+
+.. list-table:: Leaf delay budget (Liberty, 0.3 ns input slew)
+   :header-rows: 1
+
+   * - Leaf
+     - Load
+     - Delay at ss
+     - Slew at ss
+     - Delay at ff
+   * - clkbuf_8, 20 registers
+     - 0.05 pF
+     - 0.399 ns
+     - 0.160 ns
+     - 0.165 ns
+   * - sdlclkp_4, 12 registers
+     - 0.03 pF
+     - 0.471 ns
+     - 0.178 ns
+     - 0.159 ns
+   * - sdlclkp_4, 12 registers and a long net
+     - 0.05 pF
+     - 0.537 ns
+     - 0.261 ns
+     - 0.190 ns
+
+A gated register therefore comes up to 0.14 ns after a free register of the
+same branch at ss, and about as early at ff. The tree tuning pads each region
+to the latest leaf of the slowest region, gates included, so the gates' delay
+adds once to the insertion and not to the spread between regions.
+
+Gating checks
+~~~~~~~~~~~~~
+
+Each gate's enable has a setup and a hold check against the rising edge at the
+gate's clock pin, from the cell's Liberty view. They are timed with every
+other path, in both modes at ss, tt and ff, and the repair stages treat them
+as any other endpoint. In the shift mode ``scan_en`` is timed to the ``SCE`` pin of every gate
+as to that of every scan flip-flop.
 
 Scan
 ----
