@@ -7,6 +7,7 @@ module cfb_bunch_path (
   input  logic        scan_mode,
 
   input  logic        entry_valid,
+  input  logic        entry_load,
   input  logic        entry_turn,
   input  logic        entry_bunch,
   input  logic [11:0] entry_slot,
@@ -112,6 +113,31 @@ module cfb_bunch_path (
     end
   end
 
+  // Follow the head loads down the entry stages
+  // The head of the pickup crossing changes only on its load, so a stage behind
+  // it takes a new value only on the edge after the stage before it loaded, and
+  // its clock passes just those edges. The flags come out of reset set, so that
+  // every stage loads on the first edges as the free-running stages do.
+  logic [LOOKUP_STAGE:1] stage_load;
+  logic [LOOKUP_STAGE:1] stage_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_load <= '1;
+    end else begin
+      stage_load <= {stage_load[LOOKUP_STAGE-1:1], entry_load};
+    end
+  end
+
+  for (genvar stage = 1; stage <= LOOKUP_STAGE; stage++) begin : stage_gate
+    cfb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_load[stage]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[stage])
+    );
+  end
+
   // Register the popped entry
   logic [11:0] slot_number [LOOKUP_STAGE:1];
   logic [13:0] diff_a;
@@ -119,24 +145,29 @@ module cfb_bunch_path (
   logic [13:0] diff_b;
   logic [13:0] sum_b;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     slot_number[1] <= entry_slot;
     diff_a <= entry_diff_a;
     sum_a <= entry_sum_a;
     diff_b <= entry_diff_b;
     sum_b <= entry_sum_b;
-    for (int stage = 2; stage <= LOOKUP_STAGE; stage++) begin
+  end
+
+  for (genvar stage = 2; stage <= LOOKUP_STAGE; stage++) begin : slot_stage
+    always_ff @(posedge stage_clk[stage]) begin
       slot_number[stage] <= slot_number[stage-1];
     end
   end
 
   // Tilt former
   logic signed [15:0] tilt_sample;
+  logic               tilt_load;
 
   cfb_tilt_former u_tilt (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
+    .input_load   (stage_load[1]),
     .diff_a       (diff_a),
     .sum_a        (sum_a),
     .diff_b       (diff_b),
@@ -144,6 +175,7 @@ module cfb_bunch_path (
     .tilt_gain_a  (tilt_gain_a),
     .tilt_gain_b  (tilt_gain_b),
     .switch_gains (mark_flag[COMBINE_STAGE-1] && !apply_cancel),
+    .tilt_load    (tilt_load),
     .tilt_sample  (tilt_sample)
   );
 
@@ -186,6 +218,7 @@ module cfb_bunch_path (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
+    .x0_load     (tilt_load),
     .x0          (tilt_sample),
     .x1          (entry_x1),
     .x2          (entry_x2),

@@ -2,8 +2,12 @@
 
 module cfb_divider (
   input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               input_load,
   input  logic signed [13:0] difference,
   input  logic [13:0]        sum,
+  output logic               ratio_load,
   output logic signed [15:0] ratio
 );
 
@@ -41,10 +45,36 @@ module cfb_divider (
   logic        limit [STAGES+1];
   logic [13:0] magnitude;
 
+  // Follow the operand loads down the stages
+  // A stage takes a new value only on the edge after the one before it loaded,
+  // so its clock passes just those edges. The flags come out of reset set, so
+  // that every stage loads on the first edges as the free-running stages do.
+  logic [STAGES+1:0] stage_load;
+  logic [STAGES+1:0] stage_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_load <= '1;
+    end else begin
+      stage_load <= {stage_load[STAGES:0], input_load};
+    end
+  end
+
+  for (genvar stage = 0; stage <= STAGES + 1; stage++) begin : stage_gate
+    cfb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_load[stage]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[stage])
+    );
+  end
+
+  assign ratio_load = stage_load[STAGES+1];
+
   // Take the magnitude and sort out the limits
   assign magnitude = difference[13] ? 14'(-difference) : difference;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     remainder[0] <= magnitude;
     divisor[0] <= sum;
     negative[0] <= difference[13];
@@ -59,24 +89,24 @@ module cfb_divider (
 
     assign result = divide_steps(remainder[stage], divisor[stage], stage == 0);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[stage+1]) begin
       negative[stage+1] <= negative[stage];
       zero[stage+1] <= zero[stage];
       limit[stage+1] <= limit[stage];
     end
 
     if (stage == 0) begin : first
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[stage+1]) begin
         quotient <= result[STEPS-1:0];
       end
     end else begin : next
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[stage+1]) begin
         quotient <= {step_stage[stage-1].quotient, result[STEPS-1:0]};
       end
     end
 
     if (stage < STAGES - 1) begin : carry
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[stage+1]) begin
         remainder[stage+1] <= result[13+STEPS:STEPS];
         divisor[stage+1] <= divisor[stage];
       end
@@ -94,7 +124,7 @@ module cfb_divider (
   assign quotient = step_stage[STAGES-1].quotient;
   assign magnitude_out = limit[STAGES] ? 16'sd32767 : $signed({1'b0, quotient});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[STAGES+1]) begin
     if (zero[STAGES]) begin
       ratio <= 16'sd0;
     end else if (negative[STAGES]) begin

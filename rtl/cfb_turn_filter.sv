@@ -4,6 +4,7 @@ module cfb_turn_filter (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
+  input  logic               x0_load,
   input  logic signed [15:0] x0,
   input  logic signed [15:0] x1,
   input  logic signed [15:0] x2,
@@ -46,7 +47,21 @@ module cfb_turn_filter (
   assign sample[2] = x2;
   assign sample[3] = x3;
 
-  for (genvar k = 0; k < 4; k++) begin : tap_product
+  // Gate the product of the tilt sample, whose sources all hold between loads
+  // The memory samples come from free-running registers, so their products stay
+  // on the free clock.
+  cfb_bunch_multiplier_gated u_x0_product (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .input_load   (x0_load || switch_taps),
+    .a            (tap[0]),
+    .b            (sample[0]),
+    .product_load (),
+    .product      (product[0])
+  );
+
+  for (genvar k = 1; k < 4; k++) begin : tap_product
     cfb_bunch_multiplier u_product (
       .clk     (clk),
       .a       (tap[k]),
