@@ -35,7 +35,8 @@ CHECK_READ_VIEWS = read_lef $(TECH_LEF); read_lef $(CELL_LEF); read_lef $(LAYOUT
 
 .PHONY: checks checks_bad checks_rtl check_clock_schedule check_clock_schedule_bad check_hold_area check_hold_area_bad \
         check_drain_rule check_drain_rule_bad check_loop_latency check_loop_latency_bad check_outline check_outline_bad check_reset_xcheck \
-        check_reset_xcheck_bad check_scan_shift check_scan_shift_bad gate_activity gate_activity_bad
+        check_reset_xcheck_bad check_scan_shift check_scan_shift_bad gate_activity gate_activity_bad \
+        check_stage_compare check_stage_compare_bad
 
 CHECKS = check_clock_schedule check_drain_rule check_hold_area check_loop_latency check_outline check_reset_xcheck check_scan_shift gate_activity
 
@@ -406,3 +407,49 @@ gate_activity_bad:
 	@grep -m 1 '^ERROR' $(CHECK_BAD)/gate_activity.log | grep -q 'clock gate .*: enable is [xz] at a rising edge' \
 	  || { echo "gate_activity_bad: the run failed first on another check"; exit 1; }
 	@echo "gate_activity failed on the gate enable without reset, as it must"
+
+# Bunch path stages against release 1.0: the workload and apply runs with a copy of the release 1.0 bunch path,
+# its modules renamed, driven beside the dut by the same inputs and compared with it register by register
+STAGE_REFERENCE = 12018cb
+STAGE_DIR       = $(CHECKS_DIR)/stage_compare
+STAGE_RUNS      = workload apply
+
+# Write the reference RTL, every module renamed with the prefix r10_, into the given folder
+define stage_reference
+rm -rf $(1) && mkdir -p $(1) && \
+for file in $$(git ls-tree --name-only $(STAGE_REFERENCE) rtl/); do \
+  git show $(STAGE_REFERENCE):$$file | sed -E 's/\b(cfb_[A-Za-z0-9_]+|amakihi_cfb)\b/r10_\1/g' > $(1)/r10_$$(basename $$file) || exit 1; \
+done
+endef
+
+# Run the comparison on the given RTL files and run into the given log
+define stage_compare_sim
+$(CHECK_RTL_SIM) --top $(BENCH_TOP) -I tb $(BENCH_FILES) $(1) $(STAGE_DIR)/reference/*.sv tb/stage_compare.sv \
+  +test=$(2) +period_ns=$(BENCH_PERIOD) > $(3) 2>&1
+endef
+
+check_stage_compare:
+	@$(call stage_reference,$(STAGE_DIR)/reference)
+	@status=0; \
+	for run in $(STAGE_RUNS); do \
+	  $(call stage_compare_sim,$(RTL),$$run,$(STAGE_DIR)/$$run.log) || echo "$$run: the simulator exited $$?"; \
+	  grep -E '^(STAGE|BENCH)' $(STAGE_DIR)/$$run.log | sed "s/^/$$run: /"; \
+	  grep -q '^BENCH PASS' $(STAGE_DIR)/$$run.log && grep -q '^STAGE COMPARE PASS' $(STAGE_DIR)/$$run.log || status=1; \
+	done; \
+	exit $$status
+
+# Drop the gain switch from the enable of the first tilt product, which then misses the new gains
+check_stage_compare_bad:
+	@$(call stage_reference,$(STAGE_DIR)/reference)
+	@rm -rf $(CHECK_BAD)/stage_rtl && mkdir -p $(CHECK_BAD)/stage_rtl
+	cp $(RTL) $(CHECK_BAD)/stage_rtl/
+	sed -i 's/(ratio_load_a || switch_gains)/(ratio_load_a)/' $(CHECK_BAD)/stage_rtl/cfb_tilt_former.sv
+	@! cmp -s rtl/cfb_tilt_former.sv $(CHECK_BAD)/stage_rtl/cfb_tilt_former.sv \
+	  || { echo "check_stage_compare_bad: the copy of rtl/cfb_tilt_former.sv is unchanged"; exit 1; }
+	@$(call stage_compare_sim,$(patsubst rtl/%,$(CHECK_BAD)/stage_rtl/%,$(RTL)),apply,$(CHECK_BAD)/stage_compare.log) || true
+	@grep -m 3 '^STAGE MISMATCH' $(CHECK_BAD)/stage_compare.log || true
+	@grep -q '^STAGE COMPARE FAIL' $(CHECK_BAD)/stage_compare.log \
+	  || { echo "check_stage_compare passed a product enable without the gain switch"; exit 1; }
+	@grep -m 1 '^STAGE MISMATCH' $(CHECK_BAD)/stage_compare.log | grep -q 'u_tilt\.u_product_a\.' \
+	  || { echo "check_stage_compare_bad: the first mismatch is not in the first tilt product"; exit 1; }
+	@echo "check_stage_compare failed on the product enable without the gain switch, as it must"
