@@ -67,6 +67,7 @@ module amakihi_cfb #(
 
   // Pickup crossing
   logic        entry_valid;
+  logic        entry_load;
   logic        entry_turn;
   logic        entry_bunch;
   logic [11:0] entry_slot;
@@ -93,6 +94,7 @@ module amakihi_cfb #(
     .core_rst_n         (core_rst_n),
     .scan_mode          (scan_mode),
     .entry_valid        (entry_valid),
+    .entry_load         (entry_load),
     .entry_turn         (entry_turn),
     .entry_bunch        (entry_bunch),
     .entry_slot         (entry_slot),
@@ -211,6 +213,7 @@ module amakihi_cfb #(
     .rst_n              (core_rst_n),
     .scan_mode          (scan_mode),
     .entry_valid        (entry_valid),
+    .entry_load         (entry_load),
     .entry_turn         (entry_turn),
     .entry_bunch        (entry_bunch),
     .entry_slot         (entry_slot),

@@ -13,6 +13,7 @@ module cfb_pickup_reader (
   output logic [4:0]        read_pointer,
 
   output logic              entry_valid,
+  output logic              entry_load,
   output logic [69:0]       entry_word,
   input  logic              entry_pop,
   output logic              drain_dropped,
@@ -101,6 +102,7 @@ module cfb_pickup_reader (
   end
 
   assign entry_valid = head_valid & deliver;
+  assign entry_load  = load;
 
   // Count discarded bunches and report the state
   always_ff @(posedge clk or negedge rst_n) begin
