@@ -134,12 +134,17 @@ set clock_max_skew  0.3
 set clock_ndr       clock_double
 
 # Clock tree: clock gates stand in the place of leaf buffers. Each is cloned so that a
-# clone drives at most 12 registers (about 0.03 pF with wire), since sdlclkp_4 drives like a
-# clkbuf_4 and is 0.14 ns slower than the clkbuf_8 leaf already at 0.05 pF at ss.
+# clone drives at most 8 registers within 100 um (about 0.04 pF with wire), since sdlclkp_4
+# drives like a clkbuf_4 and is 0.14 ns slower than the clkbuf_8 leaf already at 0.05 pF at
+# ss. Clones of 12 registers within 200 um ended 0.16 ns after the leaves and put the
+# latest clk_core sink at 4.11 ns.
 set clock_gate_masters {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
-set clock_gate_sinks 12
-set clock_gate_span 200.0
+set clock_gate_sinks 8
+set clock_gate_span 100.0
+# Gates still later than the latest leaf buffer, less this lead, move up to their region buffer
+set clock_gate_lead 0.0
+set clock_gate_region_feeds 6
 
 # Clock tree: the sram_read offset, clk0 ahead of each bank's capture registers
 set sram_clock_cell sky130_fd_sc_hd__clkbuf_8
