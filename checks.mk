@@ -38,7 +38,8 @@ CHECK_READ_VIEWS = read_lef $(TECH_LEF); read_lef $(CELL_LEF); read_lef $(LAYOUT
         check_reset_xcheck_bad check_scan_shift check_scan_shift_bad gate_activity gate_activity_bad \
         check_stage_compare check_stage_compare_bad
 
-CHECKS = check_clock_schedule check_drain_rule check_hold_area check_loop_latency check_outline check_reset_xcheck check_scan_shift gate_activity
+CHECKS = check_clock_schedule check_drain_rule check_hold_area check_loop_latency check_outline check_reset_xcheck check_scan_shift gate_activity \
+  check_stage_compare
 
 # The checks that need only the RTL, with their failures on bad inputs, for CI
 CHECKS_RTL = check_drain_rule check_drain_rule_bad check_loop_latency check_loop_latency_bad gate_activity gate_activity_bad
@@ -410,7 +411,7 @@ gate_activity_bad:
 
 # Bunch path stages against release 1.0: the workload and apply runs with a copy of the release 1.0 bunch path,
 # its modules renamed, driven beside the dut by the same inputs and compared with it register by register
-STAGE_REFERENCE = 12018cb
+STAGE_REFERENCE = 2becc18
 STAGE_DIR       = $(CHECKS_DIR)/stage_compare
 STAGE_RUNS      = workload apply
 
