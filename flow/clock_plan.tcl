@@ -79,11 +79,8 @@ set latest [dict create]
 set pad_delays {}
 foreach leaf [core_leaves] {
   lassign $leaf inst output
-  set region [net_driver [[$inst findITerm [lindex [clock_pins $inst] 0]] getNet]]
-  if {![regexp {^clk_core_region_[0-9]+$} [$region getName]]} {
-    set region [net_driver [[$region findITerm A] getNet]]
-  }
-  set region [$region getName]
+  set branch [net_driver [[$inst findITerm [lindex [clock_pins $inst] 0]] getNet]]
+  set region [[net_driver [[$branch findITerm A] getNet]] getName]
   set time [arrival [$inst getName]/$output late]
   if {![dict exists $latest $region] || $time > [dict get $latest $region]} {
     dict set latest $region $time

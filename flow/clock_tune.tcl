@@ -27,10 +27,8 @@ proc net_driver {net} {
 set leaf_regions [dict create]
 foreach leaf [core_leaves] {
   lassign $leaf inst output
-  set region [net_driver [[$inst findITerm [lindex [clock_pins $inst] 0]] getNet]]
-  if {![regexp {^clk_core_region_[0-9]+$} [$region getName]]} {
-    set region [net_driver [[$region findITerm A] getNet]]
-  }
+  set branch [net_driver [[$inst findITerm [lindex [clock_pins $inst] 0]] getNet]]
+  set region [net_driver [[$branch findITerm A] getNet]]
   dict set leaf_regions [$inst getName]/$output [$region getName]
 }
 
@@ -59,38 +57,6 @@ proc region_pads {region_inst} {
     set inst $driver
   }
 }
-
-# Feed the gates that end after the latest leaf buffer from their region buffer, one stage
-# up, at most a few in each region. A gate is slower than the clkbuf_8 leaf it stands in for,
-# so these gates, not the leaves, set the latest arrival of their region.
-estimate_parasitics -placement
-set leaf_latest 0.0
-set late_gates {}
-dict for {leaf region} $leaf_regions {
-  set time [arrival $leaf late]
-  if {[string match */GCLK $leaf]} {
-    lappend late_gates [list $time $leaf $region]
-  } else {
-    set leaf_latest [expr {max($leaf_latest, $time)}]
-  }
-}
-set refed [dict create]
-foreach item [lsort -real -decreasing -index 0 $late_gates] {
-  lassign $item time leaf region
-  if {$time <= $leaf_latest - $clock_gate_lead} {
-    break
-  }
-  if {[dict exists $refed $region] && [dict get $refed $region] >= $clock_gate_region_feeds} {
-    continue
-  }
-  set gate [$block findInst [string range $leaf 0 end-5]]
-  set input [$gate findITerm CLK]
-  $input disconnect
-  $input connect [[[$block findInst $region] findITerm X] getNet]
-  dict incr refed $region
-}
-puts [format "clock_tune: %d gates fed from %d region buffers, the latest leaf buffer at %.3f ns at ss" \
-  [tcl::mathop::+ 0 {*}[dict values $refed]] [dict size $refed] $leaf_latest]
 
 # Delay the early regions by whole buffers ahead of their region buffer, so that every
 # region's latest leaf meets the latest region as built. The target stays where it was

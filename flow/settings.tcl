@@ -142,9 +142,6 @@ set clock_gate_masters {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sk
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_gate_sinks 8
 set clock_gate_span 100.0
-# Gates still later than the latest leaf buffer, less this lead, move up to their region buffer
-set clock_gate_lead 0.0
-set clock_gate_region_feeds 6
 
 # Clock tree: the sram_read offset, clk0 ahead of each bank's capture registers
 set sram_clock_cell sky130_fd_sc_hd__clkbuf_8

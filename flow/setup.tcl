@@ -223,8 +223,8 @@ proc clock_pins {inst} {
   return {A X}
 }
 
-# Leaves of the hand-built clk_core tree: leaf buffers and the clock gates that branch or
-# region buffers drive, each as {instance output-pin}
+# Leaves of the hand-built clk_core tree: leaf buffers and the clock gates that branch
+# buffers drive, each as {instance output-pin}
 proc core_leaves {} {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -237,7 +237,7 @@ proc core_leaves {} {
         continue
       }
       foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [regexp {^clk_core_(branch_|region_[0-9]+$)} [[$iterm getInst] getName]]} {
+        if {[$iterm isOutputSignal] && [string match clk_core_branch_* [[$iterm getInst] getName]]} {
           lappend leaves [list $inst GCLK]
         }
       }
