@@ -111,17 +111,6 @@ module cfb_command_port #(
   logic [31:0]      read_word;
   logic [4:0][15:0] shadow_bank;
   logic [1:0][31:0] status_bank;
-  logic             header_take;
-  logic             data_take;
-  logic             request_start;
-  logic             respond_start;
-  logic             respond_shift;
-  logic             header_clk;
-  logic             data_clk;
-  logic             request_clk;
-  logic             response_clk;
-  logic             first_word_clk;
-  logic             second_word_clk;
 
   assign apply_pending = |pending;
   assign switched      = {switched_pi, switched_matrix, switched_regulator, switched_filter, switched_tilt};
@@ -198,49 +187,23 @@ module cfb_command_port #(
     end
   end
 
-  // Capture the header and data words
-  assign header_take = (state == Header) && cmd_valid && cmd_ready;
-  assign data_take   = (state == Data) && cmd_valid && cmd_ready;
-
-  cfb_clock_gate u_header_gate (
-    .clk         (clk),
-    .enable      (header_take),
-    .test_enable (scan_en),
-    .gated_clk   (header_clk)
-  );
-
-  always_ff @(posedge header_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      opcode  <= '0;
-      address <= '0;
-    end else begin
-      opcode  <= cmd_data[31:28];
-      address <= cmd_data[15:0];
-    end
-  end
-
-  cfb_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (data_take),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
-
-  always_ff @(posedge data_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      data <= '0;
-    end else begin
-      data <= cmd_data[15:0];
-    end
-  end
-
-  // Decode the address
+  // Capture the header and data words and decode the address
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      opcode      <= '0;
+      address     <= '0;
+      data        <= '0;
       readable    <= 1'b0;
       coefficient <= 1'b0;
       slot_valid  <= 1'b0;
     end else begin
+      if (state == Header && cmd_valid && cmd_ready) begin
+        opcode  <= cmd_data[31:28];
+        address <= cmd_data[15:0];
+      end
+      if (state == Data && cmd_valid && cmd_ready) begin
+        data <= cmd_data[15:0];
+      end
       if (state == Decode) begin
         readable    <= status_address || coefficient_address;
         coefficient <= coefficient_address;
@@ -284,36 +247,21 @@ module cfb_command_port #(
   end
 
   // Slot memory requests
-  assign request_start = (state == Execute) && (state_next == Memory);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mem_req_valid <= 1'b0;
-    end else begin
-      if (request_start) begin
-        mem_req_valid <= 1'b1;
-      end else if (mem_req_ready) begin
-        mem_req_valid <= 1'b0;
-      end
-    end
-  end
-
-  cfb_clock_gate u_request_gate (
-    .clk         (clk),
-    .enable      (request_start),
-    .test_enable (scan_en),
-    .gated_clk   (request_clk)
-  );
-
-  always_ff @(posedge request_clk or negedge rst_n) begin
-    if (!rst_n) begin
+      mem_req_valid  <= 1'b0;
       mem_req_write  <= 1'b0;
       mem_req_slot   <= '0;
       mem_req_weight <= '0;
     end else begin
-      mem_req_write  <= opcode == OpWriteWeight;
-      mem_req_slot   <= address[11:0];
-      mem_req_weight <= data;
+      if (state == Execute && state_next == Memory) begin
+        mem_req_valid  <= 1'b1;
+        mem_req_write  <= opcode == OpWriteWeight;
+        mem_req_slot   <= address[11:0];
+        mem_req_weight <= data;
+      end else if (mem_req_ready) begin
+        mem_req_valid <= 1'b0;
+      end
     end
   end
 
@@ -329,85 +277,36 @@ module cfb_command_port #(
   end
 
   // Send the response words
-  assign respond_start = (state_next == Respond) && (state != Respond);
-  assign respond_shift = (state == Respond) && rsp_ready && (words_left != 2'd0);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rsp_valid <= 1'b0;
-    end else begin
-      if (respond_start) begin
-        rsp_valid <= 1'b1;
-      end else if (state == Respond && rsp_ready && words_left == 2'd0) begin
-        rsp_valid <= 1'b0;
-      end
-    end
-  end
-
-  // Load the response word and its count
-  cfb_clock_gate u_response_gate (
-    .clk         (clk),
-    .enable      (respond_start || respond_shift),
-    .test_enable (scan_en),
-    .gated_clk   (response_clk)
-  );
-
-  always_ff @(posedge response_clk or negedge rst_n) begin
-    if (!rst_n) begin
+      rsp_valid  <= 1'b0;
       rsp_data   <= '0;
+      words      <= '0;
       words_left <= 2'd0;
     end else begin
-      if (respond_start) begin
+      if (state_next == Respond && state != Respond) begin
+        rsp_valid <= 1'b1;
         if (state == Select) begin
           rsp_data   <= {opcode, readable ? Done : BadAddress, 8'h00, address};
+          words[0]   <= read_word;
           words_left <= readable ? 2'd1 : 2'd0;
         end else if (state == MemoryWait) begin
           rsp_data   <= {opcode, Done, 8'h00, address};
+          words      <= mem_rsp_data;
           words_left <= 2'd2;
         end else begin
           rsp_data   <= {opcode, status, 8'h00, address};
           words_left <= 2'd0;
         end
-      end else begin
-        rsp_data   <= words[0];
-        words_left <= words_left - 2'd1;
+      end else if (state == Respond && rsp_ready) begin
+        if (words_left == 2'd0) begin
+          rsp_valid <= 1'b0;
+        end else begin
+          rsp_data   <= words[0];
+          words[0]   <= words[1];
+          words_left <= words_left - 2'd1;
+        end
       end
-    end
-  end
-
-  // Load the waiting words: the first from a register or slot read or by a
-  // shift, the second from a slot read only
-  cfb_clock_gate u_first_word_gate (
-    .clk         (clk),
-    .enable      ((respond_start && (state == Select || state == MemoryWait)) || respond_shift),
-    .test_enable (scan_en),
-    .gated_clk   (first_word_clk)
-  );
-
-  always_ff @(posedge first_word_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      words[0] <= '0;
-    end else begin
-      if (respond_start) begin
-        words[0] <= (state == Select) ? read_word : mem_rsp_data[31:0];
-      end else begin
-        words[0] <= words[1];
-      end
-    end
-  end
-
-  cfb_clock_gate u_second_word_gate (
-    .clk         (clk),
-    .enable      (respond_start && (state == MemoryWait)),
-    .test_enable (scan_en),
-    .gated_clk   (second_word_clk)
-  );
-
-  always_ff @(posedge second_word_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      words[1] <= '0;
-    end else begin
-      words[1] <= mem_rsp_data[63:32];
     end
   end
 
