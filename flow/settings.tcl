@@ -134,14 +134,15 @@ set clock_max_skew  0.3
 set clock_ndr       clock_double
 
 # Clock tree: clock gates stand in the place of leaf buffers. Each is cloned so that a
-# clone drives at most 8 registers within 100 um (about 0.04 pF with wire), since sdlclkp_4
-# drives like a clkbuf_4 and is 0.14 ns slower than the clkbuf_8 leaf already at 0.05 pF at
-# ss. Clones of 12 registers within 200 um ended 0.16 ns after the leaves and put the
-# latest clk_core sink at 4.11 ns.
+# clone drives at most 8 registers within 70 um (about 0.03 pF with wire), since sdlclkp_4
+# drives like a clkbuf_4: it is 0.14 ns slower than the clkbuf_8 leaf already at 0.05 pF
+# at ss, and its slew at tt passes 150 ps at about 0.047 pF. Clones of 12 registers within
+# 200 um put the latest clk_core sink at 4.11 ns and 2,289 register clock pins over 150 ps
+# at tt; clones of 8 within 100 um left 80 pins over 0.246 ns at ss, the slowest 0.293 ns.
 set clock_gate_masters {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_gate_sinks 8
-set clock_gate_span 100.0
+set clock_gate_span 70.0
 
 # Clock tree: the sram_read offset, clk0 ahead of each bank's capture registers
 set sram_clock_cell sky130_fd_sc_hd__clkbuf_8
