@@ -693,7 +693,7 @@ reaches one stage before the registers. A register whose synchronous clear,
 apply switch or memory clear needs an edge after reset keeps that condition
 in its enable.
 
-.. list-table:: Gate groups (flip-flops from the synthesized netlist; share of clock edges that the gates pass in the workload run, make gate_activity on commit e63d8c7)
+.. list-table:: Gate groups (flip-flops from the synthesized netlist; share of clock edges that the gates pass in the workload run, make gate_activity on commit 0098bd9)
    :header-rows: 1
    :widths: 26 8 10 30 13 13
 
@@ -748,6 +748,14 @@ in its enable.
      - a response, the edge after it, and the clear after reset
      - small
      - 0.075
+   * - bunch path stages behind the pickup head: entry, slot number, both
+       dividers, tilt products and sample, the filter's tap-0 product
+     - 25
+     - 801
+     - a flag set on the edge after one of the stage's sources loaded, set
+       during reset
+     - about 0.39
+     - 0.296
    * - regulator accumulation (running sum)
      - 1
      - 32
@@ -767,12 +775,6 @@ in its enable.
      - the sample's valid, or the stage's valid
      - about 0.5
      - 0.472
-   * - command port (header, data, slot request, response, response words)
-     - 6
-     - 163
-     - the state's load
-     - small
-     - 0.027 to 0.174
    * - status counters, bits 31:4 and their carry lookahead
      - 14
      - 385
@@ -780,19 +782,32 @@ in its enable.
      - small
      - 0.007
    * - total
-     - 177
-     - 7,487
+     - 196
+     - 8,125
      -
      -
-     - 0.079 of the edges of their clocks
+     - 0.102 of the edges of their clocks
 
-Release 1.0 loads the tilt former's and turn filter's stages, the dividers,
-the slot memory's locators and flight stages, the multiplier products and
-operands of the cavity loop and its integrators on every cycle, so these
-registers stay on the free clock: a gate on the stage's valid would change
-their values on the cycles in between. Of the plan's "bunch path stages" only
-the regulator's running sum is gated, and of the cavity loop's 6,330
-flip-flops 432 besides the active matrix and gains. The read capture and
+Release 1.0 loads the bunch path's stages, the slot memory's locators and
+flight stages, the multiplier products and operands of the cavity loop and its
+integrators on every cycle. A gate on a stage's valid would change their
+values on the cycles in between, so a stage is gated only where its inputs are
+held registers and constants. Such a stage takes a new value only on the edge
+after one of its sources loaded, and its gate opens on exactly those edges,
+from a flag register that is set during reset so that the pipeline fills as
+in release 1.0. ``make check_stage_compare`` runs release 1.0's bunch path
+(commit 2becc18) beside the design in the workload and apply runs and compares
+every gated stage register on every edge, unknown values included. The turn
+filter's stages after the slot memory read free-running entry registers and
+stay on the free clock, as do the cavity loop's operands and products, whose
+two phases alternate on every cycle: of its 6,330 flip-flops 432 are gated
+besides the active matrix and gains. A trial of the same rule on the turn
+filter, with the slot memory's entry registers gated on the read and the edge
+after it, found those stages loading on 0.61 to 0.70 of the edges, for about
+0.4 mW, so they stay on the free clock. The command port's header, data,
+request and response registers stand at the command and response pins and
+are not gated: behind gates they moved away from the north edge, and the path
+from ``cmd_valid`` to the response words missed setup by 0.63 ns at ss. The read capture and
 output hold registers of a bank keep the last read data on edges where the
 SRAM model drives unknown data, which release 1.0 captured. The cavity FIFO no
 longer writes the sample of the pointer's clear edge into the entry at the old
@@ -808,7 +823,7 @@ Gated clock tree
 
 Gates are nodes of the clock tree. The netlist has one gate per enable, and
 the clock tree stage clones each gate by load. Its registers are split across
-their longer side into groups of at most 12 within 200 um, and each clone
+their longer side into groups of at most 8 within 70 um, and each clone
 stands at the centre of its group. In clk_core a clone takes the place of a
 leaf buffer, driven by a branch buffer. In clk_bx and clk_cav the tree builder
 builds the tree to the clones and balances the gated registers against the
@@ -816,7 +831,13 @@ free ones.
 
 The load limit follows from the cell. sdlclkp_4 drives like a clkbuf_4, and
 the latest clk_core sink had only 0.17 ns of room under the 4.0 ns cap in
-release 1.0. The clock plan budgets the gate's Liberty delay against the leaf
+release 1.0, and the sign-off command holds the clock slew at every register
+at tt to 150 ps, which sdlclkp_4 passes at about 0.047 pF. On the globally
+routed tree at ss, clones of up to 12 registers within 200 um switched a
+median 0.16 ns slower than the leaf buffers and left 2,289 clock pins over
+150 ps at tt (run route-9). Clones of 8 within 100 um were 0.10 ns slower and
+left 80 pins over 0.246 ns at ss (route-10), so a clone's registers now lie
+within 70 um. The clock plan budgets the gate's Liberty delay against the leaf
 buffer that it replaces, at 0.3 ns input slew:
 
 .. list-table:: Leaf delay budget (Liberty, 0.3 ns input slew)
@@ -832,12 +853,12 @@ buffer that it replaces, at 0.3 ns input slew:
      - 0.399 ns
      - 0.160 ns
      - 0.165 ns
-   * - sdlclkp_4, 12 registers
+   * - sdlclkp_4, 8 registers
      - 0.03 pF
      - 0.471 ns
      - 0.178 ns
      - 0.159 ns
-   * - sdlclkp_4, 12 registers and a long net
+   * - sdlclkp_4, 8 registers and a long net
      - 0.05 pF
      - 0.537 ns
      - 0.261 ns
@@ -939,6 +960,15 @@ Sizes and margins
        specification's 1.3:1
    * - hold buffers
      - under 2% of the standard-cell area, at most about 0.02 mm2 (estimate)
+   * - clock gate clones
+     - at most 8 registers within 70 um, about 0.014 pF of pins and 0.015 pF
+       of wire. At 0.03 pF sdlclkp_4 switches in 0.471 ns at ss against
+       0.399 ns for the clkbuf_8 leaf at its 0.05 pF, and its slew at tt is
+       0.106 ns against the 150 ps limit at every register clock pin
+   * - workload power
+     - at most 245 mW from release 1.1, against 288.9 mW in release 1.0: 45.6 mW
+       of clock cells, 79.9 mW of flip-flops, 47.3 mW of other logic and
+       116.1 mW for the SRAMs (estimate, run signoff-3)
    * - repair margins
      - The routed ECO judges and repairs in the router's plain timing on its
        own extraction, to a setup margin of 0 and a hold margin of 0.015 ns.
