@@ -14,6 +14,6 @@ signoff-3,2becc18,final,0.242,0,0.029,0,0,1011580,sign-off (whole run),SIGNOFF P
 release-1.0,2becc18,final,0.242,0,0.029,0,0,1011580,sign-off --release,"SIGNOFF PASS: 31 passed incl. lock, rebuilt and record"
 drain-1,4feea56,rtl,,,,,,,drain rule check (RTL simulation),24 of 24 drains with an entry unread met the rule; drained stuck at 1 fails it; own checks 7 of 7 on the signoff-3 layout
 route-9,24e2f6e,final,0.073,0,0.017,,,,sign-off slack check,"177 gates as 793 clones of up to 12 registers; clocks FAIL (2,289 pins over 150 ps at tt); clk_core insertion 4.110 ns; power 250.0 mW"
-route-10,working tree on 24e2f6e (committed as 6d5f41b),eco,0.146,0,0.023,,,,flow ECO timing,"clones of up to 8 within 100 um, 1,361 gates; clk_core insertion 4.055 ns, skew 0.514 ns; power 255.1 mW"
+route-10,working tree on 24e2f6e,eco,0.146,0,0.023,,,,flow ECO timing,"clones of up to 8 within 100 um, 1,361 gates; clk_core insertion 4.055 ns, skew 0.514 ns; power 255.1 mW"
 route-11,working tree on a767cfd,clock_plan,,,,,,,flow clock plan,"late gates fed from their region buffer; the plan's aim rose from 3.835 to 4.006 ns, dropped"
 route-12,6d5f41b,eco,-0.844,,0.068,,,,flow ECO timing,"make signoff stopped after the layout: cmd_valid to the gated response words -0.63 ns at ss"
