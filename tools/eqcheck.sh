@@ -5,6 +5,7 @@ set -euo pipefail
 netlist=$1
 work=$2
 stage=${3:-synthesis}
+synthesized=${4:-}
 top=amakihi_cfb
 
 # Work in the real folder, with the inputs one below it, because the checker refuses links
@@ -13,27 +14,9 @@ work=$(realpath "$work")
 rm -rf "$work/in" "$work/out"
 mkdir -p "$work/in" "$work/out"
 
-# Hold scan in functional mode once the layout has inserted it
-remove=()
-constants="{}"
-if [ "$stage" = layout ]; then
-  remove=(--remove-port scan_out)
-  constants="{scan_en: 0, scan_mode: 0}"
-fi
-
-echo "equivalence: reference from the RTL"
-gatesyn ref --top $top --lib "$SLOW_LIB" --lib "$KIT_SRAM_LIB" "${remove[@]}" \
-  --findings "$work/in/ref.findings" -o "$work/in/ref.v" $(ls rtl/*.sv | sort) > "$work/out/ref.log" 2>&1 \
-  || { tail -n 20 "$work/out/ref.log"; exit 5; }
-
-if grep -qE "^(x|z|undriven|full_case|parallel_case) " "$work/in/ref.findings"; then
-  echo "equivalence: the reference holds unknown values, see $work/in/ref.findings"
-fi
-
-echo "equivalence: candidate $netlist"
-if [ "$stage" = layout ]; then
-  # Turn the scan output port into a wire, as the reference lacks it
-  python3 - "$netlist" "$work/in/net.v" <<'PY'
+# Turn a netlist's scan output port into a wire, as the reference lacks it
+drop_scan_out() {
+  python3 - "$1" "$2" <<'PY'
 import re
 import sys
 text = open(sys.argv[1]).read()
@@ -42,17 +25,40 @@ header = re.sub(r"\bscan_out\s*,\s*|,\s*scan_out\b", "", header, count=1)
 body = re.sub(r"\boutput(\s+\[17:0\])?\s+scan_out\s*;", r"wire\1 scan_out;", body, count=1)
 open(sys.argv[2], "w").write(header + end + body)
 PY
-else
-  cp "$netlist" "$work/in/net.v"
-fi
-if [ -d "$SYNTH_OUT/stages" ]; then
-  cp -r "$SYNTH_OUT/stages" "$work/in/stages"
-else
-  mkdir -p "$work/in/stages"
-fi
+}
 
-sed -e "s|@SLOW_LIB@|$SLOW_LIB|" -e "s|@SRAM_LIB@|$KIT_SRAM_LIB|" -e "s|@CONSTANTS@|$constants|" \
-    -e "s|@THREADS@|$EQCHECK_THREADS|" -e "s|@BUDGET@|$EQCHECK_BUDGET|" tools/eqcheck.yaml > "$work/job.yaml"
+# The routed netlist is proved in two steps: the synthesized netlist against the RTL, and the routed
+# netlist against the synthesized one register by register, with the layout's copies of each clock
+# gate allowed. Against the RTL directly, with free registers, the clones of the gates left the search
+# without an answer after 25 minutes.
+if [ "$stage" = layout ]; then
+  test -n "$synthesized" || { echo "equivalence: the layout stage needs the synthesized netlist"; exit 4; }
+  "$0" "$synthesized" "$work/synthesis" synthesis || exit $?
+  echo "equivalence: reference, the synthesized netlist $synthesized"
+  drop_scan_out "$synthesized" "$work/in/golden.v"
+  cp "$work/synthesis/in/ref.v.boxes" "$work/in/golden.v.boxes"
+  echo "equivalence: candidate $netlist"
+  drop_scan_out "$netlist" "$work/in/net.v"
+  sed -e "s|@SLOW_LIB@|$SLOW_LIB|" -e "s|@SRAM_LIB@|$KIT_SRAM_LIB|" \
+      -e "s|@THREADS@|$EQCHECK_THREADS|" -e "s|@BUDGET@|$EQCHECK_BUDGET|" tools/eqcheck_layout.yaml > "$work/job.yaml"
+else
+  echo "equivalence: reference from the RTL"
+  gatesyn ref --top $top --lib "$SLOW_LIB" --lib "$KIT_SRAM_LIB" \
+    --findings "$work/in/ref.findings" -o "$work/in/ref.v" $(ls rtl/*.sv | sort) > "$work/out/ref.log" 2>&1 \
+    || { tail -n 20 "$work/out/ref.log"; exit 5; }
+  if grep -qE "^(x|z|undriven|full_case|parallel_case) " "$work/in/ref.findings"; then
+    echo "equivalence: the reference holds unknown values, see $work/in/ref.findings"
+  fi
+  echo "equivalence: candidate $netlist"
+  cp "$netlist" "$work/in/net.v"
+  if [ -d "$SYNTH_OUT/stages" ]; then
+    cp -r "$SYNTH_OUT/stages" "$work/in/stages"
+  else
+    mkdir -p "$work/in/stages"
+  fi
+  sed -e "s|@SLOW_LIB@|$SLOW_LIB|" -e "s|@SRAM_LIB@|$KIT_SRAM_LIB|" -e "s|@CONSTANTS@|{}|" \
+      -e "s|@THREADS@|$EQCHECK_THREADS|" -e "s|@BUDGET@|$EQCHECK_BUDGET|" tools/eqcheck.yaml > "$work/job.yaml"
+fi
 
 echo "equivalence: proving, at most $EQCHECK_BUDGET s"
 start=$SECONDS
@@ -97,7 +103,7 @@ try:
 except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
     sys.exit(f"equivalence: report {sys.argv[1]} unreadable or incomplete ({error!r})")
 print(f"equivalence: {verdict}, {compared} of {comparable} compare points compared ({outputs} outputs, "
-      f"{pins} SRAM pins), {unproven} open; registers {stores[0]} in the RTL, {stores[1]} in the netlist")
+      f"{pins} SRAM pins), {unproven} open; registers {stores[0]} in the reference, {stores[1]} in the netlist")
 if faults or verdict != "EQUIVALENT" or exit_code != 0:
     sys.exit("equivalence: not a full proof: " + (", ".join(faults) or verdict))
 print("equivalence: full proof, no point open")
