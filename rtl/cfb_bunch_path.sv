@@ -139,7 +139,7 @@ module cfb_bunch_path (
   end
 
   // Register the popped entry
-  logic [11:0] slot_number [LOOKUP_STAGE:1];
+  logic [LOOKUP_STAGE:1][11:0] slot_number;
   logic [13:0] diff_a;
   logic [13:0] sum_a;
   logic [13:0] diff_b;

@@ -38,11 +38,11 @@ module cfb_divider (
   endfunction
 
   // Stage 0 holds the magnitude, stage s the state after s division stages
-  logic [13:0] remainder [STAGES];
-  logic [13:0] divisor [STAGES];
-  logic        negative [STAGES+1];
-  logic        zero [STAGES+1];
-  logic        limit [STAGES+1];
+  logic [STAGES-1:0][13:0] remainder;
+  logic [STAGES-1:0][13:0] divisor;
+  logic [STAGES:0]        negative;
+  logic [STAGES:0]        zero;
+  logic [STAGES:0]        limit;
   logic [13:0] magnitude;
 
   // Follow the operand loads down the stages

@@ -77,8 +77,8 @@ module cfb_slot_memory (
   // A slot returns no sooner than 32 clk_bx cycles later, so no read meets
   // the pending write-back of its own slot.
   logic [WRITEBACK_DELAY:1] flight_valid;
-  logic [2:0]               flight_bank [WRITEBACK_DELAY:1];
-  logic [8:0]               flight_address [WRITEBACK_DELAY:1];
+  logic [WRITEBACK_DELAY:1][2:0] flight_bank;
+  logic [WRITEBACK_DELAY:1][8:0] flight_address;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -156,7 +156,7 @@ module cfb_slot_memory (
 
   // Track command reads until their data leaves the banks
   logic [DATA_DELAY:1] response_valid;
-  logic [2:0]          response_bank [DATA_DELAY:1];
+  logic [DATA_DELAY:1][2:0] response_bank;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

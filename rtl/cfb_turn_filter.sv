@@ -94,7 +94,7 @@ module cfb_turn_filter (
   end
 
   // Delay the weight to meet the estimate
-  logic signed [15:0] weight_delay [4];
+  logic [3:0][15:0] weight_delay;
 
   always_ff @(posedge clk) begin
     weight_delay[0] <= weight;
