@@ -329,9 +329,11 @@ delays of 0.0 to 10.0 ns. The resets stay bounded by 9.6 ns from their pins,
 since they reach every flip-flop's clear in test mode. ``scan_en`` switches
 between shift and capture at the shift period, and its budget is kept against
 each of the three clocks, because they keep no fixed phase in test either.
-Keep
-``scan_mode`` and ``scan_en`` low in normal operation, where the functional
-mode holds them at 0. In the RTL ``scan_out`` is tied low, and the chains
+From release 1.1 ``scan_en`` is also the test enable of every clock gate:
+while it is high every gate passes the clock, so every chain shifts, and in
+the capture cycles the gates' own enables decide. Keep ``scan_mode`` and
+``scan_en`` low in normal operation, where the functional mode holds them
+at 0. In the RTL ``scan_out`` is tied low, and the chains
 drive it only in the netlist.
 
 What is verified and what is not

@@ -17,3 +17,4 @@ route-9,24e2f6e,final,0.073,0,0.017,,,,sign-off slack check,"177 gates as 793 cl
 route-10,working tree on 24e2f6e,eco,0.146,0,0.023,,,,flow ECO timing,"clones of up to 8 within 100 um, 1,361 gates; clk_core insertion 4.055 ns, skew 0.514 ns; power 255.1 mW"
 route-11,working tree on a767cfd,clock_plan,,,,,,,flow clock plan,"late gates fed from their region buffer; the plan's aim rose from 3.835 to 4.006 ns, dropped"
 route-12,6d5f41b,eco,-0.844,,0.068,,,,flow ECO timing,"make signoff stopped after the layout: cmd_valid to the gated response words -0.63 ns at ss"
+signoff-5,0098bd9,final,0.153,0,0.105,0,0,1023617,sign-off (whole run),"SIGNOFF FAIL: rtl (RTL reader, fixed in 85d292e); goals (power 257.4 mW) and rebuilt open; own checks 8 of 9, clock schedule open"

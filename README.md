@@ -6,80 +6,96 @@ SRAMs, and corrects the phase setpoints of four crab cavities once a turn. Besid
 decouples the I/Q of the four cavities through a complex 4x4 matrix on an array of 40 18x16 multipliers and closes a PI
 regulator per cavity. The block is one flat level, `amakihi_cfb`, in sky130 with the sky130_fd_sc_hd cells and fourteen
 sky130_sram_2kbyte_1rw1r_32x512_8 macros. It is clocked at 104 MHz (clk_core), 40.079 MHz (clk_bx) and 50.099 MHz
-(clk_cav), and has 72,324 synthesized cells.
+(clk_cav), and has 69,923 synthesized cells in release 1.1 (72,324 in release 1.0).
 
 <img src="doc/images/layout.png" alt="Routed layout" width="400">
 
-## Release 1.0
+## Releases
 
-Release 1.0 is signed off. Every figure below comes from commit 2becc18, rebuilt from a clean checkout beside the
-locked limits with `make signoff`: run signoff-3 ended in SIGNOFF PASS with 30 checks passed in both modes (`func`,
-`shift`) at ss, tt and ff, the lock check among them, and the project's six own checks passed. The release bars
-(`signoff run signoff/amakihi_cfb.toml --release`, run release-1.0) passed on the same build, and `make handoff`
-built the views that handoff/ holds. Tag v1.0 marks the release commit. The level is flat, so its flat timing is the sign-off timing.
-
-After the release a seventh own check was added, the drain rule check, which needs only the RTL; RTL, constraints,
-layout and views are those of the release. Its figures come from run drain-1 on commit 4feea56, which also ran all
-seven own checks on a copy of the signoff-3 layout and passed them ([runs/11_drain_rule.rst](runs/11_drain_rule.rst)).
-
-| Target | Limit | Measured | Run |
+| Release | Figures from commit | Verdict | Runs |
 |---|---|---|---|
-| Whole sign-off (`signoff run signoff/amakihi_cfb.toml`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks, lock included | signoff-3 |
-| Release bars (`--release`) | nothing open | SIGNOFF PASS, 31 checks, record included | release-1.0 |
-| clk_core period, 104 MHz | 9.615 ns | setup slack +0.242 ns, hold +0.029 ns, all modes and corners | signoff-3 |
-| Die area (outline goal) | at most 9,371,000 um2 | 9,370,148 um2 (3,059.86 x 3,062.28 um) | signoff-3 |
-| Slots dropped in the workload | 0 | 0 | signoff-3 |
-| Slot cycles (clk_core cycles a slot, saturate) | at most 2.0 | 2.000 | signoff-3 |
-| Cavity loop latency, pin to pin | at most 300 ns | 199.6 ns | signoff-3 |
-| Cavity multiplies a sample (cycles x `MULTIPLIERS`) | at most 80 | 2 x 40 = 80 | signoff-3 |
-| IR drop, static | at most 3% | 0.48% (8.57 mV, VSS) | signoff-3 |
-| Power, workload | none | 288.9 mW (SRAMs estimated) | signoff-3 |
-| Cells | about 90,000 (locked limit 180,000) | 72,324 synthesized at 40 multipliers, the largest array | signoff-3 |
-| clk_core insertion at ss | at most 4.0 ns | 3.832 ns (1.404 ns at ff) | own check, signoff-3 |
-| clk_core skew without offsets | at most 0.6 ns | 0.449 ns | own check, signoff-3 |
-| clk_bx / clk_cav insertion, skew | 3.5 ns, 0.5 ns | 1.881 / 1.772 ns, 0.030 / 0.037 ns | own check, signoff-3 |
-| `sram_read` offsets at ss | 0.30 +/- 0.15 ns | 0.201 to 0.393 ns | own check, signoff-3 |
-| Capture after the SRAMs' clk0 | at most 0.7 ns | 0.467 ns | own check, signoff-3 |
-| Hold buffers | under 2% of cell area | 0.357% | own check, signoff-3 |
-| Utilization, aspect | 55%, at most 1.3:1 | 54.15% placed, 54.61% routed, 1.001:1 | own check, signoff-3 |
-| Coverage | 90% lines and branches | 99.8% lines, 99.8% branches | signoff-3 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | signoff-3 |
-| Equivalence, routed netlist against the RTL | full proof | 973 of 973 compare points proven, none open | `make equivalence`, CI run on 2becc18 |
-| DRC, LVS, antennas | clean | clean (SRAMs black boxes, density unchecked) | signoff-3 |
-| Ports timed from the hand-off views | no negative slack | met in both modes at ss, tt and ff | `make time_views`, runs/10 |
-| Drive crossing drain after a core reset | leaves after two empty cycles in a row | 24 of 24 drains with an entry unread met it | own check, drain-1 |
+| 1.0 | 2becc18 (records in 09ade74) | SIGNOFF PASS, 30 checks; release bars SIGNOFF PASS, 31 checks | signoff-3, release-1.0 |
+| 1.1, clock gating (under way) | 0098bd9 | SIGNOFF FAIL (rtl), power goal and hand-off views open; not released | signoff-5 |
 
-## Status
+Release 1.0 stays buildable from its commit: check out 2becc18 in a clean clone beside the locked limits and run
+`make signoff SIGNOFF_CORES=8`, which rebuilds it to GDS and the hand-off views and runs the whole sign-off. Its
+figures and records are in [runs/10_release_1_0.rst](runs/10_release_1_0.rst).
 
-Closed: the whole design at full size from RTL to a merged GDS and hand-off views, both modes at ss, tt and ff, with
-nothing listed in signoff/pending. Since signoff-2, scan_en is timed in the shift mode, the routed ECO repairs to
-margins measured against sign-off's timing, three surviving mutants are caught by new tests, the equivalence check is a
-full proof, and the hand-off views (LEF, six Liberty models, six plain SDCs) are committed in handoff/ and proved
-current by every whole run. Since the release, the drain rule check catches the fourth surviving mutant, outside the
-sign-off bench.
+## Release 1.1 (under way)
 
-RTL freeze stands at the RTL of commit 396e61d, with the outline fixed at it: die 3,059.86 x 3,062.28 um, core
-3,049.80 x 3,051.84 um (1.0:1).
+Release 1.1 adds clock gates for power, with every release 1.0 target held (specification, Clock gating). 196
+`cfb_clock_gate` instances, each a kit sdlclkp_4 with `scan_en` as its test enable, hold 8,125 of the 15,092
+flip-flops at 0.102 of their clock edges in the workload. The layout clones each gate into groups of at most 8
+registers within 70 um, 1,917 gate instances in all, which stand in the place of leaf buffers of the clock tree. No
+port shows a value that release 1.0 does not show on the same cycle, and no register does but in the two cases listed
+below; `make check_stage_compare` shows it for the gated bunch path stages against release 1.0 on every edge of two
+testbench runs. Every figure
+below comes from run signoff-5, `make signoff SIGNOFF_CORES=8` on a clean clone of commit 0098bd9 beside the
+locked files. The release run (`--release`) and the hand-off views of the gated layout are not done yet.
+
+| Target | Limit | Release 1.1 (signoff-5) | Release 1.0 (signoff-3) |
+|---|---|---|---|
+| Whole sign-off (`signoff run signoff/amakihi_cfb.toml`) | SIGNOFF PASS | SIGNOFF FAIL: rtl failed (see below); goals (power) and rebuilt open; 28 passed | SIGNOFF PASS, 30 checks |
+| Workload power (release 1.1 goal) | at most 245 mW | 257.4 mW: clock 47.3, sequential 46.5, combinational 47.5, SRAMs 116.1 (estimate) | 288.9 mW: 45.6, 79.9, 47.3, 116.1 |
+| clk_core period, 104 MHz | 9.615 ns | setup slack +0.153 ns, hold +0.105 ns, all modes and corners | +0.242 ns, +0.029 ns |
+| Clock slew at the registers, tt (sign-off clocks check) | at most 150 ps | met | met |
+| Die area (outline goal) | at most 9,371,000 um2 | 9,370,148 um2 | 9,370,148 um2 |
+| Slots dropped, slot cycles, cavity loop latency | 0, at most 2.0, at most 300 ns | 0, 2.000, 199.6 ns | 0, 2.000, 199.6 ns |
+| Cavity multiplies a sample | at most 80 | 80 | 80 |
+| IR drop, static | at most 3% | 0.41% (7.31 mV) | 0.48% |
+| Cells | locked limit 180,000 | 69,923 synthesized | 72,324 |
+| clk_core insertion at ss (own check) | at most 4.0 ns | 4.055 ns, open | 3.832 ns |
+| clk_core skew without offsets (own check) | at most 0.6 ns | 0.514 ns | 0.449 ns |
+| clk_bx / clk_cav insertion, skew (own check) | 3.5 ns, 0.5 ns | 2.248 / 2.032 ns, 0.164 / 0.148 ns | 1.881 / 1.772 ns, 0.030 / 0.037 ns |
+| `sram_read` offsets at ss (own check) | 0.30 +/- 0.15 ns | 0.149 to 0.464 ns, bank 0 low and bank 2 high outside, open | 0.201 to 0.393 ns |
+| Capture after the SRAMs' clk0 (own check) | at most 0.7 ns | 0.583 ns | 0.467 ns |
+| Hold buffers (own check) | under 2% of cell area | 1.153% | 0.357% |
+| Utilization (own check) | 55% +/- 2.5 | 53.70% | 54.15% |
+| Coverage | 90% lines and branches | 99.8% lines, 99.8% branches | 99.8%, 99.8% |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | 29 of 30, 20 of 20 |
+| Equivalence, routed netlist against the RTL | full proof | 1,579 and 35,270 compare points proven in two steps, none open (`make equivalence` on this layout) | 973 of 973 |
+| Scan shift through all 18 chains (own check) | every chain | 18 passed, 0 failed | 18 of 18 |
+| Gated stages against release 1.0 (own check) | no mismatch | 0 mismatches in the workload and apply runs | |
+| DRC, LVS, antennas | clean | clean (SRAMs black boxes, density unchecked) | clean |
+| Fault: capture registers on the access enable | fails the testbench | fails it (sign-off faults check) | |
+
+Open:
+
+- The sign-off rtl check failed in signoff-5 because it could not read the RTL of 0098bd9: stage arrays written from
+  one block per gated stage read as memories that its reader could not map. Commit 85d292e declares them packed,
+  which changes no logic. With that RTL, `signoff run signoff/amakihi_cfb.toml --only rtl` on the signoff-5 layout passed, with 354 of 46,261 compare points on 20,000 random cycles, as in release 1.0 (364).
+- Listed in signoff/pending: the power goal, 257.4 mW against 245 mW. The flip-flops that release 1.0 loads on every cycle (the cavity loop's
+  operands, products and integrators, the turn filter's stages after the slot memory) keep about 47 mW, and the gate
+  instances and the extra branch and region buffers that the clock slew limit needs take back about 7 mW. The best
+  layout reached 250.0 mW with larger clones (run route-9), which missed the clock slew limit. Three steps were
+  taken: the plan's groups, the bunch path's stages gated on the edge after a source loaded, and a trial on the turn
+  filter, whose stages load on 0.61 to 0.70 of the edges (runs/12).
+- Listed in signoff/pending under the clock schedule check: clk_core insertion, 4.055 ns at the latest sink against 4.0 ns; a gate clone ends about 0.1 ns after the
+  clkbuf_8 leaf that it replaces. The `sram_read` offsets of bank 0 (low half, 0.464 ns) and bank 2 (high half, 0.149 ns) lie just outside
+  0.30 +/- 0.15 ns.
+- Listed in signoff/pending: the committed hand-off views in handoff/ are release 1.0's, so the rebuilt check is open until the release
+  1.1 run commits the gated layout's views.
 
 Open, and not failing any check:
 
-- One mutant survives the sign-off mutant check (the bars pass): the drive reader's `drained` stuck at 1. It moves the
-  drive crossing's restart after a core reset one clk_cav cycle earlier, inside the 16-cycle bound that the interface
-  states, and only after a drain that starts with an entry unread, which the nominal clocks never give in simulation.
-  The drain rule check catches it at a clk_cav of 21.0 ns by reading the read side's state, which the sign-off bench
-  cannot do because it also runs on the netlist (specification, Crossings; run drain-1). The `slow_core` test that catches
-  the error receiver's `increment[1]` mutant runs clk_core at 25 MHz, below its operating frequency.
-- The sign-off command's own rtl check settles 364 of its 46,129 compare points, in the turn filter's tap products,
-  on 20,000 random cycles. The project's equivalence check proves the same netlist in full (runs/08).
-- The SRAM model is typical only, so SRAM paths, power and IR drop are estimates; DRC and LVS treat the SRAMs as black
-  boxes, and metal density was not checked.
-- The hand-off timing models carry no derate and read more slack at the inputs and resets than the flat timing of the
-  same layout, which stays the sign-off (doc/integration.rst).
-- The plan's size of about 90,000 cells is not reached: 40 multipliers, the largest array, give 72,324 cells. The
-  locked limits allow 180,000.
+- Mutants that survive the sign-off mutant check (the bars pass): the drive reader's `drained` stuck at 1 (caught by
+  the drain rule check, see release 1.0), the cavity FIFO's `capture_valid` stuck at 1 in an entry's gate enable
+  (it writes a sample into the entry that the next write takes, which the reader never reads), the CORDIC gate's
+  enable stuck at 1, the command port's memory request condition stuck at 1, `words_left` never reset, and the first
+  tilt product's stage flag never reset. The last four have no better test yet.
+- The equivalence of the routed netlist is proved in two steps, the synthesized netlist against the RTL and the
+  routed one against it register by register with the gate clones allowed; on a changed netlist the second step ends
+  without an answer rather than with a difference, which `make equivalence-bad` accepts as a failure.
+- Two register values differ from release 1.0: the cavity FIFO no longer writes the sample of the write pointer's
+  clear edge into the entry at the old pointer (before its first clear the pointer is unknown, and so were those
+  gates' enables; the reader never reads that entry), and the capture and hold registers of a bank keep the last read
+  data on edges where the SRAM model drives unknown data.
+- The SRAM model is typical only, so SRAM paths, power and IR drop are estimates; DRC and LVS treat the SRAMs as
+  black boxes, and metal density was not checked.
+- The plan's size of about 90,000 cells is not reached.
 
-See [runs/10_release_1_0.rst](runs/10_release_1_0.rst) for the report excerpts and
-[doc/integration.rst](doc/integration.rst) for what a user of the views must know.
+See [runs/12_clock_gating.rst](runs/12_clock_gating.rst) for the gated layouts and
+[runs/13_signoff_5.rst](runs/13_signoff_5.rst) for the whole run.
 
 ## Building and testing
 
@@ -88,7 +104,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the own checks that need only the RTL
-(drain rule and loop latency) with their failures on bad inputs, synthesis, the layout through routing,
+(drain rule, loop latency and gate activity) with their failures on bad inputs, synthesis, the layout through routing,
 the ECO and fill, the early sign-off run on the placed layout, the sign-off command's placement, macro, grid, routing and
 slack checks on the placed and routed layouts, the floorplan and scan check with its failure on bad layouts, and the
 equivalence of the routed netlist with the RTL. A step fails on anything that signoff/pending does not list, and every
@@ -103,7 +119,9 @@ step runs even after one has failed.
 | `make checks_rtl` | the own checks that need only the RTL, each with its failure on a bad input |
 | `make handoff` | the hand-off views (GDS, LEF, netlist, DEF, SPEF at ss, tt and ff, a Liberty model and a plain SDC per mode and corner) in build/handoff, and `make handoff_save` copies the small ones into handoff/ |
 | `make time_views` | the ports timed from the committed views alone, in every mode and corner |
-| `make equivalence` | the proof of the routed netlist against the RTL, and `make equivalence-bad` its failure on a changed netlist |
+| `make equivalence` | the proof of the routed netlist against the RTL, through the synthesized netlist, and `make equivalence-bad` its failure on a changed netlist |
+| `make gate_activity` | the share of clock edges that each gate passes in the workload, and an enable known after every reset |
+| `make check_stage_compare` | the gated bunch path stages against release 1.0 (commit 2becc18), register by register on every edge |
 | `make signoff` | everything from a clean checkout to GDS and the hand-off views, the whole sign-off run, recorded in runs/signoff.csv, and the own checks |
 
 The build needs the sign-off command `signoff` (version 1.6d), OpenROAD, KLayout, Verilator, Python 3 and the sky130A
@@ -114,8 +132,8 @@ elsewhere.
 ## Documents
 
 - [Specification](doc/specification.rst): units and pipeline, slot memory, cavity loop, clocks and resets, crossings,
-  floorplan, clocking and the clock schedule, scan, power, sizes and margins
+  floorplan, clocking and the clock schedule, clock gating, scan, power, sizes and margins
 - [Interface](doc/interface.rst): ports, registers, command packets, resets and the order of requests
-- [Design review](doc/design_review.rst): findings R1 to R10 and S1 to S5, with the test or run that covers each
+- [Design review](doc/design_review.rst): findings R1 to R10, S1 to S5, G1 and G2, with the test or run that covers each
 - [Integration](doc/integration.rst): hand-off views, pins, clocking, power and test
 - [Runs](runs/): the table of runs, a record of each run that decided something, and runs/signoff.csv
