@@ -222,6 +222,26 @@ reason = "the core reset clears the pickup side's event counts through a reset s
 # side's state; this bench also runs on the netlist, where that state has no name (specification, Crossings). The
 # mutant bars pass with it.
 
+# Directed tests at the ports, for two mutants that no run of the testbench shows: back-to-back
+# slot reads, which meet the slot memory's command side in every phase, and cavity samples with
+# gaps at a clk_core of 100 ns, where the loop reads an entry after the write side has come round
+# to it again. Both use the ports alone, so they also run on the netlists.
+[[extra_bench]]
+top = "amakihi_cfb_directed_tb"
+files = ["tb/amakihi_cfb_directed_tb.sv"]
+plusargs = ["+test=slot_reads", "+test=cavity_gaps"]
+
+# Mutant survivors, listed as equal at the ports:
+# u_bunch.u_regulator.u_cordic_gate.enable stuck at 1 (rtl/cfb_clock_gate.sv, line 16). The setpoints
+# load only at step 27 of an update, from the CORDIC state after the edges of steps 12 to 26, which
+# the gate passes in both cases, and the start at step 12 sets all of that state. The extra edges
+# fall where no output reads the CORDIC. scan_en, which opens the gate in the same way, is low in
+# normal operation.
+# u_bunch.u_tilt.u_product_a.product_load never reset (rtl/cfb_bunch_multiplier.sv, line 80). On the
+# first edge after the release the flag loads part_load, which the reset sets, so product_a and the
+# tilt sample differ for at most two edges after a core reset. No slot is in the bunch path then: entries are
+# taken only after the slot memory clear, 510 cycles later, and the clear writes zero history.
+
 # Coverage exclusions
 [[coverage.exclude]]
 module = "cfb_slot_memory"
