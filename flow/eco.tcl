@@ -13,16 +13,14 @@ set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 
-# Extract each corner with the kit's rules for its side of the spread, and the kit's via
-# resistances, as sign-off does
+# Extract each corner in the extractor that sign-off uses, on this stage's DEF. The router's
+# own extraction read about 15% more wire capacitance on the clock trunk, which put the latest
+# clk_core sink 0.16 ns later than sign-off's parasitics do.
+set extract_script [file join [file dirname [info script]] extract.tcl]
 proc extract_corners {} {
-  dict for {layer ohms} $::via_resistance {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  dict for {corner rules} $::extraction_rules {
-    extract_parasitics -ext_model_file $rules
-    write_spef $::build_dir/eco_$corner.spef
-  }
+  write_def $::build_dir/eco_extract.def
+  exec env EXTRACT_DEF=$::build_dir/eco_extract.def EXTRACT_PREFIX=$::build_dir/eco \
+    $::env(EXTRACTOR) -exit $::extract_script >& $::build_dir/logs/eco_extract.log
   dict for {corner rules} $::extraction_rules {
     read_spef -corner $corner $::build_dir/eco_$corner.spef
   }
@@ -139,9 +137,23 @@ proc apply_clock_plan {plan} {
   puts "eco: clock plan applied"
 }
 
-# Feed again each SRAM buffer whose bank is off the offset by more than half the tolerance,
-# timed on this stage's own extraction. A feed that the plan moves also changes the load of
-# the nets it leaves and joins, which the plan cannot see, and missed by up to 0.14 ns.
+# Feed again each SRAM buffer whose bank half lies off the offset by more than the tolerance less
+# a margin, timed on this stage's own extraction. The two SRAMs of a bank share their clk0 buffer
+# and their capture registers can stand 0.14 ns apart, so a feed is judged by the worse half. A
+# feed that moves also changes the load of the nets it leaves and joins, so each round checks again.
+proc half_offsets {pins clock} {
+  set halves [dict create]
+  foreach pin $pins {
+    regexp $::capture_regexp $pin -> bank half
+    dict lappend halves $half $pin
+  }
+  set means {}
+  dict for {half members} $halves {
+    lappend means [capture_arrival $members late]
+  }
+  return $means
+}
+
 proc sram_refeeds {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -160,15 +172,16 @@ proc sram_refeeds {} {
         set source [$iterm getInst]
       }
     }
-    set mean [capture_arrival $pins late]
-    set offset [expr {$mean - [arrival $clock late]}]
-    if {abs($offset - $::sram_offset) <= $::sram_offset_tolerance / 2} {
+    set means [half_offsets $pins $clock]
+    set clock_arrival [arrival $clock late]
+    set error [tcl::mathfunc::max {*}[lmap mean $means {expr {abs($mean - $clock_arrival - $::sram_offset)}}]]
+    if {$error <= $::sram_offset_tolerance - $::sram_refeed_margin} {
       continue
     }
-    set delay [expr {[arrival $clock late] - [arrival [$source getName]/X late]}]
+    set delay [expr {$clock_arrival - [arrival [$source getName]/X late]}]
     lassign [$buffer getLocation] here_x here_y
     set best ""
-    set best_error [expr {abs($offset - $::sram_offset) - 0.02}]
+    set best_error [expr {$error - 0.02}]
     foreach candidate [$block getInsts] {
       set name [$candidate getName]
       set output [$candidate findITerm X]
@@ -183,17 +196,18 @@ proc sram_refeeds {} {
       if {$distance / double($dbu) > $::sram_feed_reach} {
         continue
       }
-      set error [expr {abs($mean - [arrival $name/X late] - $delay - $::sram_offset)}]
-      if {$error < $best_error} {
+      set clock_there [expr {[arrival $name/X late] + $delay}]
+      set candidate_error [tcl::mathfunc::max {*}[lmap mean $means {expr {abs($mean - $clock_there - $::sram_offset)}}]]
+      if {$candidate_error < $best_error} {
         set best $name
-        set best_error $error
+        set best_error $candidate_error
       }
     }
+    set shown [join [lmap mean $means {format %.3f [expr {$mean - $clock_arrival}]}] " and "]
     if {$best eq ""} {
-      puts [format "eco: bank %s offset %.3f ns, no nearer feed" $bank $offset]
+      puts "eco: bank $bank offsets $shown ns, no nearer feed"
     } else {
-      puts [format "eco: bank %s offset %.3f ns, fed again from %s for about %.3f ns" $bank $offset $best \
-        [expr {$mean - [arrival $best/X late] - $delay}]]
+      puts [format "eco: bank %s offsets %s ns, fed again from %s for at most %.3f ns off" $bank $shown $best $best_error]
       lappend edits "feed $bank $best"
     }
   }
@@ -213,7 +227,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     report_sram_offsets
   }
   set refeeds {}
-  if {$round == 1} {
+  if {$round > 0} {
     set refeeds [sram_refeeds]
   }
   if {$hold_slack >= $eco_hold_margin && !$missed && ($round > 0 || [llength $plan] == 0) && [llength $refeeds] == 0

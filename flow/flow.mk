@@ -18,7 +18,7 @@ SRAM_LEF       := $(LAYOUT_VIEWS)/$(SRAM_NAME).lef
 SRAM_LIB       := $(LAYOUT_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib
 
 FLOW_COMMON    := flow/settings.tcl flow/setup.tcl $(wildcard $(PNR_HOOKS)) $(SRAM_LEF) $(SRAM_LIB)
-LAYOUT_ENV     := BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) \
+LAYOUT_ENV     := BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) EXTRACTOR=$(OPENROAD) \
                   VIEWS_DIR=$(LAYOUT_VIEWS) PNR_HOOKS=$(PNR_HOOKS) ECO_SPEF_DIR=$(ECO_SPEF_DIR)
 
 .PHONY: layout floorplan pdn scan_swap global_place stitch detail_place \
@@ -59,7 +59,7 @@ $(eval $(call layout_key,cts_repair,$(LAYOUT_KEYS)/clock_tune.key flow/cts_repai
 $(eval $(call layout_key,global_route,$(LAYOUT_KEYS)/cts_repair.key flow/global_route.tcl))
 $(eval $(call layout_key,detail_route,$(LAYOUT_KEYS)/global_route.key flow/detail_route.tcl))
 $(eval $(call layout_key,clock_plan,$(LAYOUT_KEYS)/detail_route.key flow/clock_plan.tcl))
-$(eval $(call layout_key,eco,$(LAYOUT_KEYS)/clock_plan.key flow/eco.tcl $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))))
+$(eval $(call layout_key,eco,$(LAYOUT_KEYS)/clock_plan.key flow/eco.tcl flow/extract.tcl $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))))
 $(eval $(call layout_key,final,$(LAYOUT_KEYS)/eco.key flow/finish.tcl))
 $(eval $(call layout_key,gds,$(LAYOUT_KEYS)/final.key scripts/merge_gds.py))
 $(eval $(call layout_key,layout_picture,$(LAYOUT_KEYS)/final.key scripts/layout_picture.tcl))

@@ -152,6 +152,8 @@ set sram_feed_reach 400.0
 set sram_feed_rounds 4
 set sram_offset     0.30
 set sram_offset_tolerance 0.15
+# Refeed a bank whose worse half comes within this of the tolerance, for the wires that later rounds move
+set sram_refeed_margin 0.04
 set sram_capture_limit 0.70
 set capture_regexp  {bank_pair\\?\[([0-9]+)\\?\][.]u_bank[.](low|high)_capture}
 
