@@ -553,8 +553,9 @@ The tree is balanced in the sign-off timer. After the tree is built, early
 regions get clkbuf_4 pads, whose delay is measured, until each region reaches
 the latest one as built. After routing, the extracted tree is planned again to
 the lowest latest arrival that removing pads can reach, and the ECO applies
-the plan and re-chooses the feed of any bank more than 0.075 ns off its
-offset.
+the plan. In each later round it re-chooses the feed of any bank whose worse
+half lies more than 0.11 ns off its offset, since a bank's two SRAMs share
+one clk0 buffer and their capture registers can stand 0.14 ns apart.
 
 The plan's trunk along the band, with a branch up or down each street, was
 replaced by this star of forks and legs, because the router's tree builder
@@ -586,8 +587,9 @@ through the same number of buffers.
 Each segment ends at a buffer's output, on the path to the latest sink at ss
 with sign-off's parasitics and the 5% derates (``scripts/clock_segments.tcl``).
 The same sink's clock arrives at 1.26 ns at ff. The project's clock schedule
-check, which extracts the layout again with OpenROAD and reads slightly heavier
-clock wires, gives 3.832 ns at ss and at most 1.404 ns at ff.
+check gave 3.832 ns at ss and at most 1.404 ns at ff on the router's heavier
+extraction, which the ECO and that check used until release 1.1. Both now read
+parasitics extracted as sign-off extracts them.
 
 The far corners set the total. The south-east corner lies about 4,100 um of
 wire from the pin, so a star of this shape leaves little room below 3.8 ns.
@@ -970,16 +972,17 @@ Sizes and margins
        of clock cells, 79.9 mW of flip-flops, 47.3 mW of other logic and
        116.1 mW for the SRAMs (estimate, run signoff-3)
    * - repair margins
-     - The routed ECO judges and repairs in the router's plain timing on its
-       own extraction, to a setup margin of 0 and a hold margin of 0.015 ns.
-       On one routed layout (run route-7), sign-off's extraction gave clock
-       arrivals 0.01 to 0.15 ns earlier at ss (0.07 to 0.13 ns on average in
-       each region, the SRAMs' clk0 included) and within 0.03 ns at ff, setup 0.03 to 0.16 ns more slack on the 20 worst endpoints at ss,
-       and hold from 0.011 ns less to 0.004 ns more on the 20 worst at ff.
-       Setup needs no margin, and the hold margin covers the 0.011 ns. The
-       router's aimed timing read the worst setup 1.5 ns below sign-off's, so
-       the ECO does not use it. The tree stage repairs to 0 on estimated
-       wires, since the routed ECO follows it.
+     - The routed ECO judges and repairs in the router's plain timing, to a
+       setup margin of 0 and a hold margin of 0.015 ns, on parasitics from
+       the same extractor and rules as sign-off (OpenROAD with the kit's
+       calibre rules and via resistances). The router's own extraction read
+       about 15% more wire capacitance on the clk_core trunk and legs, which
+       put clock arrivals up to 0.16 ns later at ss than sign-off's, so the
+       ECO no longer uses it. The hold margin is kept for the wires that
+       the last round moves. The router's aimed timing read the worst setup
+       1.5 ns below sign-off's, so the ECO does not use it either. The tree
+       stage repairs to 0 on estimated wires, since the routed ECO follows
+       it.
 
 The 300 ns pin-to-pin limit of the cavity loop is worked out below, from the
 clk_cav edge that captures a sample at the pins to the drive sample at the
