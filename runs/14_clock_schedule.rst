@@ -21,7 +21,7 @@ leaf outputs, on parasitics from OpenROAD's extractor, and the ECO's own
 timing put the whole tree about 0.15 ns later. The ECO extracted in the
 router, whose extraction of the same wires is heavier: the net of the first
 trunk buffer reads 0.378 pF there against 0.324 pF from OpenROAD's extractor
-with the same calibre rules, and every trunk and leg net reads 12 to 20% more.
+with the same calibre rules, and most trunk and leg nets read 10 to 25% more.
 Sign-off extracts with OpenROAD. The same route-13 DEF, extracted as sign-off
 extracts it, gives:
 
