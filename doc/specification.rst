@@ -567,29 +567,37 @@ through the same number of buffers.
 
    * - Segment
      - Budget
-     - Measured (run signoff-3)
+     - Release 1.0 (run signoff-3)
+     - Release 1.1 (run signoff-6)
    * - pin to the trunk buffer's output
      - 1.2 ns
      - 0.59 ns
+     - 0.60 ns
    * - trunk wire, fork and legs
      - 1.0 ns
      - 1.65 ns
+     - 1.29 ns
    * - pads
      -
      - 0.59 ns
-   * - regions, branches and leaves
+     - 0.89 ns
+   * - regions, branches and leaves or gates
      - 1.3 ns
      - 0.95 ns
+     - 1.11 ns
    * - total
      - 3.5 ns
-     - 3.78 ns, against the specification's cap of 4.0 ns at every sink
+     - 3.78 ns
+     - 3.89 ns, against the specification's cap of 4.0 ns at every sink
 
-Each segment ends at a buffer's output, on the path to the latest sink at ss
-with sign-off's parasitics and the 5% derates (``scripts/clock_segments.tcl``).
-The same sink's clock arrives at 1.26 ns at ff. The project's clock schedule
-check gave 3.832 ns at ss and at most 1.404 ns at ff on the router's heavier
-extraction, which the ECO and that check used until release 1.1. Both now read
-parasitics extracted as sign-off extracts them.
+Each segment ends at a buffer's or gate's output, on the path to the latest
+sink at ss with parasitics extracted as sign-off extracts them and the 5%
+derates (``scripts/clock_segments.tcl``). In release 1.1 that sink sits behind a gate
+clone, whose 0.45 ns from the branch buffer is the largest single step of the
+path, and the latest sink at ff arrives at 1.31 ns. The project's clock
+schedule check gave 3.832 ns at ss and at most 1.404 ns at ff in release 1.0,
+on the router's heavier extraction, which the ECO and that check used until
+release 1.1. Both now read parasitics extracted as sign-off extracts them.
 
 The far corners set the total. The south-east corner lies about 4,100 um of
 wire from the pin, so a star of this shape leaves little room below 3.8 ns.

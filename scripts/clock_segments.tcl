@@ -50,7 +50,14 @@ while {1} {
   set buffer [$driver getInst]
   set output [get_pins [$buffer getName]/[[$driver getMTerm] getName]]
   set stages [linsert $stages 0 [list [$buffer getName] [[$buffer getMaster] getName] [get_property $output $property]]]
+  # Step back through a buffer's input, or a clock gate's clock pin
   set iterm [$buffer findITerm A]
+  if {$iterm eq "NULL"} {
+    set iterm [$buffer findITerm CLK]
+  }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    break
+  }
 }
 foreach stage $stages {
   lassign $stage name master arrival
