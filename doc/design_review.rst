@@ -180,15 +180,18 @@ gating added in release 1.1.
        against the 4.0 ns cap. The slower slew adds 0.12 to 0.27 ns of
        clock-to-Q at ss against +0.242 ns of setup slack.
      - high
-     - Gates are cloned by load, at most 12 flip-flops (about 0.03 pF) on a
-       clone, and each clone is placed at the centre of its registers in the
-       place of a leaf buffer. The clock plan budgets the gate's Liberty delay
-       at ss and ff before the tree is built.
+     - Gates are cloned by load, at most 8 flip-flops within 70 um on a
+       clone (clones of 12 within 200 um broke the clock slew limit in run
+       route-9), and each clone is placed at the centre of its registers in
+       the place of a leaf buffer. The clock plan budgets the gate's Liberty
+       delay at ss and ff before the tree is built.
      - The project's clock schedule check on the gated, routed tree (insertion
        at every clk_core sink, gated ones included, skew, each ``sram_read``
        offset and the capture limit at ss and ff), and the record of the
        first gated layout, which gives the gate count, the largest gate load
-       and the worst gate delay at ss
+       and the worst gate delay at ss. In run signoff-6 the latest sink, behind
+       a gate clone, arrived at 3.891 ns at ss, and the offsets lay between
+       0.173 and 0.410 ns with the latest capture 0.491 ns after clk0
    * - G2
      - One enable per bank clocks registers that load two edges apart. The
        address register loads slot s's address at edge n, the SRAM samples it

@@ -20,3 +20,5 @@ route-12,6d5f41b,eco,-0.844,,0.068,,,,flow ECO timing,"make signoff stopped afte
 signoff-5,0098bd9,final,0.153,0,0.105,0,0,1023617,sign-off (whole run),"SIGNOFF FAIL: rtl (RTL reader, fixed in 85d292e); goals (power 257.4 mW) and rebuilt open; own checks 8 of 9, clock schedule open"
 route-13,b73b811,eco,0.145,0,0.073,,,,sign-off slack check,"ECO on the router's extraction; clock schedule check on its SPEF: clk_core insertion 4.051 ns, bank 3 low offset 0.086 ns; on OpenROAD's extraction 3.891 ns and 0.027 ns"
 route-14,874aaed,eco,0.114,0,0.114,,,,flow ECO timing,"ECO on OpenROAD's extraction, refeeds by the worse half; clock schedule check passed: insertion 3.891 ns, skew 0.487 ns, offsets 0.173 to 0.410 ns"
+signoff-6,0558425,final,0.146,0,0.114,0,0,991819,sign-off (whole run),"SIGNOFF OPEN: 29 passed; rebuilt and goals (power 255.9 mW) open, both listed; own checks 9 of 9"
+release-1.1,5ad2aa0,final,0.146,0,0.114,0,0,991819,sign-off (release bars),"SIGNOFF FAIL: goals (power 255.9 mW against 245, listed but not taken at a release); 31 passed, rebuilt and record among them"

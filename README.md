@@ -6,54 +6,61 @@ SRAMs, and corrects the phase setpoints of four crab cavities once a turn. Besid
 decouples the I/Q of the four cavities through a complex 4x4 matrix on an array of 40 18x16 multipliers and closes a PI
 regulator per cavity. The block is one flat level, `amakihi_cfb`, in sky130 with the sky130_fd_sc_hd cells and fourteen
 sky130_sram_2kbyte_1rw1r_32x512_8 macros. It is clocked at 104 MHz (clk_core), 40.079 MHz (clk_bx) and 50.099 MHz
-(clk_cav), and has 69,923 synthesized cells in release 1.1 (72,324 in release 1.0).
+(clk_cav), and has 68,901 synthesized cells in release 1.1 (72,324 in release 1.0).
 
 <img src="doc/images/layout.png" alt="Routed layout" width="400">
+
+The picture is the layout of run signoff-6 (commit 0558425).
 
 ## Releases
 
 | Release | Figures from commit | Verdict | Runs |
 |---|---|---|---|
 | 1.0 | 2becc18 (records in 09ade74) | SIGNOFF PASS, 30 checks; release bars SIGNOFF PASS, 31 checks | signoff-3, release-1.0 |
-| 1.1, clock gating (under way) | 0098bd9 | SIGNOFF FAIL (rtl), power goal and hand-off views open; not released | signoff-5 |
+| 1.1, clock gating | 0558425 (hand-off views and records in 5ad2aa0) | SIGNOFF OPEN, 29 checks passed, the power goal open (255.9 mW against 245); release bars SIGNOFF FAIL on the power goal alone, 31 checks passed (on 5ad2aa0). Not signed off | signoff-6, release-1.1 |
 
-Release 1.0 stays buildable from its commit: check out 2becc18 in a clean clone beside the locked limits and run
-`make signoff SIGNOFF_CORES=8`, which rebuilds it to GDS and the hand-off views and runs the whole sign-off. Its
+A release is named by its commit, since tags do not travel with the branch. To rebuild one, check out its commit in a
+clean clone beside the locked limits and run `make signoff SIGNOFF_CORES=8`, which builds it from the RTL to GDS and the
+hand-off views and runs the whole sign-off and the own checks. Release 1.0 stays buildable that way from 2becc18; its
 figures and records are in [runs/10_release_1_0.rst](runs/10_release_1_0.rst).
 
-## Release 1.1 (under way)
+## Release 1.1
 
 Release 1.1 adds clock gates for power, with every release 1.0 target held (specification, Clock gating). 196
 `cfb_clock_gate` instances, each a kit sdlclkp_4 with `scan_en` as its test enable, hold 8,125 of the 15,092
 flip-flops at 0.102 of their clock edges in the workload. The layout clones each gate into groups of at most 8
-registers within 70 um, 1,917 gate instances in all, which stand in the place of leaf buffers of the clock tree. No
+registers within 70 um, 1,843 gate instances in all, which stand in the place of leaf buffers of the clock tree. No
 port shows a value that release 1.0 does not show on the same cycle, and no register does but in the two cases listed
 below; `make check_stage_compare` shows it for the gated bunch path stages against release 1.0 on every edge of two
-testbench runs. Every figure
-below comes from run signoff-5, `make signoff SIGNOFF_CORES=8` on a clean clone of commit 0098bd9 beside the
-locked files. The release run (`--release`) and the hand-off views of the gated layout are not done yet.
+testbench runs. Every figure below comes from run signoff-6, `make signoff SIGNOFF_CORES=8` on a clean clone of commit
+0558425 beside the locked files, and the release run from `signoff run signoff/amakihi_cfb.toml --release` on the same
+build at commit 5ad2aa0, which adds the hand-off views that run wrote.
 
-| Target | Limit | Release 1.1 (signoff-5) | Release 1.0 (signoff-3) |
+Release 1.1 is not signed off: it misses the power goal, which stands in signoff/pending. Every other target holds.
+
+| Target | Limit | Release 1.1 (signoff-6) | Release 1.0 (signoff-3) |
 |---|---|---|---|
-| Whole sign-off (`signoff run signoff/amakihi_cfb.toml`) | SIGNOFF PASS | SIGNOFF FAIL: rtl failed (see below); goals (power) and rebuilt open; 28 passed | SIGNOFF PASS, 30 checks |
-| Workload power (release 1.1 goal) | at most 245 mW | 257.4 mW: clock 47.3, sequential 46.5, combinational 47.5, SRAMs 116.1 (estimate) | 288.9 mW: 45.6, 79.9, 47.3, 116.1 |
-| clk_core period, 104 MHz | 9.615 ns | setup slack +0.153 ns, hold +0.105 ns, all modes and corners | +0.242 ns, +0.029 ns |
+| Whole sign-off (`signoff run signoff/amakihi_cfb.toml`) | SIGNOFF PASS | SIGNOFF OPEN: 29 passed; goals (power) open, and rebuilt open until the views of this layout were committed | SIGNOFF PASS, 30 checks |
+| Release bars (`--release`) | SIGNOFF PASS | SIGNOFF FAIL: goals (power) failed, 31 passed, rebuilt and record among them | SIGNOFF PASS, 31 checks |
+| Workload power (release 1.1 goal) | at most 245 mW | 255.9 mW, open: clock 46.9, sequential 46.7, combinational 46.2, SRAMs 116.1 (estimate) | 288.9 mW: 45.6, 79.9, 47.3, 116.1 |
+| clk_core period, 104 MHz | 9.615 ns | setup slack +0.146 ns, hold +0.114 ns, all modes and corners | +0.242 ns, +0.029 ns |
 | Clock slew at the registers, tt (sign-off clocks check) | at most 150 ps | met | met |
 | Die area (outline goal) | at most 9,371,000 um2 | 9,370,148 um2 | 9,370,148 um2 |
 | Slots dropped, slot cycles, cavity loop latency | 0, at most 2.0, at most 300 ns | 0, 2.000, 199.6 ns | 0, 2.000, 199.6 ns |
 | Cavity multiplies a sample | at most 80 | 80 | 80 |
-| IR drop, static | at most 3% | 0.41% (7.31 mV) | 0.48% |
-| Cells | locked limit 180,000 | 69,923 synthesized | 72,324 |
-| clk_core insertion at ss (own check) | at most 4.0 ns | 4.055 ns, open | 3.832 ns |
-| clk_core skew without offsets (own check) | at most 0.6 ns | 0.514 ns | 0.449 ns |
-| clk_bx / clk_cav insertion, skew (own check) | 3.5 ns, 0.5 ns | 2.248 / 2.032 ns, 0.164 / 0.148 ns | 1.881 / 1.772 ns, 0.030 / 0.037 ns |
-| `sram_read` offsets at ss (own check) | 0.30 +/- 0.15 ns | 0.149 to 0.464 ns, bank 0 low and bank 2 high outside, open | 0.201 to 0.393 ns |
-| Capture after the SRAMs' clk0 (own check) | at most 0.7 ns | 0.583 ns | 0.467 ns |
-| Hold buffers (own check) | under 2% of cell area | 1.153% | 0.357% |
-| Utilization (own check) | 55% +/- 2.5 | 53.70% | 54.15% |
+| IR drop, static | at most 3% | 0.39% (7.03 mV) | 0.48% |
+| Cells | locked limit 180,000 | 68,901 synthesized | 72,324 |
+| clk_core insertion at ss (own check) | at most 4.0 ns | 3.891 ns | 3.832 ns |
+| clk_core skew without offsets (own check) | at most 0.6 ns | 0.487 ns | 0.449 ns |
+| clk_bx / clk_cav insertion, skew (own check) | 3.5 ns, 0.5 ns | 2.313 / 1.750 ns, 0.177 / 0.159 ns | 1.881 / 1.772 ns, 0.030 / 0.037 ns |
+| `sram_read` offsets at ss (own check) | 0.30 +/- 0.15 ns | 0.173 to 0.410 ns | 0.201 to 0.393 ns |
+| Capture after the SRAMs' clk0 (own check) | at most 0.7 ns | 0.491 ns | 0.467 ns |
+| Hold buffers (own check) | under 2% of cell area | 1.110% | 0.357% |
+| Utilization (own check) | 55% +/- 2.5 | 53.93% placed, 54.39% routed | 54.15%, 54.61% |
 | Coverage | 90% lines and branches | 99.8% lines, 99.8% branches | 99.8%, 99.8% |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 85% | 29 of 30, 20 of 20 |
-| Equivalence, routed netlist against the RTL | full proof | 1,579 and 35,270 compare points proven in two steps, none open (`make equivalence` on this layout) | 973 of 973 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 95% with the directed bench; 90% and 95% by the testbench alone, which binds at a release | 29 of 30, 20 of 20 |
+| Equivalence, routed netlist against the synthesized one (sign-off equiv check) | full proof | 15,092 registers, 147 outputs and 826 macro inputs proved | proved |
+| Equivalence, routed netlist against the RTL (`make equivalence`) | full proof | proved in two steps, none open (CI run on 0558425) | 973 of 973 |
 | Scan shift through all 18 chains (own check) | every chain | 18 passed, 0 failed | 18 of 18 |
 | Gated stages against release 1.0 (own check) | no mismatch | 0 mismatches in the workload and apply runs | |
 | DRC, LVS, antennas | clean | clean (SRAMs black boxes, density unchecked) | clean |
@@ -61,41 +68,43 @@ locked files. The release run (`--release`) and the hand-off views of the gated 
 
 Open:
 
-- The sign-off rtl check failed in signoff-5 because it could not read the RTL of 0098bd9: stage arrays written from
-  one block per gated stage read as memories that its reader could not map. Commit 85d292e declares them packed,
-  which changes no logic. With that RTL, `signoff run signoff/amakihi_cfb.toml --only rtl` on the signoff-5 layout passed, with 354 of 46,261 compare points on 20,000 random cycles, as in release 1.0 (364).
-- Listed in signoff/pending: the power goal, 257.4 mW against 245 mW. The flip-flops that release 1.0 loads on every cycle (the cavity loop's
-  operands, products and integrators, the turn filter's stages after the slot memory) keep about 47 mW, and the gate
-  instances and the extra branch and region buffers that the clock slew limit needs take back about 7 mW. The best
-  layout reached 250.0 mW with larger clones (run route-9), which missed the clock slew limit. Three steps were
-  taken: the plan's groups, the bunch path's stages gated on the edge after a source loaded, and a trial on the turn
-  filter, whose stages load on 0.61 to 0.70 of the edges (runs/12).
-- Listed in signoff/pending under the clock schedule check: clk_core insertion, 4.055 ns at the latest sink against 4.0 ns; a gate clone ends about 0.1 ns after the
-  clkbuf_8 leaf that it replaces. The `sram_read` offsets of bank 0 (low half, 0.464 ns) and bank 2 (high half, 0.149 ns) lie just outside
-  0.30 +/- 0.15 ns.
-- Listed in signoff/pending: the committed hand-off views in handoff/ are release 1.0's, so the rebuilt check is open until the release
-  1.1 run commits the gated layout's views.
+- Listed in signoff/pending: the power goal, 255.9 mW against 245 mW, after three attempts (runs/12). The flip-flops
+  that release 1.0 loads on every cycle (the cavity loop's operands, products and integrators, the turn filter's stages
+  after the slot memory) keep about 47 mW, and the gate instances and the extra branch and region buffers that the
+  clock slew limit needs take back about 7 mW. The best layout reached 250.0 mW with larger clones (run route-9), which
+  missed the clock slew limit. The three attempts were the plan's groups, the bunch path's stages gated on the edge
+  after a source loaded, and a trial on the turn filter, whose stages load on 0.61 to 0.70 of the edges.
 
 Open, and not failing any check:
 
 - Mutants that survive the sign-off mutant check (the bars pass): the drive reader's `drained` stuck at 1 (caught by
-  the drain rule check, see release 1.0), the cavity FIFO's `capture_valid` stuck at 1 in an entry's gate enable
-  (it writes a sample into the entry that the next write takes, which the reader never reads), the CORDIC gate's
-  enable stuck at 1, the command port's memory request condition stuck at 1, `words_left` never reset, and the first
-  tilt product's stage flag never reset. The last four have no better test yet.
-- The equivalence of the routed netlist is proved in two steps, the synthesized netlist against the RTL and the
-  routed one against it register by register with the gate clones allowed; on a changed netlist the second step ends
-  without an answer rather than with a difference, which `make equivalence-bad` accepts as a failure.
+  the drain rule check, see release 1.0), the CORDIC gate's enable stuck at 1, and the first tilt product's stage flag
+  `product_load` never reset. The last two change nothing at the ports: the CORDIC state that the extra edges load is
+  set again at the start of every update before the setpoints read it, and the stage flag differs only on the first
+  edges after a core reset, 510 cycles before the first slot enters the bunch path (reasons in
+  signoff/amakihi_cfb.toml). The cavity FIFO's `capture_valid` mutant in an entry's gate enable, a survivor of
+  signoff-5, is caught by the directed bench at the ports (tb/amakihi_cfb_directed_tb.sv), which the coverage and mutant
+  checks run beside the testbench but which does not count at a release.
+- The sign-off rtl check is not a full proof: 282 of 46,267 compare points in the turn filter's tap products rest on
+  20,000 random cycles. `make equivalence` proves the routed netlist against the RTL in two steps, the synthesized
+  netlist against the RTL and the routed one against it register by register with the gate clones allowed; on a
+  changed netlist the second step ends without an answer rather than with a difference, which `make equivalence-bad`
+  accepts as a failure.
 - Two register values differ from release 1.0: the cavity FIFO no longer writes the sample of the write pointer's
   clear edge into the entry at the old pointer (before its first clear the pointer is unknown, and so were those
   gates' enables; the reader never reads that entry), and the capture and hold registers of a bank keep the last read
   data on edges where the SRAM model drives unknown data.
+- The directed bench trips RTL assertions before its reset takes hold when every register starts from a random value
+  (Verilator's `+verilator+rand+reset+2`); the sign-off runs start from a known value, where it passes.
+- The hand-off SPEF comes from the router's extraction, which reads up to about 25% more capacitance on long clock
+  nets than the extractor that sign-off uses (runs/14), so timing on the hand-off views is pessimistic on clock paths.
 - The SRAM model is typical only, so SRAM paths, power and IR drop are estimates; DRC and LVS treat the SRAMs as
   black boxes, and metal density was not checked.
 - The plan's size of about 90,000 cells is not reached.
 
-See [runs/12_clock_gating.rst](runs/12_clock_gating.rst) for the gated layouts and
-[runs/13_signoff_5.rst](runs/13_signoff_5.rst) for the whole run.
+See [runs/12_clock_gating.rst](runs/12_clock_gating.rst) for the gated layouts, [runs/14_clock_schedule.rst](runs/14_clock_schedule.rst)
+for the clock schedule on sign-off's extraction, and [runs/15_release_1_1.rst](runs/15_release_1_1.rst) for the whole run
+and the release run.
 
 ## Building and testing
 
@@ -112,7 +121,7 @@ step runs even after one has failed.
 
 | Target | Does |
 |---|---|
-| `make bench` | the twelve testbench runs on the RTL, and `make bench-coverage` their line and branch coverage |
+| `make bench` | the twelve testbench runs on the RTL, and `make bench-coverage` their line and branch coverage; the sign-off coverage and mutant checks also run the directed bench's two runs |
 | `make synth` | synthesis to build/amakihi_cfb/synth.v |
 | `make place`, `make routed`, `make final` | the layout to detailed placement, to the routed and filled DEF, and to the GDS and picture |
 | `make checks` | the project's own checks on the layout and the RTL, and `make checks_bad` their failure on bad inputs |
