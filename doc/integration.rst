@@ -56,7 +56,8 @@ ones. The GDS, the netlist and the SPEF stay in the build folder.
    * - SPEF
      - the extracted parasitics of the routed block
      - ss, tt and ff
-     - the router's extraction with the kit's max, nominal and min rules
+     - OpenROAD's extraction with the kit's max, nominal and min rules and via
+       resistances, as sign-off extracts
    * - SDC
      - the constraints of one mode at one corner, in plain commands that any
        timer reads: clocks propagated from the pins, derates, case analysis,

@@ -169,5 +169,3 @@ Not checked
 The SRAM paths, power and IR drop rest on the typical-only SRAM model, and DRC
 and LVS treat the SRAMs as black boxes; metal density was not checked. The
 rtl check's proof leaves 282 of 46,267 compare points to 20,000 random cycles.
-The hand-off SPEF is the router's extraction, heavier on long clock nets than
-sign-off's (runs/14).

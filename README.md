@@ -96,8 +96,6 @@ Open, and not failing any check:
   data on edges where the SRAM model drives unknown data.
 - The directed bench trips RTL assertions before its reset takes hold when every register starts from a random value
   (Verilator's `+verilator+rand+reset+2`); the sign-off runs start from a known value, where it passes.
-- The hand-off SPEF comes from the router's extraction, which reads up to about 25% more capacitance on long clock
-  nets than the extractor that sign-off uses (runs/14), so timing on the hand-off views is pessimistic on clock paths.
 - The SRAM model is typical only, so SRAM paths, power and IR drop are estimates; DRC and LVS treat the SRAMs as
   black boxes, and metal density was not checked.
 - The plan's size of about 90,000 cells is not reached.
