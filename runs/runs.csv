@@ -22,3 +22,5 @@ route-13,b73b811,eco,0.145,0,0.073,,,,sign-off slack check,"ECO on the router's 
 route-14,874aaed,eco,0.114,0,0.114,,,,flow ECO timing,"ECO on OpenROAD's extraction, refeeds by the worse half; clock schedule check passed: insertion 3.891 ns, skew 0.487 ns, offsets 0.173 to 0.410 ns"
 signoff-6,0558425,final,0.146,0,0.114,0,0,991819,sign-off (whole run),"SIGNOFF OPEN: 29 passed; rebuilt and goals (power 255.9 mW) open, both listed; own checks 9 of 9"
 release-1.1,5ad2aa0,final,0.146,0,0.114,0,0,991819,sign-off (release bars),"SIGNOFF FAIL: goals (power 255.9 mW against 245, listed but not taken at a release); 31 passed, rebuilt and record among them"
+rebuild-1.0a,2becc18,final,0.242,0,0.029,0,0,1011600,sign-off (whole run),"SIGNOFF FAIL on the lock check alone (tb/drain_rule_tb.sv added after this commit); release 1.0's figures reproduced; own checks 6 of 6"
+rebuild-1.0b,fc9945b,final,0.242,0,0.029,0,0,1011600,sign-off (whole run),"SIGNOFF PASS, 30 checks, lock passed; release 1.0's figures reproduced; own checks 7 of 7"

@@ -16,13 +16,15 @@ The picture is the layout of run signoff-6 (commit 0558425).
 
 | Release | Figures from commit | Verdict | Runs |
 |---|---|---|---|
-| 1.0 | 2becc18 (records in 09ade74) | SIGNOFF PASS, 30 checks; release bars SIGNOFF PASS, 31 checks | signoff-3, release-1.0 |
+| 1.0 | 2becc18 (records in 09ade74; rebuild from fc9945b) | SIGNOFF PASS, 30 checks; release bars SIGNOFF PASS, 31 checks | signoff-3, release-1.0 |
 | 1.1, clock gating | 0558425 (hand-off views and records in 5ad2aa0) | SIGNOFF OPEN, 29 checks passed, the power goal open (255.9 mW against 245); release bars SIGNOFF FAIL on the power goal alone, 31 checks passed (on 5ad2aa0). Not signed off | signoff-6, release-1.1 |
 
 A release is named by its commit, since tags do not travel with the branch. To rebuild one, check out its commit in a
 clean clone beside the locked limits and run `make signoff SIGNOFF_CORES=8`, which builds it from the RTL to GDS and the
-hand-off views and runs the whole sign-off and the own checks. Release 1.0 stays buildable that way from 2becc18; its
-figures and records are in [runs/10_release_1_0.rst](runs/10_release_1_0.rst).
+hand-off views and runs the whole sign-off and the own checks. Release 1.0 is rebuilt that way from fc9945b, which has
+2becc18's RTL, constraints and flow and the locked drain rule testbench added after it: that run gave SIGNOFF PASS
+with release 1.0's figures (runs/16). 2becc18 itself gives the same figures but fails today's lock check, which holds
+that later testbench. Release 1.0's records are in [runs/10_release_1_0.rst](runs/10_release_1_0.rst).
 
 ## Release 1.1
 
