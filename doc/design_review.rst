@@ -7,8 +7,9 @@ operation, limits, errors and mode changes, and the budgets across boundaries
 and corners. Each row gives the failing case, its severity, the fix now in the
 Amakihi-CFB specification or the Amakihi-CFB interface, and the test or run
 that covers it. R1 to R10 come from the first reading, S1 to S5 from a
-second reading of the fixed plan, and G1 and G2 from the reading of the clock
-gating added in release 1.1.
+second reading of the fixed plan, G1 and G2 from the reading of the clock
+gating added in release 1.1, and M1 and M2 from the reading of the SRAM clock
+gating added in release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -210,3 +211,32 @@ gating added in release 1.1.
        and every drive sample with the model, and a fault in the sign-off
        configuration that gives the capture registers the access enable and
        must fail the testbench
+   * - M1
+     - In release 1.1 a bank's address and control registers sit behind its
+       access gate. Were the chip selects among them, they would load only on
+       accesses, and the last write of the slot memory clear (address 509)
+       would leave them set, since the idle cycle after it gives them no
+       edge. Every macro would then be selected on every edge and repeat its
+       last access without harm, and its gate, enabled by that select, would
+       pass every edge. About 36 mW would be lost, for a workload power near
+       256 mW (estimate). A check of each gate against its own enable would
+       still pass, and no stuck-at mutant models the fault.
+     - high
+     - The select registers load on every edge of the free clock and never
+       sit behind the access gate. The SRAM clock check compares the edges
+       that each macro's gate passes with the accesses that the bench's
+       traffic calls for, not with the gate's own enable.
+     - The SRAM clock check in the main bench runs, which the sign-off bench
+       and mutant checks count, its fault patch that puts the selects behind
+       the access gate, and the sign-off power goal
+   * - M2
+     - ``rst_core_n`` falls while an access is pending. The select clears
+       after the gate's latch has closed but before clk0 rises, so the gate
+       passes one edge on which csb0 is already high. The design takes no
+       harm, since the clear after the reset rewrites every entry, but the
+       SRAM clock check would report an edge without an access.
+     - low
+     - The check ignores edges while ``rst_core_n`` is low at the port.
+     - The reset runs in mid-traffic (``+test=reset_core``,
+       ``+test=reset_full`` and ``+test=reset_release``) with the SRAM clock
+       check on

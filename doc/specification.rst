@@ -92,7 +92,7 @@ Units and pipeline
    * - wrappers
      - ``cfb_sram_512x32``, ``cfb_sync``, ``cfb_reset_sync``
      - all
-     - SRAM, synchroniser and reset synchroniser
+     - SRAM with its clock gate, synchroniser and reset synchroniser
      - 500
 
 The units add up to about 85,500 cells, which the first synthesis will
@@ -102,8 +102,8 @@ SRAMs are most of the area.
 ``MULTIPLIERS`` sizes the cavity loop. Its default is 40, and 16 to 40 are
 accepted. No clock is divided or generated inside the block. From release
 1.1 the register groups that hold their value in most cycles sit behind clock
-gates (see Clock gating). The two-cycle cadence of the bunch path is a clock
-enable.
+gates, and from release 1.2 each SRAM's clock passes a gate of its own (see
+Clock gating). The two-cycle cadence of the bunch path is a clock enable.
 
 Bunch path
 ----------
@@ -545,17 +545,19 @@ and each leg reaches its region through two clkbuf_16. Regions, branches and
 leaves are found by halving the sink positions: a leaf clkbuf_8 drives up to
 20 sinks within 100 um, a branch clkbuf_16 up to 10 leaves within 300 um, and
 a region clkbuf_16 up to 8 branches within 500 um. Nets between clock buffers
-use met3 and met4 at double width and spacing. Each bank's two SRAMs get their
-own clkbuf_8, fed from the point of the tree that gives the ``sram_read``
-offset.
+use met3 and met4 at double width and spacing. From release 1.2 each SRAM's
+clk0 is driven by a clock gate of its own, and a bank's two gates are fed from
+the point of the tree that gives the ``sram_read`` offset (see Gated clock
+tree). In releases 1.0 and 1.1 one clkbuf_8 per bank drove both clk0 pins from
+that point.
 
 The tree is balanced in the sign-off timer. After the tree is built, early
 regions get clkbuf_4 pads, whose delay is measured, until each region reaches
 the latest one as built. After routing, the extracted tree is planned again to
 the lowest latest arrival that removing pads can reach, and the ECO applies
 the plan. In each later round it re-chooses the feed of any bank whose worse
-half lies more than 0.11 ns off its offset, since a bank's two SRAMs share
-one clk0 buffer and their capture registers can stand 0.14 ns apart.
+half lies more than 0.11 ns off its offset, since a bank's two SRAM gates share
+one feed and their capture registers can stand 0.14 ns apart.
 
 The plan's trunk along the band, with a branch up or down each street, was
 replaced by this star of forks and legs, because the router's tree builder
@@ -632,16 +634,19 @@ slack and takes from hold slack, as in the note on FPGA timing constraints
      - Planned
      - Measured
    * - ``sram_read``
-     - clk0 of the 14 SRAMs
+     - clk0 of the 14 SRAMs, taken from release 1.2 at the output of each
+       SRAM's gate
      - read data from ``dout0`` into the bank's capture registers, in half a
        cycle
      - The SRAM input paths gain up to 0.3 ns of hold and lose 0.3 ns of a full
-       cycle of setup. The read data's end, which timing analysis does not
-       see, keeps at least 0.3 ns of the model's 1.0 ns after the next rising
-       edge (estimate).
+       cycle of setup. The SRAM gates' enables gain the offset and the gate's
+       delay of hold and lose as much setup (see Gating checks). The read
+       data's end, which timing analysis does not see, keeps at least 0.3 ns
+       of the model's 1.0 ns after the next rising edge (estimate).
      - 0.3 ns before the bank's capture registers
-     - 0.201 to 0.393 ns at ss, latest capture 0.467 ns after clk0 (run
-       signoff-3)
+     - 0.201 to 0.393 ns at ss, latest capture 0.467 ns after clk0 (release
+       1.0, run signoff-3). 0.173 to 0.410 ns at ss, latest capture 0.491 ns
+       (release 1.1, run signoff-6).
 
 Every offset is met within 150 ps in the routed tree at ss. Each bank's
 capture registers are clocked at most 0.7 ns after its SRAMs' clk0 at ss and
@@ -660,6 +665,16 @@ of the workload sits behind a clock gate, and its registers become plain
 flip-flops. No port and no register shows a different value on any cycle. The
 target is the workload power of the sign-off power check, at most 245 mW
 against 288.9 mW in release 1.0 (run signoff-3).
+
+Release 1.1 missed that goal (run signoff-6, see Sizes and margins). Of the
+SRAMs' 116.1 mW, 75.6 mW is the fixed 3 mA that each macro draws. Nearly all
+of the other 40.5 mW is the 13.81 pJ that the macro's Liberty view charges on
+every rising and every falling edge of clk0, whatever csb0 and web0 are.
+Release 1.2 adds a gate on the clk0 of each of the fourteen macros, for
+the same 245 mW goal. A bank is selected in two of fourteen cycles at the full
+slot rate and in about one cycle in nine at the workload's slot rate. The
+gates therefore leave about 0.110 of the clock edges to each macro, which
+saves about 36 mW (estimate).
 
 Gate cell
 ~~~~~~~~~
@@ -703,7 +718,7 @@ reaches one stage before the registers. A register whose synchronous clear,
 apply switch or memory clear needs an edge after reset keeps that condition
 in its enable.
 
-.. list-table:: Gate groups (flip-flops from the synthesized netlist; share of clock edges that the gates pass in the workload run, make gate_activity on commit 0098bd9)
+.. list-table:: Gate groups (flip-flops behind the gates, from the synthesized netlist; share of clock edges that the gates pass in the workload run, make gate_activity on commit 0098bd9 unless the row names another run)
    :header-rows: 1
    :widths: 26 8 10 30 13 13
 
@@ -744,7 +759,7 @@ in its enable.
      - the register's write or its group's apply switch
      - almost none
      - 0.000
-   * - slot memory, per bank: address and control, history write data,
+   * - slot memory, per bank: address and write enable, history write data,
        weight write data, read capture, output hold
      - 35
      - 1,414
@@ -791,12 +806,19 @@ in its enable.
      - the carry out of bits 3:0, and that carry one edge later
      - small
      - 0.007
+   * - SRAM macros, one gate each (from release 1.2)
+     - 14
+     - none
+     - the macro's select (see SRAM gates)
+     - about 0.110 per macro at the workload, 2 in 14 at the full slot rate
+     - 0.109 to 0.110 for the low macros, 0.115 to 0.116 for the high ones
+       (make gate_activity on the release 1.2 RTL)
    * - total
-     - 196
+     - 210
      - 8,125
      -
      -
-     - 0.102 of the edges of their clocks
+     - 0.102 of the edges of their clocks, for the flip-flops
 
 Release 1.0 loads the bunch path's stages, the slot memory's locators and
 flight stages, the multiplier products and operands of the cavity loop and its
@@ -826,15 +848,51 @@ pointer, which the reader never reads.
 The share is measured by ``make gate_activity``: a monitor bound to every
 ``cfb_clock_gate`` counts the rising edges that the latched enable passes in
 the testbench's workload run, on the RTL, and fails on an enable that is
-unknown at an edge after its domain's reset.
+unknown at an edge after its domain's reset. On the release 1.2 RTL the 196
+gates of release 1.1 pass the same shares as in the table to three places. The
+high macros pass more edges than the low ones because they also take the
+weight writes of ``WRITE_WEIGHT``.
+
+SRAM gates
+~~~~~~~~~~
+
+Each ``cfb_sram_512x32`` wrapper puts a ``cfb_clock_gate`` on its macro's
+clk0. The enable is the select that drives csb0, which is the bank's
+registered chip select (``low_cs`` or ``high_cs``) with ``scan_mode`` taken
+out. The test enable is ``scan_en``. Each select register loads its macro's
+access one edge ahead, so it is set on the edge before an access and is clear
+again once no access follows. The gate therefore passes exactly the rising
+edges on which the macro samples a selected access, and the falling edge after
+each one, after which the read data appear. On the other edges the macro holds
+``dout0``. The capture registers load only on the read-data edge, so no
+register value changes.
+
+Reset clears the selects, so the gates stay closed through reset. They open
+for the slot memory clear, 510 writes after each core reset, and then for the
+bunch path's reads and write-backs and for the commands that reach the slot
+memory. In scan shift ``scan_mode`` holds every macro deselected while
+``scan_en`` opens its gate. In scan capture the select decides, and
+``scan_mode`` holds it at 0.
+
+The select registers load on every edge of the free clock and are never
+placed behind the bank's access gate. The address and write enable registers
+behind that gate load only on accesses, and a select among them would keep
+its value from one access to the next. The last write of the slot memory clear
+(address 509) would leave it set. Every macro would then be selected on every
+edge and repeat its last access without harm, and its gate, whose enable is
+that select, would pass every edge. That would give back about 36 mW and leave
+the block near 256 mW (estimate). No register would change value, so a check
+that compares a gate with its own enable still passes, and no stuck-at mutant
+models the fault (Amakihi-CFB design review, M1). The SRAM clock check (see
+Gating checks) compares the passed edges with the accesses instead.
 
 Gated clock tree
 ~~~~~~~~~~~~~~~~
 
 Gates are nodes of the clock tree. The netlist has one gate per enable, and
-the clock tree stage clones each gate by load. Its registers are split across
-their longer side into groups of at most 8 within 70 um, and each clone
-stands at the centre of its group. In clk_core a clone takes the place of a
+the clock tree stage clones each gate on registers by load. Its registers are
+split across their longer side into groups of at most 8 within 70 um, and each
+clone stands at the centre of its group. In clk_core a clone takes the place of a
 leaf buffer, driven by a branch buffer. In clk_bx and clk_cav the tree builder
 builds the tree to the clones and balances the gated registers against the
 free ones.
@@ -879,6 +937,45 @@ same branch at ss, and about as early at ff. The tree tuning pads each region
 to the latest leaf of the slowest region, gates included, so the gates' delay
 adds once to the insertion and not to the spread between regions.
 
+The SRAM gates are not cloned. Each is its macro's clock leaf. It drives one
+clk0 pin of 0.0069 pF and a short wire, about 0.012 pF in all, and stands
+beside that pin in the place of release 1.1's leaf, a clkbuf_8 per bank that
+drove both clk0 pins. A bank's two gates share one feed, the tree point that
+gives the ``sram_read`` offset, and the offset is taken at the gate's output
+(clk0). The clock plan budgets the gate's Liberty delay at ss and ff at that
+load against the leaf that it replaces:
+
+.. list-table:: SRAM clock leaf budget (Liberty, 0.3 ns input slew)
+   :header-rows: 1
+
+   * - Leaf
+     - Load
+     - Delay at ss
+     - Slew at ss
+     - Delay at ff
+     - Slew at ff
+   * - clkbuf_8, both clk0 pins of a bank (release 1.1)
+     - about 0.028 pF (estimate)
+     - 0.357 ns
+     - 0.107 ns
+     - 0.145 ns
+     - 0.054 ns
+   * - sdlclkp_4, one clk0 pin (release 1.2)
+     - about 0.012 pF
+     - 0.401 ns
+     - 0.103 ns
+     - 0.130 ns
+     - 0.045 ns
+
+The clkbuf_8 load is the two pins and about 170 um of wire between them,
+which stand about 150 um apart across the channel (estimate). At ss the gate
+is 0.044 ns slower than the leaf, so the clock plan moves each bank's tap up
+the branch by that much, and clk0 keeps its arrival at ss. At ff the gate is
+0.015 ns faster, and with the higher tap clk0 comes about 0.03 ns earlier
+against the bank's capture registers (estimate). The clock schedule check
+holds it to the 0.7 ns capture limit at ff as at ss. The insertion at the SRAMs
+stays as in release 1.1.
+
 Gating checks
 ~~~~~~~~~~~~~
 
@@ -887,6 +984,30 @@ gate's clock pin, from the cell's Liberty view. They are timed with every
 other path, in both modes at ss, tt and ff, and the repair stages treat them
 as any other endpoint. In the shift mode ``scan_en`` is timed to the ``SCE`` pin of every gate
 as to that of every scan flip-flop.
+
+An SRAM gate's enable path starts at the select register and ends at the gate
+one cycle later. The select register is clocked with the bank's logic, and
+its edge comes after the gate's clock edge by the ``sram_read`` offset and the
+gate's delay, about 0.7 ns at ss (estimate). At ff this lead is hold margin
+for the enable, and in the full cycle it is a small setup cost. The SRAM gates
+are timed at ss and ff in both modes with the other gates.
+
+The SRAM clock check runs in every main bench run, from its own bench file
+(``tb/sram_clock_check.sv``). For each macro it compares the clk0 edges that
+the gate passes with the accesses that the bench's own traffic calls for.
+These are the 510 clear writes after each core reset, one read and one
+write-back for each processed slot of the macro's bank, and the command reads
+and writes that reach the macro. The check does not compare a gate with its
+own enable, which a select left set would satisfy (see SRAM gates). It fails
+on two fault patches, one that puts the selects behind the access gate and one
+that holds an SRAM gate's enable at 1.
+
+The check ignores the edges while ``rst_core_n`` is low at the port. When the
+core reset falls while an access is pending, the select may clear after the
+gate's latch has closed but before clk0 rises. The gate then passes one edge
+on which csb0 is already high. The design is unharmed, since the clear after
+the reset rewrites every entry, but the edge has no access
+(Amakihi-CFB design review, M2).
 
 Scan
 ----
@@ -970,15 +1091,21 @@ Sizes and margins
        specification's 1.3:1
    * - hold buffers
      - under 2% of the standard-cell area, at most about 0.02 mm2 (estimate)
-   * - clock gate clones
+   * - clock gate clones and SRAM gates
      - at most 8 registers within 70 um, about 0.014 pF of pins and 0.015 pF
        of wire. At 0.03 pF sdlclkp_4 switches in 0.471 ns at ss against
        0.399 ns for the clkbuf_8 leaf at its 0.05 pF, and its slew at tt is
-       0.106 ns against the 150 ps limit at every register clock pin
+       0.106 ns against the 150 ps limit at every register clock pin. The
+       fourteen SRAM gates are not cloned. Each drives one clk0 pin, about
+       0.012 pF, and the bank's tap moves up the branch by its 0.044 ns over
+       the clkbuf_8 leaf at ss (see Gated clock tree).
    * - workload power
-     - at most 245 mW from release 1.1, against 288.9 mW in release 1.0: 45.6 mW
+     - at most 245 mW from release 1.1. Release 1.0 drew 288.9 mW: 45.6 mW
        of clock cells, 79.9 mW of flip-flops, 47.3 mW of other logic and
-       116.1 mW for the SRAMs (estimate, run signoff-3)
+       116.1 mW for the SRAMs (estimate, run signoff-3). Release 1.1 drew
+       255.9 mW: 46.9, 46.7, 46.2 and 116.1 mW (estimate, run signoff-6).
+       Release 1.2 gates the SRAM clocks and should draw about 220 mW
+       (estimate, see Clock gating).
    * - repair margins
      - The routed ECO judges and repairs in the router's plain timing, to a
        setup margin of 0 and a hold margin of 0.015 ns, on parasitics from
