@@ -38,7 +38,9 @@ module cfb_slot_bank (
   logic [31:0] low_capture;
   logic [31:0] high_capture;
 
-  // Select the macros for the next cycle
+  // Select the macros for the next cycle. The selects load on every edge of the free
+  // clock, so that each clears on the edge after the last access and closes its macro's
+  // clock gate; behind the access gate a select would stay set between accesses.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       low_cs <= 1'b0;
@@ -116,6 +118,7 @@ module cfb_slot_bank (
   // Low macro holds {x2, x1}, high macro {weight, x3}
   cfb_sram_512x32 u_low (
     .clk       (clk),
+    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .cs        (low_cs),
     .we        (write_enable),
@@ -127,6 +130,7 @@ module cfb_slot_bank (
 
   cfb_sram_512x32 u_high (
     .clk       (clk),
+    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .cs        (high_cs),
     .we        (write_enable),
