@@ -2,7 +2,7 @@
 
 # Measures the routed clk_core tree in the open timer that sign-off uses, on wires
 # extracted as sign-off extracts them, and writes the pad buffers that each region
-# gains or loses and the feed of each SRAM buffer, for the engineering change to apply.
+# gains or loses and the feed of each bank's SRAM gates, for the engineering change to apply.
 set previous_def detail_route
 set all_corners 1
 set clock_tree_built 1
@@ -35,7 +35,7 @@ proc net_driver {net} {
 }
 
 # Pads standing ahead of a region buffer that can come off. A pad whose output also
-# feeds an SRAM buffer stays, and so do the pads above it.
+# feeds SRAM gates stays, and so do the pads above it.
 proc pad_count {region} {
   set count 0
   set inst [[ord::get_db_block] findInst $region]
@@ -117,29 +117,26 @@ if {[dict size $latest] > 0} {
     [lindex $times 0] [lindex $times end] $target $pad_delay]
 }
 
-# Feed each SRAM buffer from the clk_core net whose arrival puts clk0 the offset
+# Feed each bank's SRAM gates from the clk_core net whose arrival puts clk0 the offset
 # ahead of the bank's capture registers, allowing for the region pads above
 set captures [bank_captures]
-foreach inst [$block getInsts] {
-  if {![regexp {^sram_clock_buffer_([0-9]+)$} [$inst getName] -> bank]} {
-    continue
-  }
-  set clock ""
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "clk0"} {
-      set clock "[[$iterm getInst] getName]/clk0"
-    }
-  }
-  set source [net_driver [[$inst findITerm A] getNet]]
-  set delay [expr {[arrival $clock late] - [arrival [$source getName]/X late]}]
+set gate_list [sram_gates]
+set bank_gates [dict create]
+foreach item $gate_list {
+  dict lappend bank_gates [lindex $item 0] [lindex $item 2]
+}
+dict for {bank gates} $bank_gates {
+  set gate [lindex $gates 0]
+  set source [net_driver [[$gate findITerm CLK] getNet]]
+  set clock_arrival [bank_clock_arrival $gate_list $bank late]
+  set delay [expr {$clock_arrival - [arrival [$source getName]/X late]}]
   set sum 0.0
   foreach pin [dict get $captures $bank] {
     set leaf [net_driver [[[$block findInst [string range $pin 0 end-4]] findITerm CLK] getNet]]
     set sum [expr {$sum + [arrival $pin late] + [planned_arrival $leaf] - [arrival [$leaf getName]/[lindex [clock_pins $leaf] 1] late]}]
   }
   set target [expr {$sum / [llength [dict get $captures $bank]] - $sram_offset}]
-  set here_x [[$inst getBBox] xMin]
-  set here_y [[$inst getBBox] yMin]
+  lassign [$gate getLocation] here_x here_y
   set best $source
   set best_error [expr {abs([planned_arrival $source] + $delay - $target)}]
   foreach candidate [$block getInsts] {
@@ -163,7 +160,7 @@ foreach inst [$block getInsts] {
     }
   }
   puts [format "clock_plan: bank %d offset %.3f ns, feed %s for an offset of about %.3f ns" $bank \
-    [expr {[capture_arrival [dict get $captures $bank] late] - [arrival $clock late]}] [$best getName] \
+    [expr {[capture_arrival [dict get $captures $bank] late] - $clock_arrival}] [$best getName] \
     [expr {$sram_offset - ([planned_arrival $best] + $delay - $target)}]]
   if {$best ne $source} {
     puts $plan "feed $bank [$best getName]"

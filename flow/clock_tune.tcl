@@ -120,25 +120,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The clk_core buffers that may feed an SRAM buffer. Pads are left out, so that the
+# The clk_core buffers that may feed a bank's SRAM gates. Pads are left out, so that the
 # routed plan can still take any of them off.
 set candidates {}
 foreach inst [$block getInsts] {
   set output [$inst findITerm X]
   if {[[$inst getMaster] getName] in [concat $clock_cells $clock_leaf_cell] && $output ne "NULL"
       && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"
-      && ![string match sram_clock_buffer_* [$inst getName]] && ![string match *_pad_* [$inst getName]]
+      && ![string match *_pad_* [$inst getName]]
       && [clock_source [$inst findITerm A]] eq "clk_core"} {
     lappend candidates $inst
   }
 }
 
-# Rank the clk_core nets that pass near an SRAM buffer by how near their arrival,
-# plus the SRAM buffer's own delay, comes to the target
-proc rank_feeds {buffer target delay} {
+# Rank the clk_core nets that pass near a bank's SRAM gates by how near their arrival,
+# plus the gates' own delay, comes to the target
+proc rank_feeds {gates target delay} {
   global candidates dbu sram_feed_reach
-  set here_x [[$buffer getBBox] xMin]
-  set here_y [[$buffer getBBox] yMin]
+  lassign [[lindex $gates 0] getLocation] here_x here_y
   set ranked {}
   foreach inst $candidates {
     set distance 1e12
@@ -153,39 +152,36 @@ proc rank_feeds {buffer target delay} {
   return [lmap item [lsort -real -index 0 $ranked] {lindex $item 1}]
 }
 
-# Move an SRAM buffer's input to a feed
-proc feed {buffer source} {
-  set input [$buffer findITerm A]
-  if {[$input getNet] ne "NULL"} {
-    $input disconnect
+# Move a bank's SRAM gates to a feed
+proc feed {gates source} {
+  foreach gate $gates {
+    set input [$gate findITerm CLK]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect [[$source findITerm X] getNet]
   }
-  $input connect [[$source findITerm X] getNet]
 }
 
-# Try the best-ranked feeds, learn each bank's buffer delay from the first, and keep
-# the feed that came nearest to the offset
+# Try the best-ranked feeds, learn each bank's gate delay from the first, and keep
+# the feed that came nearest to the offset. The first try takes the gate's budgeted
+# delay, so the tap stands higher up the branch than a buffer's would.
 set captures [bank_captures]
-set bank_buffers [dict create]
-set bank_clocks [dict create]
-dict for {bank pins} $captures {
-  set buffer [$block findInst sram_clock_buffer_$bank]
-  dict set bank_buffers $bank $buffer
-  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "clk0"} {
-      dict set bank_clocks $bank "[[$iterm getInst] getName]/clk0"
-    }
-  }
+set gate_list [sram_gates]
+set bank_gates [dict create]
+foreach item $gate_list {
+  dict lappend bank_gates [lindex $item 0] [lindex $item 2]
 }
 set tried [dict create]
 set best [dict create]
 set delays [dict create]
 for {set round 0} {$round < $sram_feed_rounds} {incr round} {
   estimate_parasitics -placement
-  dict for {bank buffer} $bank_buffers {
+  dict for {bank gates} $bank_gates {
     set target [expr {[capture_arrival [dict get $captures $bank] late] - $sram_offset}]
-    set delay [expr {[dict exists $delays $bank] ? [dict get $delays $bank] : $sram_buffer_delay}]
+    set delay [expr {[dict exists $delays $bank] ? [dict get $delays $bank] : $sram_gate_delay}]
     set choice ""
-    foreach inst [rank_feeds $buffer $target $delay] {
+    foreach inst [rank_feeds $gates $target $delay] {
       if {![dict exists $tried $bank,$inst]} {
         set choice $inst
         break
@@ -198,12 +194,12 @@ for {set round 0} {$round < $sram_feed_rounds} {incr round} {
       continue
     }
     dict set tried $bank,$choice 1
-    feed $buffer $choice
+    feed $gates $choice
   }
   estimate_parasitics -placement
-  dict for {bank buffer} $bank_buffers {
-    set source [net_driver [[$buffer findITerm A] getNet]]
-    set clock [arrival [dict get $bank_clocks $bank] late]
+  dict for {bank gates} $bank_gates {
+    set source [net_driver [[[lindex $gates 0] findITerm CLK] getNet]]
+    set clock [bank_clock_arrival $gate_list $bank late]
     dict set delays $bank [expr {$clock - [arrival [$source getName]/X late]}]
     set error [expr {abs([capture_arrival [dict get $captures $bank] late] - $clock - $sram_offset)}]
     if {![dict exists $best $bank] || $error < [lindex [dict get $best $bank] 0]} {
@@ -211,8 +207,8 @@ for {set round 0} {$round < $sram_feed_rounds} {incr round} {
     }
   }
 }
-dict for {bank buffer} $bank_buffers {
-  feed $buffer [lindex [dict get $best $bank] 1]
+dict for {bank gates} $bank_gates {
+  feed $gates [lindex [dict get $best $bank] 1]
 }
 detailed_placement
 connect_supplies

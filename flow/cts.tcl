@@ -15,13 +15,16 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 create_ndr -name $clock_ndr -width {met3:met4 *2} -spacing {met3:met4 *2}
 
-# Take the SRAM clocks off clk_core; they are hung back on the built tree with their offset
+# Take the SRAM clock gates off clk_core; they are hung back on the built tree with their offset
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
-    [$inst findITerm clk0] disconnect
     lappend srams $inst
   }
+}
+set sram_gate_list [sram_gates]
+foreach item $sram_gate_list {
+  [[lindex $item 2] findITerm CLK] disconnect
 }
 
 # Find the logic band between the SRAM rows
@@ -116,7 +119,7 @@ set clone_count 0
 set largest_load 0
 set gate_master [$db findMaster $clock_gate_cell]
 foreach gate [$block getInsts] {
-  if {[[$gate getMaster] getName] ni $clock_gate_masters} {
+  if {[[$gate getMaster] getName] ni $clock_gate_masters || [is_sram_gate $gate]} {
     continue
   }
   incr gate_count
@@ -280,25 +283,16 @@ foreach port {clk_core clk_bx clk_cav} {
 }
 detailed_placement
 
-# Give each bank's two clk0 pins a buffer of their own beside them in the street; the
-# clock tuning feeds it from the tree
-set bank_srams [dict create]
-foreach sram $srams {
-  regexp $bank_regexp [$sram getName] -> bank
-  dict lappend bank_srams $bank $sram
-}
-dict for {bank pair} $bank_srams {
-  set x 1e12
-  set y 0
-  foreach sram $pair {
-    set box [[$sram findITerm clk0] getBBox]
-    set x [expr {min($x, [$box xMin])}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 4}]
+# Stand each SRAM clock gate beside its clk0 pin in the pair's channel; the clock
+# tuning feeds each bank's two gates from the tree
+set gate_master [$db findMaster $clock_gate_cell]
+foreach item $sram_gate_list {
+  lassign $item bank half gate clock
+  if {[[$gate getMaster] getName] ne $clock_gate_cell} {
+    $gate swapMaster $gate_master
   }
-  set net [clock_buffer sram_clock_buffer_$bank $sram_clock_cell [expr {$x - round($sram_buffer_gap * $dbu)}] $y ""]
-  foreach sram $pair {
-    [$sram findITerm clk0] connect $net
-  }
+  set box [[[$block findInst [file dirname $clock]] findITerm clk0] getBBox]
+  place_near $gate [expr {[$box xMin] - round($sram_gate_gap * $dbu)}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 detailed_placement
 connect_supplies

@@ -9,16 +9,22 @@ set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 
-# Keep the hand-built tree and the SRAM clock buffers as tuned
+# Keep the hand-built tree and the SRAM clock gates as tuned
 set kept 0
 foreach inst [$block getInsts] {
-  if {[string match clk_core_* [$inst getName]] || [string match sram_clock_buffer_* [$inst getName]]} {
+  if {[string match clk_core_* [$inst getName]]} {
     $inst setDoNotTouch 1
     [[$inst findITerm X] getNet] setDoNotTouch 1
     incr kept
   }
 }
-puts "cts_repair: $kept clock buffers kept as tuned"
+foreach item [sram_gates] {
+  set gate [lindex $item 2]
+  $gate setDoNotTouch 1
+  [[$gate findITerm GCLK] getNet] setDoNotTouch 1
+  incr kept
+}
+puts "cts_repair: $kept clock buffers and SRAM gates kept as tuned"
 
 # Repair setup and hold at both corners
 report_stage cts_tree

@@ -116,70 +116,83 @@ proc apply_clock_plan {plan} {
         $input connect $upper
       }
     } elseif {$kind eq "feed"} {
-      set buffer [$block findInst sram_clock_buffer_$name]
-      $buffer setDoNotTouch 0
       set source [[[$block findInst $value] findITerm X] getNet]
       [$block findInst $value] setDoNotTouch 0
-      set input [$buffer findITerm A]
-      [$input getNet] setDoNotTouch 0
       $source setDoNotTouch 0
-      $input disconnect
-      $input connect $source
+      foreach item [sram_gates] {
+        lassign $item bank half gate
+        if {$bank ne $name} {
+          continue
+        }
+        $gate setDoNotTouch 0
+        set input [$gate findITerm CLK]
+        [$input getNet] setDoNotTouch 0
+        $input disconnect
+        $input connect $source
+      }
     }
   }
   foreach inst [$block getInsts] {
-    if {[string match clk_core_* [$inst getName]] || [string match sram_clock_buffer_* [$inst getName]]} {
+    if {[string match clk_core_* [$inst getName]]} {
       $inst setDoNotTouch 1
       [[$inst findITerm A] getNet] setDoNotTouch 1
       [[$inst findITerm X] getNet] setDoNotTouch 1
     }
   }
+  foreach item [sram_gates] {
+    set gate [lindex $item 2]
+    $gate setDoNotTouch 1
+    [[$gate findITerm CLK] getNet] setDoNotTouch 1
+    [[$gate findITerm GCLK] getNet] setDoNotTouch 1
+  }
   puts "eco: clock plan applied"
 }
 
-# Feed again each SRAM buffer whose bank half lies off the offset by more than the tolerance less
-# a margin, timed on this stage's own extraction. The two SRAMs of a bank share their clk0 buffer
-# and their capture registers can stand 0.14 ns apart, so a feed is judged by the worse half. A
+# Feed again each bank whose worse half lies off the offset by more than the tolerance less a
+# margin, timed on this stage's own extraction. A bank's two SRAM gates share their feed and
+# their capture registers can stand 0.14 ns apart, so a feed is judged by the worse half. A
 # feed that moves also changes the load of the nets it leaves and joins, so each round checks again.
-proc half_offsets {pins clock} {
+proc half_offsets {pins gates bank} {
   set halves [dict create]
   foreach pin $pins {
-    regexp $::capture_regexp $pin -> bank half
+    regexp $::capture_regexp $pin -> pin_bank half
     dict lappend halves $half $pin
   }
-  set means {}
-  dict for {half members} $halves {
-    lappend means [capture_arrival $members late]
+  set offsets {}
+  foreach item $gates {
+    lassign $item gate_bank half gate clock
+    if {$gate_bank eq $bank && [dict exists $halves $half]} {
+      lappend offsets [expr {[capture_arrival [dict get $halves $half] late] - [arrival $clock late]}]
+    }
   }
-  return $means
+  return $offsets
 }
 
 proc sram_refeeds {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set gates [sram_gates]
   set edits {}
   dict for {bank pins} [bank_captures] {
-    set buffer [$block findInst sram_clock_buffer_$bank]
-    set clock ""
-    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
-      if {[[$iterm getMTerm] getName] eq "clk0"} {
-        set clock "[[$iterm getInst] getName]/clk0"
+    set gate ""
+    foreach item $gates {
+      if {[lindex $item 0] eq $bank} {
+        set gate [lindex $item 2]
       }
     }
     set source ""
-    foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+    foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
         set source [$iterm getInst]
       }
     }
-    set means [half_offsets $pins $clock]
-    set clock_arrival [arrival $clock late]
-    set error [tcl::mathfunc::max {*}[lmap mean $means {expr {abs($mean - $clock_arrival - $::sram_offset)}}]]
+    set offsets [half_offsets $pins $gates $bank]
+    set error [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset - $::sram_offset)}}]]
     if {$error <= $::sram_offset_tolerance - $::sram_refeed_margin} {
       continue
     }
-    set delay [expr {$clock_arrival - [arrival [$source getName]/X late]}]
-    lassign [$buffer getLocation] here_x here_y
+    set feed_arrival [arrival [$source getName]/X late]
+    lassign [$gate getLocation] here_x here_y
     set best ""
     set best_error [expr {$error - 0.02}]
     foreach candidate [$block getInsts] {
@@ -196,14 +209,14 @@ proc sram_refeeds {} {
       if {$distance / double($dbu) > $::sram_feed_reach} {
         continue
       }
-      set clock_there [expr {[arrival $name/X late] + $delay}]
-      set candidate_error [tcl::mathfunc::max {*}[lmap mean $means {expr {abs($mean - $clock_there - $::sram_offset)}}]]
+      set shift [expr {[arrival $name/X late] - $feed_arrival}]
+      set candidate_error [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset - $shift - $::sram_offset)}}]]
       if {$candidate_error < $best_error} {
         set best $name
         set best_error $candidate_error
       }
     }
-    set shown [join [lmap mean $means {format %.3f [expr {$mean - $clock_arrival}]}] " and "]
+    set shown [join [lmap offset $offsets {format %.3f $offset}] " and "]
     if {$best eq ""} {
       puts "eco: bank $bank offsets $shown ns, no nearer feed"
     } else {

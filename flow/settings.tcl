@@ -144,10 +144,13 @@ set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_gate_sinks 8
 set clock_gate_span 70.0
 
-# Clock tree: the sram_read offset, clk0 ahead of each bank's capture registers
-set sram_clock_cell sky130_fd_sc_hd__clkbuf_8
-set sram_buffer_gap 12.0
-set sram_buffer_delay 0.18
+# Clock tree: the sram_read offset, clk0 ahead of each bank's capture registers. Each
+# macro's clock gate is its clock leaf and stands beside its clk0 pin. The first feed of a
+# bank is chosen for the gate's Liberty delay at ss with a 0.3 ns input slew and about
+# 0.012 pF (0.401 ns, against 0.357 ns for the clkbuf_8 that fed both pins before), and
+# later tries take the delay measured on the placed tree.
+set sram_gate_gap   12.0
+set sram_gate_delay 0.40
 set sram_feed_reach 400.0
 set sram_feed_rounds 4
 set sram_offset     0.30

@@ -145,19 +145,78 @@ proc capture_arrival {pins kind} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# Report each bank's sram_read offset, clk0 ahead of its capture registers, at both corners
-proc report_sram_offsets {} {
-  set captures [bank_captures]
-  set clocks [dict create]
+# SRAM clock gates, each as {bank half gate clk0-pin}. Each macro's clk0 is driven by
+# its own gate, which the flow keeps as the macro's clock leaf.
+proc sram_gates {} {
+  set gates {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $::sram_master && [regexp $::bank_regexp [$inst getName] -> bank]} {
-      dict set clocks $bank "[$inst getName]/clk0"
+    if {[[$inst getMaster] getName] ne $::sram_master || ![regexp $::bank_regexp [$inst getName] -> bank]} {
+      continue
+    }
+    set half [expr {[regexp $::low_regexp [$inst getName]] ? "low" : "high"}]
+    set gate ""
+    set net [[$inst findITerm clk0] getNet]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set gate [$iterm getInst]
+        }
+      }
+    }
+    if {$gate eq "" || [[$gate getMaster] getName] ni $::clock_gate_masters} {
+      error "no clock gate drives [$inst getName]/clk0"
+    }
+    lappend gates [list $bank $half $gate "[$inst getName]/clk0"]
+  }
+  return $gates
+}
+
+# Say whether an instance is an SRAM clock gate
+proc is_sram_gate {inst} {
+  if {[[$inst getMaster] getName] ni $::clock_gate_masters} {
+    return 0
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "clk0"} {
+      return 1
     }
   }
+  return 0
+}
+
+# Mean clk0 arrival of a bank's SRAMs
+proc bank_clock_arrival {gates bank kind} {
+  set values {}
+  foreach item $gates {
+    if {[lindex $item 0] eq $bank} {
+      lappend values [arrival [lindex $item 3] $kind]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Report each bank's sram_read offset, clk0 ahead of its capture registers, at both corners
+proc report_sram_offsets {} {
+  set captures [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $::capture_regexp [$inst getName] -> bank half]} {
+      dict lappend captures "$bank $half" "[$inst getName]/CLK"
+    }
+  }
+  set clocks [dict create]
+  foreach item [sram_gates] {
+    lassign $item bank half gate clock
+    dict set clocks "$bank $half" $clock
+  }
   set failures 0
-  dict for {bank pins} [lsort -stride 2 -integer $captures] {
-    set clock_late [arrival [dict get $clocks $bank] late]
-    set clock_early [arrival [dict get $clocks $bank] early]
+  foreach key [lsort [dict keys $captures]] {
+    set pins [dict get $captures $key]
+    set clock_late [arrival [dict get $clocks $key] late]
+    set clock_early [arrival [dict get $clocks $key] early]
     set late_first 1e9
     set late_last -1e9
     set early_last -1e9
@@ -172,8 +231,8 @@ proc report_sram_offsets {} {
     if {!$ok} {
       incr failures
     }
-    puts [format "sram_read: bank %d clk0 %.3f ns at ss, capture %.3f to %.3f, offset %.3f, last capture %.3f after clk0 at ss, %.3f at ff%s" \
-      $bank $clock_late $late_first $late_last $offset [expr {$late_last - $clock_late}] [expr {$early_last - $clock_early}] \
+    puts [format "sram_read: bank %s clk0 %.3f ns at ss, capture %.3f to %.3f, offset %.3f, last capture %.3f after clk0 at ss, %.3f at ff%s" \
+      $key $clock_late $late_first $late_last $offset [expr {$late_last - $clock_late}] [expr {$early_last - $clock_early}] \
       [expr {$ok ? "" : " (outside the schedule)"}]]
   }
   return $failures
@@ -231,7 +290,7 @@ proc core_leaves {} {
     set name [$inst getName]
     if {[string match clk_core_leaf_* $name]} {
       lappend leaves [list $inst X]
-    } elseif {[[$inst getMaster] getName] in $::clock_gate_masters} {
+    } elseif {[[$inst getMaster] getName] in $::clock_gate_masters && ![is_sram_gate $inst]} {
       set net [[$inst findITerm CLK] getNet]
       if {$net eq "NULL"} {
         continue
