@@ -96,7 +96,7 @@ set pad_delay [expr {[llength $pad_delays] ? [tcl::mathop::+ {*}$pad_delays] / [
 
 # Aim every region at the earliest time that the latest can reach with all its pads taken
 # off, and pad or unpad each towards it. Counts round down from 0.35 of a pad over, so a
-# region overshoots the aim by a third of a pad at most.
+# region overshoots the aim by a third of a pad at most, and never past the latest limit.
 set plan [open $build_dir/clock_plan.txt w]
 set pads [dict create]
 if {[dict size $latest] > 0} {
@@ -107,6 +107,9 @@ if {[dict size $latest] > 0} {
   dict for {region time} $latest {
     set count [expr {int(floor(($target - $time) / $pad_delay + 0.35))}]
     set count [expr {max($count, -[pad_count $region])}]
+    while {$count > 0 && $time + $count * $pad_delay > $clock_latest_limit} {
+      incr count -1
+    }
     if {$count != 0} {
       puts $plan "pad $region $count"
       dict set pads $region $count

@@ -283,16 +283,31 @@ foreach port {clk_core clk_bx clk_cav} {
 }
 detailed_placement
 
-# Stand each SRAM clock gate beside its clk0 pin in the pair's channel; the clock
-# tuning feeds each bank's two gates from the tree
+# Stand each bank's two SRAM clock gates in the place of release 1.1's leaf buffer, at the
+# mouth of the pair's channel between the two clk0 pins, each a few rows towards its own
+# pin. Gates beside their pins, 155 um apart, drew the feed net out to both and slowed
+# every other leaf of the region that fed them.
 set gate_master [$db findMaster $clock_gate_cell]
+set bank_pins [dict create]
+foreach item $sram_gate_list {
+  lassign $item bank half gate clock
+  dict lappend bank_pins $bank [[[$block findInst [file dirname $clock]] findITerm clk0] getBBox]
+}
 foreach item $sram_gate_list {
   lassign $item bank half gate clock
   if {[[$gate getMaster] getName] ne $clock_gate_cell} {
     $gate swapMaster $gate_master
   }
+  set x 1e12
+  set y 0
+  foreach box [dict get $bank_pins $bank] {
+    set x [expr {min($x, [$box xMin])}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength [dict get $bank_pins $bank]]}]
+  }
   set box [[[$block findInst [file dirname $clock]] findITerm clk0] getBBox]
-  place_near $gate [expr {[$box xMin] - round($sram_gate_gap * $dbu)}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set step [expr {$sram_gate_rows * $row_height * ($pin_y >= $y ? 1 : -1)}]
+  place_near $gate [expr {$x - round($sram_gate_gap * $dbu)}] [expr {$y + $step}]
 }
 detailed_placement
 connect_supplies

@@ -168,7 +168,8 @@ proc half_offsets {pins gates bank} {
   return $offsets
 }
 
-proc sram_refeeds {} {
+set feed_history [dict create]
+proc sram_refeeds {last} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set gates [sram_gates]
@@ -188,7 +189,21 @@ proc sram_refeeds {} {
     }
     set offsets [half_offsets $pins $gates $bank]
     set error [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset - $::sram_offset)}}]]
+    dict set ::feed_history $bank [$source getName] $error
     if {$error <= $::sram_offset_tolerance - $::sram_refeed_margin} {
+      continue
+    }
+
+    # Go back to the best feed measured so far when no untried one is predicted nearer, and
+    # try none in the last round, whose result no later round would judge. Two feeds of one
+    # bank alternated on predictions that the moved loads then missed.
+    set tried [dict get $::feed_history $bank]
+    set returned [lindex [lsort -real -stride 2 -index 1 $tried] 0]
+    if {$last} {
+      if {$returned ne [$source getName] && [dict get $tried $returned] < $error - 0.01} {
+        puts [format "eco: bank %s fed again from %s, measured %.3f ns off" $bank $returned [dict get $tried $returned]]
+        lappend edits "feed $bank $returned"
+      }
       continue
     }
     set feed_arrival [arrival [$source getName]/X late]
@@ -198,7 +213,8 @@ proc sram_refeeds {} {
     foreach candidate [$block getInsts] {
       set name [$candidate getName]
       set output [$candidate findITerm X]
-      if {![string match clk_core_* $name] || [string match *_pad_* $name] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+      if {![string match clk_core_* $name] || [string match *_pad_* $name] || $output eq "NULL" || [$output getNet] eq "NULL"
+          || [dict exists $tried $name]} {
         continue
       }
       set distance 1e12
@@ -217,7 +233,10 @@ proc sram_refeeds {} {
       }
     }
     set shown [join [lmap offset $offsets {format %.3f $offset}] " and "]
-    if {$best eq ""} {
+    if {$best eq "" && $returned ne [$source getName] && [dict get $tried $returned] < $error - 0.01} {
+      puts [format "eco: bank %s offsets %s ns, fed again from %s, measured %.3f ns off" $bank $shown $returned [dict get $tried $returned]]
+      lappend edits "feed $bank $returned"
+    } elseif {$best eq ""} {
       puts "eco: bank $bank offsets $shown ns, no nearer feed"
     } else {
       puts [format "eco: bank %s offsets %s ns, fed again from %s for at most %.3f ns off" $bank $shown $best $best_error]
@@ -241,10 +260,10 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   }
   set refeeds {}
   if {$round > 0} {
-    set refeeds [sram_refeeds]
+    set refeeds [sram_refeeds [expr {$round == $eco_rounds - 1}]]
   }
   if {$hold_slack >= $eco_hold_margin && !$missed && ($round > 0 || [llength $plan] == 0) && [llength $refeeds] == 0
-      && ($round > 0 || $setup_slack >= $eco_setup_margin || $setup_slack < -$eco_setup_reach)} {
+      && ($round > 1 || $setup_slack >= $eco_setup_margin || $setup_slack < -$eco_setup_reach)} {
     puts "eco: nothing to mend"
     break
   }
@@ -274,9 +293,10 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     }
   }
 
-  # Repair limits in every round, setup only in the first and within reach
+  # Repair limits in every round, and setup within reach in the first and in the one after
+  # the clock plan, whose pads move the capture edges
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_wire_length $max_wire_length
-  if {$round == 0 && $setup_slack < $eco_setup_margin && $setup_slack >= -$eco_setup_reach} {
+  if {$round <= 1 && $setup_slack < $eco_setup_margin && $setup_slack >= -$eco_setup_reach} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
   if {[sta::worst_slack -min] < $eco_hold_margin} {

@@ -128,6 +128,9 @@ set clock_leaf_cell sky130_fd_sc_hd__clkbuf_8
 set clock_pad_cell  sky130_fd_sc_hd__clkbuf_4
 set clock_pad_delay 0.23
 set clock_pad_rounds 3
+# The routed plan pads no region past this latest arrival at ss, which leaves the ECO's
+# reroutes room under the 4.0 ns insertion cap
+set clock_latest_limit 3.94
 set clock_cells     {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew  0.3
@@ -145,11 +148,12 @@ set clock_gate_sinks 8
 set clock_gate_span 70.0
 
 # Clock tree: the sram_read offset, clk0 ahead of each bank's capture registers. Each
-# macro's clock gate is its clock leaf and stands beside its clk0 pin. The first feed of a
-# bank is chosen for the gate's Liberty delay at ss with a 0.3 ns input slew and about
-# 0.012 pF (0.401 ns, against 0.357 ns for the clkbuf_8 that fed both pins before), and
-# later tries take the delay measured on the placed tree.
+# macro's clock gate is its clock leaf, and a bank's two gates stand together between their
+# clk0 pins. The first feed of a bank is chosen for the gate's Liberty delay at ss with a
+# 0.3 ns input slew and about 0.012 pF (0.401 ns, against 0.357 ns for the clkbuf_8 that fed
+# both pins before), and later tries take the delay measured on the placed tree.
 set sram_gate_gap   12.0
+set sram_gate_rows  2
 set sram_gate_delay 0.40
 set sram_feed_reach 400.0
 set sram_feed_rounds 4

@@ -28,6 +28,15 @@ proc read_constraints {} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_false_path -setup -from [get_ports $::scan_enable] -to [get_clocks {clk_bx clk_cav}]
   }
+
+  # The SRAM gates take the clock early by the sram_read offset, so scan_en from the north
+  # edge misses their SCE pins by about 1 ns within the functional period, and repair gives
+  # up every other setup path beside it. Sign-off holds scan_en at 0 in the functional mode
+  # and times these pins in the shift mode, at its own period.
+  set sram_gate_pins [get_pins -quiet [list *u_low.u_gate.u_cell/SCE *u_high.u_gate.u_cell/SCE]]
+  if {[llength $sram_gate_pins] > 0} {
+    set_false_path -setup -from [get_ports $::scan_enable] -to $sram_gate_pins
+  }
 }
 
 # Read the design, from the netlist or from the stage before, as a database or as DEF

@@ -215,7 +215,7 @@ proc capture_registers {inst} {
 # offset is taken to their mean, and their spread is held by the limit on the latest.
 puts ""
 puts [format "sram_read offset at %s (ns)" $corner]
-puts [format "%-4s %-4s %8s %9s %8s %8s %8s %8s %8s" bank half clk0 registers first mean last offset latest]
+puts [format "%-4s %-4s %8s %9s %8s %8s %8s %8s %8s %8s %8s" bank half clk0 registers first mean last offset latest gate slew]
 set table {}
 foreach inst $srams {
   set name [$inst getName]
@@ -245,8 +245,21 @@ foreach row [lsort -dictionary -index 0 [lsort -index 1 $table]] {
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   set offset [expr {$mean - $clock_arrival}]
   set latest [expr {$last - $clock_arrival}]
-  puts [format "%-4s %-4s %8.3f %9d %8.3f %8.3f %8.3f %8.3f %8.3f" $bank $half $clock_arrival [llength $values] \
-    $first $mean $last $offset $latest]
+
+  # Note the delay of the clk0 driver, when it is a clock gate, and the slew at clk0
+  set gate_delay "-"
+  foreach iterm [[[$inst findITerm clk0] getNet] getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [[$driver getMaster] getName] in $clock_gate_masters} {
+      set gate_clock [arrival "[$driver getName]/CLK"]
+      if {$gate_clock ne ""} {
+        set gate_delay [format %.3f [expr {$clock_arrival - $gate_clock}]]
+      }
+    }
+  }
+  set slew [format %.3f [get_property [get_pins "$name/clk0"] slew_max_rise]]
+  puts [format "%-4s %-4s %8.3f %9d %8.3f %8.3f %8.3f %8.3f %8.3f %8s %8s" $bank $half $clock_arrival [llength $values] \
+    $first $mean $last $offset $latest $gate_delay $slew]
   lappend measured [list $bank $half $name [llength $values] $offset $latest]
 }
 puts ""
