@@ -812,7 +812,7 @@ in its enable.
      - the macro's select (see SRAM gates)
      - about 0.110 per macro at the workload, 2 in 14 at the full slot rate
      - 0.109 to 0.110 for the low macros, 0.115 to 0.116 for the high ones
-       (make gate_activity on the release 1.2 RTL)
+       (make gate_activity on commit a6e8332)
    * - total
      - 210
      - 8,125
@@ -848,7 +848,7 @@ pointer, which the reader never reads.
 The share is measured by ``make gate_activity``: a monitor bound to every
 ``cfb_clock_gate`` counts the rising edges that the latched enable passes in
 the testbench's workload run, on the RTL, and fails on an enable that is
-unknown at an edge after its domain's reset. On the release 1.2 RTL the 196
+unknown at an edge after its domain's reset. On the release 1.2 RTL (commit a6e8332) the 196
 gates of release 1.1 pass the same shares as in the table to three places. The
 high macros pass more edges than the low ones because they also take the
 weight writes of ``WRITE_WEIGHT``.
@@ -937,13 +937,16 @@ same branch at ss, and about as early at ff. The tree tuning pads each region
 to the latest leaf of the slowest region, gates included, so the gates' delay
 adds once to the insertion and not to the spread between regions.
 
-The SRAM gates are not cloned. Each is its macro's clock leaf. It drives one
-clk0 pin of 0.0069 pF and a short wire, about 0.012 pF in all, and stands
-beside that pin in the place of release 1.1's leaf, a clkbuf_8 per bank that
-drove both clk0 pins. A bank's two gates share one feed, the tree point that
-gives the ``sram_read`` offset, and the offset is taken at the gate's output
-(clk0). The clock plan budgets the gate's Liberty delay at ss and ff at that
-load against the leaf that it replaces:
+The SRAM gates are not cloned. Each is its macro's clock leaf and drives one
+clk0 pin of 0.0069 pF. A bank's two gates stand in the place of release 1.1's
+leaf, a clkbuf_8 per bank that drove both clk0 pins, at the mouth of the
+pair's channel between the two pins, each two rows towards its own pin. They
+share one feed, the tree point that gives the ``sram_read`` offset, and the
+offset is taken at the gate's output (clk0). Gates beside their own pins,
+about 155 um apart, drew the feed net out to both, which slowed every other
+leaf of the feeding region and put clk_core at 4.025 ns (run route-16). The
+clock plan budgets the gate's Liberty delay at ss and ff against the leaf that
+it replaces:
 
 .. list-table:: SRAM clock leaf budget (Liberty, 0.3 ns input slew)
    :header-rows: 1
@@ -975,6 +978,11 @@ the branch by that much, and clk0 keeps its arrival at ss. At ff the gate is
 against the bank's capture registers (estimate). The clock schedule check
 holds it to the 0.7 ns capture limit at ff as at ss. The insertion at the SRAMs
 stays as in release 1.1.
+
+On the routed tree each gate also drives about 80 um of wire to its pin, and
+the gates switch in 0.41 to 0.48 ns at ss and 0.12 to 0.14 ns at ff, with a
+slew of at most 0.21 ns at clk0 at ss (run route-17). The tuning takes the
+measured delay after its first try, so the offsets hold.
 
 Gating checks
 ~~~~~~~~~~~~~

@@ -24,3 +24,6 @@ signoff-6,0558425,final,0.146,0,0.114,0,0,991819,sign-off (whole run),"SIGNOFF O
 release-1.1,5ad2aa0,final,0.146,0,0.114,0,0,991819,sign-off (release bars),"SIGNOFF FAIL: goals (power 255.9 mW against 245, listed but not taken at a release); 31 passed, rebuilt and record among them"
 rebuild-1.0a,2becc18,final,0.242,0,0.029,0,0,1011600,sign-off (whole run),"SIGNOFF FAIL on the lock check alone (tb/drain_rule_tb.sv added after this commit); release 1.0's figures reproduced; own checks 6 of 6"
 rebuild-1.0b,fc9945b,final,0.242,0,0.029,0,0,1011600,sign-off (whole run),"SIGNOFF PASS, 30 checks, lock passed; release 1.0's figures reproduced; own checks 7 of 7"
+route-15,working tree before e2c8dad,eco,-0.728,,0.107,,0,,layout timing (ECO),"SRAM gates beside their pins; scan_en into the SRAM gates SCE at -1.053 ns stopped setup repair"
+route-16,working tree before c10dbea,eco,0.059,0,0.112,,0,,layout timing (ECO extraction),"clk_core 4.025 ns at ss (region padded past the cap); bank 5 feed alternated"
+route-17,c10dbea,eco,0.131,0,0.109,,0,,sign-off slack check (--only),"power 220.8 mW; clk_core 3.929 ns, skew 0.523 ns; offsets 0.206 to 0.349 ns"
