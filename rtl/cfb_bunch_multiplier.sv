@@ -112,4 +112,22 @@ module cfb_bunch_multiplier_gated #(
     product <= $signed({upper_part, 8'h00}) + (A_WIDTH+B_WIDTH)'(lower_part);
   end
 
+  // Check that both flags stand at their reset value through each reset and on the first edge after
+  // it, once the reset has held for two edges
+  logic [1:0] reset_held = 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && reset_held != 2'd2) reset_held <= reset_held + 2'd1;
+  end
+
+  // verilator lint_off SYNCASYNCNET
+  property flags_set_through_reset;
+    @(posedge clk) disable iff (reset_held != 2'd2)
+      (!rst_n || $past(!rst_n)) |-> (part_load && product_load);
+  endproperty
+
+  assert property (flags_set_through_reset);
+
+  // verilator lint_on SYNCASYNCNET
+
 endmodule

@@ -359,18 +359,26 @@ module cfb_command_port #(
     .bank               (status_bank)
   );
 
+  // Hold the checks off until the reset has held for two edges, so that neither the registers nor the
+  // history of $past still show a value from before the first reset
+  logic [1:0] reset_held = 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && reset_held != 2'd2) reset_held <= reset_held + 2'd1;
+  end
+
   // Check the stream rules. The checks read the reset as data, which the
   // lint rule on mixed reset use does not expect.
   // verilator lint_off SYNCASYNCNET
   property response_held;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || reset_held != 2'd2)
       (rsp_valid && !rsp_ready) |=> (rsp_valid && $stable(rsp_data));
   endproperty
 
   assert property (response_held);
 
   property ready_low_while_responding;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || reset_held != 2'd2)
       rsp_valid |-> !cmd_ready;
   endproperty
 

@@ -303,4 +303,37 @@ module cfb_crab_regulator (
     end
   end
 
+  // Check the CORDIC gate's edges in each turn against the 15 of steps 12 to 26. The counts only
+  // feed the check. The check holds off until the reset has held for two edges, and in shift.
+  localparam int CORDIC_EDGES = CORDIC_LAST - CORDIC_START + 1;
+
+  logic [1:0] reset_held = 2'd0;
+  int         turns = 0;
+  int         edges_turn = 0;
+  int         turn_edges = 0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && reset_held != 2'd2) reset_held <= reset_held + 2'd1;
+    if (turn_start) turns <= turns + 1;
+  end
+
+  always_ff @(posedge cordic_clk) begin
+    if (edges_turn != turns) begin
+      edges_turn <= turns;
+      turn_edges <= 1;
+    end else begin
+      turn_edges <= turn_edges + 1;
+    end
+  end
+
+  // verilator lint_off SYNCASYNCNET
+  property cordic_edges_per_turn;
+    @(posedge cordic_clk) disable iff (!rst_n || scan_en || reset_held != 2'd2)
+      (edges_turn != turns) || (turn_edges < CORDIC_EDGES);
+  endproperty
+
+  assert property (cordic_edges_per_turn);
+
+  // verilator lint_on SYNCASYNCNET
+
 endmodule

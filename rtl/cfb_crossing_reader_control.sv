@@ -74,9 +74,17 @@ module cfb_crossing_reader_control #(
   assign deliver = state == Run;
   assign drain   = !DRAIN_BY_ALIGN && (state == Drain);
 
+  // Hold the checks off until the reset has held for two edges, so that neither the registers nor the
+  // history of $past still show a value from before the first reset
+  logic [1:0] reset_held = 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && reset_held != 2'd2) reset_held <= reset_held + 2'd1;
+  end
+
   // Check the restart order
   property align_after_writer_stopped;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || reset_held != 2'd2)
       (align && (state == WaitStop)) |-> !writer_seen;
   endproperty
 

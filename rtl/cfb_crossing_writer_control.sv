@@ -74,9 +74,17 @@ module cfb_crossing_writer_control (
   assign write_enable = (state == Run) && reader_seen;
   assign clear        = (state == Stop) && !echo_seen;
 
+  // Hold the checks off until the reset has held for two edges, so that neither the registers nor the
+  // history of $past still show a value from before the first reset
+  logic [1:0] reset_held = 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && reset_held != 2'd2) reset_held <= reset_held + 2'd1;
+  end
+
   // Check the restart order
   property write_after_echo;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || reset_held != 2'd2)
       $rose(write_enable) |-> echo_seen && writer_running;
   endproperty
 

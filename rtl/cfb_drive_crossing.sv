@@ -154,32 +154,46 @@ module cfb_drive_crossing (
     end
   end
 
+  // Hold the checks off until the reset has held for two edges, so that neither the registers nor the
+  // history of $past still show a value from before the first reset
+  logic [1:0] core_reset_held = 2'd0;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n && core_reset_held != 2'd2) core_reset_held <= core_reset_held + 2'd1;
+  end
+
+  logic [1:0] cav_reset_held = 2'd0;
+
+  always_ff @(posedge clk_cav) begin
+    if (!cav_rst_n && cav_reset_held != 2'd2) cav_reset_held <= cav_reset_held + 2'd1;
+  end
+
   // Check the pointer rules. The checks read the resets as data, which
   // the lint rule on mixed reset use does not expect.
   // verilator lint_off SYNCASYNCNET
   property write_pointer_single_step;
-    @(posedge clk_core) disable iff (!core_rst_n)
+    @(posedge clk_core) disable iff (!core_rst_n || core_reset_held != 2'd2)
       !$past(clear) |-> $onehot0(write_pointer ^ $past(write_pointer));
   endproperty
 
   assert property (write_pointer_single_step);
 
   property write_pointer_held_in_reset;
-    @(posedge clk_core)
+    @(posedge clk_core) disable iff (core_reset_held != 2'd2)
       (!core_rst_n && $past(!core_rst_n)) |-> $stable(write_pointer);
   endproperty
 
   assert property (write_pointer_held_in_reset);
 
   property read_pointer_single_step;
-    @(posedge clk_cav) disable iff (!cav_rst_n)
+    @(posedge clk_cav) disable iff (!cav_rst_n || cav_reset_held != 2'd2)
       !align |=> $onehot0(read_pointer ^ $past(read_pointer));
   endproperty
 
   assert property (read_pointer_single_step);
 
   property read_pointer_held_in_reset;
-    @(posedge clk_cav)
+    @(posedge clk_cav) disable iff (cav_reset_held != 2'd2)
       (!cav_rst_n && $past(!cav_rst_n)) |-> $stable(read_pointer);
   endproperty
 

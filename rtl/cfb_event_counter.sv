@@ -32,10 +32,18 @@ module cfb_event_counter #(
     end
   end
 
+  // Hold the checks off until the reset has held for two edges, so that neither the registers nor the
+  // history of $past still show a value from before the first reset
+  logic [1:0] clear_held = 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!clear_n && clear_held != 2'd2) clear_held <= clear_held + 2'd1;
+  end
+
   // Check single steps of the code. A clear that starts and ends between
   // two edges of this clock shows as a jump to zero or one.
   property single_step;
-    @(posedge clk) disable iff (!clear_n)
+    @(posedge clk) disable iff (!clear_n || clear_held != 2'd2)
       $onehot0(count ^ $past(count)) || $onehot0(count);
   endproperty
 

@@ -55,9 +55,17 @@ module cfb_event_receiver #(
     end
   end
 
+  // Hold the checks off until the reset has held for two edges, so that neither the registers nor the
+  // history of $past still show a value from before the first reset
+  logic [1:0] reset_held = 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && reset_held != 2'd2) reset_held <= reset_held + 2'd1;
+  end
+
   // Check that at most three events arrive in one cycle
   property bounded_difference;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || reset_held != 2'd2)
       (filled == 2'd3) |-> (difference < 4);
   endproperty
 

@@ -139,11 +139,19 @@ module cfb_pickup_crossing (
   // difference never reaches three and the sum stays within two bits.
   assign dropped_inc = dropped_crossed + {1'b0, drain_dropped};
 
+  // Hold the checks off until the reset has held for two edges, so that neither the registers nor the
+  // history of $past still show a value from before the first reset
+  logic [1:0] core_reset_held = 2'd0;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n && core_reset_held != 2'd2) core_reset_held <= core_reset_held + 2'd1;
+  end
+
   // Check that the sum fits. The check reads the reset as data, which the
   // lint rule on mixed reset use does not expect.
   // verilator lint_off SYNCASYNCNET
   property dropped_fits;
-    @(posedge clk_core) disable iff (!core_rst_n)
+    @(posedge clk_core) disable iff (!core_rst_n || core_reset_held != 2'd2)
       ({1'b0, dropped_crossed} + {2'b00, drain_dropped}) <= 3'd3;
   endproperty
 

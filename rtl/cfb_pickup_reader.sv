@@ -115,25 +115,33 @@ module cfb_pickup_reader (
     end
   end
 
+  // Hold the checks off until the reset has held for two edges, so that neither the registers nor the
+  // history of $past still show a value from before the first reset
+  logic [1:0] reset_held = 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && reset_held != 2'd2) reset_held <= reset_held + 2'd1;
+  end
+
   // Check the pointer rules. The checks read the resets as data, which
   // the lint rule on mixed reset use does not expect.
   // verilator lint_off SYNCASYNCNET
   property pointer_single_step;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || reset_held != 2'd2)
       !align |=> $onehot0(read_pointer ^ $past(read_pointer));
   endproperty
 
   assert property (pointer_single_step);
 
   property pointer_held_in_reset;
-    @(posedge clk)
+    @(posedge clk) disable iff (reset_held != 2'd2)
       (!rst_n && $past(!rst_n)) |-> $stable(read_pointer);
   endproperty
 
   assert property (pointer_held_in_reset);
 
   property pop_only_when_valid;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || reset_held != 2'd2)
       entry_pop |-> entry_valid;
   endproperty
 

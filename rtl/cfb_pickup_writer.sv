@@ -77,18 +77,26 @@ module cfb_pickup_writer (
   // Count every valid slot that does not enter
   assign slot_dropped = slot_valid & !write;
 
+  // Hold the checks off until the reset has held for two edges, so that neither the registers nor the
+  // history of $past still show a value from before the first reset
+  logic [1:0] reset_held = 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && reset_held != 2'd2) reset_held <= reset_held + 2'd1;
+  end
+
   // Check the pointer rules. The checks read the reset as data, which the
   // lint rule on mixed reset use does not expect.
   // verilator lint_off SYNCASYNCNET
   property pointer_single_step;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || reset_held != 2'd2)
       !$past(clear) |-> $onehot0(write_pointer ^ $past(write_pointer));
   endproperty
 
   assert property (pointer_single_step);
 
   property pointer_held_while_stopped;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || reset_held != 2'd2)
       !writer_running |=> $stable(write_pointer) || (write_pointer == '0);
   endproperty
 
