@@ -36,13 +36,14 @@ CHECK_READ_VIEWS = read_lef $(TECH_LEF); read_lef $(CELL_LEF); read_lef $(LAYOUT
 .PHONY: checks checks_bad checks_rtl check_clock_schedule check_clock_schedule_bad check_hold_area check_hold_area_bad \
         check_drain_rule check_drain_rule_bad check_loop_latency check_loop_latency_bad check_outline check_outline_bad check_reset_xcheck \
         check_reset_xcheck_bad check_scan_shift check_scan_shift_bad gate_activity gate_activity_bad \
-        check_stage_compare check_stage_compare_bad
+        check_stage_compare check_stage_compare_bad check_sram_clock check_sram_clock_bad
 
 CHECKS = check_clock_schedule check_drain_rule check_hold_area check_loop_latency check_outline check_reset_xcheck check_scan_shift gate_activity \
-  check_stage_compare
+  check_stage_compare check_sram_clock
 
 # The checks that need only the RTL, with their failures on bad inputs, for CI
-CHECKS_RTL = check_drain_rule check_drain_rule_bad check_loop_latency check_loop_latency_bad gate_activity gate_activity_bad
+CHECKS_RTL = check_drain_rule check_drain_rule_bad check_loop_latency check_loop_latency_bad gate_activity gate_activity_bad \
+  check_sram_clock check_sram_clock_bad
 
 checks_rtl:
 	@status=0; \
@@ -454,3 +455,45 @@ check_stage_compare_bad:
 	@grep -m 1 '^STAGE MISMATCH' $(CHECK_BAD)/stage_compare.log | grep -q 'u_tilt\.u_product_a\.' \
 	  || { echo "check_stage_compare_bad: the first mismatch is not in the first tilt product"; exit 1; }
 	@echo "check_stage_compare failed on the product enable without the gain switch, as it must"
+
+# SRAM clock: every testbench run with the SRAM clock check, which compares the clk0 edges that each
+# macro takes with the accesses that the testbench's traffic calls for
+SRAM_CLOCK_CHECK = tb/sram_clock_check.sv
+SRAM_CLOCK_DIR   = $(CHECKS_DIR)/sram_clock
+SRAM_CLOCK_FAULTS = tests/faults/select_behind_access_gate.patch tests/faults/sram_gate_open.patch
+
+# Run every test with the check on the given RTL files into the given folder, and fail on any failed run
+define sram_clock_runs
+mkdir -p $(2); failed=0; \
+for test in $(BENCH_TESTS); do \
+  $(CHECK_RTL_SIM) --top $(BENCH_TOP) -I tb $(BENCH_FILES) $(SRAM_CLOCK_CHECK) $(1) \
+    +test=$$test +period_ns=$(BENCH_PERIOD) > $(2)/$$test.log 2>&1; status=$$?; \
+  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(2)/$$test.log && ! grep -q -E '^(ERROR|BENCH FAIL)|Error' $(2)/$$test.log; then \
+    echo "sram clock: $$test passed"; \
+  else \
+    echo "sram clock: $$test FAILED: $$(grep -m 1 -E 'ERROR|Error|BENCH FAIL' $(2)/$$test.log)"; failed=$$((failed + 1)); \
+  fi; \
+done; \
+echo "sram clock: $$failed of $(words $(BENCH_TESTS)) runs failed"; \
+test $$failed -eq 0
+endef
+
+check_sram_clock:
+	@echo "sram clock: the $(words $(BENCH_TESTS)) testbench runs with $(SRAM_CLOCK_CHECK), on the RTL"
+	@$(call sram_clock_runs,$(RTL),$(SRAM_CLOCK_DIR))
+	@grep -h '^sram clock: bank' $(SRAM_CLOCK_DIR)/workload.log | tail -n 14
+
+# Show that it fails with the selects behind the access gate and with an SRAM gate held open
+check_sram_clock_bad:
+	@for fault in $(SRAM_CLOCK_FAULTS); do \
+	  name=$$(basename $$fault .patch); copy=$(CHECK_BAD)/sram_clock_$$name; \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ && patch -s -d $$copy -p1 < $$fault \
+	    || { echo "check_sram_clock_bad: $$fault does not apply"; exit 1; }; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check_sram_clock RTL="$$(echo $$copy/rtl/*.sv)" \
+	      SRAM_CLOCK_DIR=$$copy/runs > $$copy/check.log 2>&1; then \
+	    echo "check_sram_clock passed $$name"; exit 1; \
+	  fi; \
+	  grep -h -m 1 'traffic calls for' $$copy/runs/*.log | head -n 3 | grep . \
+	    || { echo "check_sram_clock_bad: $$name failed on something other than the SRAM clock check"; exit 1; }; \
+	  echo "check_sram_clock failed on $$name, as it must"; \
+	done

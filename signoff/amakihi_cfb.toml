@@ -215,12 +215,17 @@ from = ["u_core_reset.second_stage"]
 modes = ["func"]
 reason = "the core reset clears the pickup side's event counts through a reset synchroniser of clk_bx, which releases them on a clk_bx edge"
 
-# Mutant survivor, listed: u_drive_out.u_reader_control.drained stuck at 1 (rtl/cfb_crossing_reader_control.sv,
-# line 65). It moves the drive crossing's restart after a core reset one clk_cav cycle earlier, inside the 16-cycle
-# bound that the interface states, and only after a drain that starts with an entry unread, which the nominal clocks
-# never give. The project's drain rule check (make check_drain_rule) catches it in an RTL run that reads the read
-# side's state; this bench also runs on the netlist, where that state has no name (specification, Crossings). The
-# mutant bars pass with it.
+# Drive crossing restart after core resets, at the ports. clk_cav runs at 11/5 of clk_core, so a core
+# reset placed at each of the 11 clk_core edges of the common period meets the crossing in the same
+# state each time. At one of them the reset follows the second of two drive writes between clk_cav
+# edges, and the drain that starts with that entry unread lasts a cycle longer, so the crossing
+# restarts one clk_cav cycle later than after the same reset with no traffic before it. This is
+# what u_drive_out.u_reader_control.drained stuck at 1 (rtl/cfb_crossing_reader_control.sv, line
+# 65) changes, and what make check_drain_rule reads inside the RTL.
+[[extra_bench]]
+top = "drive_restart_tb"
+files = ["tb/drive_restart_tb.sv"]
+plusargs = ["+reset_ns=20", "+reset_ns=50"]
 
 # Directed tests at the ports, for two mutants that no run of the testbench shows: back-to-back
 # slot reads, which meet the slot memory's command side in every phase, and cavity samples with
@@ -231,16 +236,32 @@ top = "amakihi_cfb_directed_tb"
 files = ["tb/amakihi_cfb_directed_tb.sv"]
 plusargs = ["+test=slot_reads", "+test=cavity_gaps"]
 
-# Mutant survivors, listed as equal at the ports:
+# The testbench's twelve runs again with the SRAM clock check bound to each macro, so that the coverage and
+# mutant checks count it. The check reads each macro's clk0, which the sign-off bench may not reach.
+[[extra_bench]]
+top = "amakihi_cfb_tb"
+files = ["model/cfb_model_pkg.sv", "tb/cfb_tb_pkg.sv", "tb/amakihi_cfb_tb.sv", "tb/sram_clock_check.sv"]
+plusargs = ["+test=workload +check=sram_clock", "+test=saturate +check=sram_clock", "+test=reset_core +check=sram_clock",
+  "+test=reset_bx +check=sram_clock", "+test=reset_cav +check=sram_clock", "+test=reset_full +check=sram_clock",
+  "+test=sequence +check=sram_clock", "+test=apply +check=sram_clock", "+test=memory +check=sram_clock",
+  "+test=commands +check=sram_clock", "+test=reset_release +check=sram_clock", "+test=slow_core +check=sram_clock"]
+
+# Mutant survivors, listed as equal at the ports and at every register that a port reads:
 # u_bunch.u_regulator.u_cordic_gate.enable stuck at 1 (rtl/cfb_clock_gate.sv, line 16). The setpoints
 # load only at step 27 of an update, from the CORDIC state after the edges of steps 12 to 26, which
 # the gate passes in both cases, and the start at step 12 sets all of that state. The extra edges
 # fall where no output reads the CORDIC. scan_en, which opens the gate in the same way, is low in
-# normal operation.
-# u_bunch.u_tilt.u_product_a.product_load never reset (rtl/cfb_bunch_multiplier.sv, line 80). On the
-# first edge after the release the flag loads part_load, which the reset sets, so product_a and the
-# tilt sample differ for at most two edges after a core reset. No slot is in the bunch path then: entries are
-# taken only after the slot memory clear, 510 cycles later, and the clear writes zero history.
+# normal operation. The assertion cordic_edges_per_turn in rtl/cfb_crab_regulator.sv fails on it in
+# every run of the testbench, but the mutant runs simulate the RTL without its assertions.
+# u_bunch.u_tilt.u_product_a.product_load never reset (rtl/cfb_bunch_multiplier.sv, line 80). Without
+# the reset the flag still loads part_load, which the reset holds at 1, on every clk_core edge during
+# the reset, and the reset synchroniser holds the core reset for at least one edge after the pin's
+# release, so the flag reaches 1 before the first edge out of reset, as with its reset. It differs only
+# between the reset's assertion and its first edge, and only with scan_mode high, which bypasses the
+# synchroniser, can a core reset pass with no edge at all; even then product_a differs for at most two
+# edges, while no slot is in the bunch path: entries are taken only after the slot memory clear, 510
+# cycles later. The assertion flags_set_through_reset in rtl/cfb_bunch_multiplier.sv fails on it in
+# the testbench's reset_core run, but the mutant runs simulate the RTL without its assertions.
 
 # Coverage exclusions
 [[coverage.exclude]]
@@ -268,3 +289,15 @@ max = 245
 [[fault]]
 patch = "tests/faults/capture_on_access.patch"
 fails = "bench"
+
+# The SRAM clock check must fail with the selects behind the access gate (design review, M1) and with an
+# SRAM gate held open. It reads each macro's clk0, which a sign-off bench may not reach, so it runs as an own check.
+[[fault]]
+patch = "tests/faults/select_behind_access_gate.patch"
+command = "make check_sram_clock"
+says = "the traffic calls for"
+
+[[fault]]
+patch = "tests/faults/sram_gate_open.patch"
+command = "make check_sram_clock"
+says = "the traffic calls for"
