@@ -60,7 +60,7 @@ $(eval $(call layout_key,global_route,$(LAYOUT_KEYS)/cts_repair.key flow/global_
 $(eval $(call layout_key,detail_route,$(LAYOUT_KEYS)/global_route.key flow/detail_route.tcl))
 $(eval $(call layout_key,clock_plan,$(LAYOUT_KEYS)/detail_route.key flow/clock_plan.tcl))
 $(eval $(call layout_key,eco,$(LAYOUT_KEYS)/clock_plan.key flow/eco.tcl flow/extract.tcl $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))))
-$(eval $(call layout_key,final,$(LAYOUT_KEYS)/eco.key flow/finish.tcl))
+$(eval $(call layout_key,final,$(LAYOUT_KEYS)/eco.key flow/finish.tcl scripts/find_small_holes.py))
 $(eval $(call layout_key,gds,$(LAYOUT_KEYS)/final.key scripts/merge_gds.py))
 $(eval $(call layout_key,layout_picture,$(LAYOUT_KEYS)/final.key scripts/layout_picture.tcl))
 
