@@ -226,9 +226,10 @@ gating added in release 1.2.
        sit behind the access gate. The SRAM clock check compares the edges
        that each macro's gate passes with the accesses that the bench's
        traffic calls for, not with the gate's own enable.
-     - The SRAM clock check in the main bench runs, which the sign-off bench
-       and mutant checks count, its fault patch that puts the selects behind
-       the access gate, and the sign-off power goal
+     - The SRAM clock check over the testbench's twelve runs
+       (``make check_sram_clock``, also an extra bench that the coverage and
+       mutant checks count), its fault that puts the selects behind the
+       access gate, and the sign-off power goal
    * - M2
      - ``rst_core_n`` falls while an access is pending. The select clears
        after the gate's latch has closed but before clk0 rises, so the gate
@@ -239,4 +240,5 @@ gating added in release 1.2.
      - The check ignores edges while ``rst_core_n`` is low at the port.
      - The reset runs in mid-traffic (``+test=reset_core``,
        ``+test=reset_full`` and ``+test=reset_release``) with the SRAM clock
-       check on
+       check on. It compares the spans after each reset; a span that a core
+       reset cuts short is not compared

@@ -1000,22 +1000,31 @@ gate's delay, about 0.7 ns at ss (estimate). At ff this lead is hold margin
 for the enable, and in the full cycle it is a small setup cost. The SRAM gates
 are timed at ss and ff in both modes with the other gates.
 
-The SRAM clock check runs in every main bench run, from its own bench file
-(``tb/sram_clock_check.sv``). For each macro it compares the clk0 edges that
-the gate passes with the accesses that the bench's own traffic calls for.
-These are the 510 clear writes after each core reset, one read and one
-write-back for each processed slot of the macro's bank, and the command reads
-and writes that reach the macro. The check does not compare a gate with its
-own enable, which a select left set would satisfy (see SRAM gates). It fails
-on two fault patches, one that puts the selects behind the access gate and one
-that holds an SRAM gate's enable at 1.
+The SRAM clock check (``tb/sram_clock_check.sv``) compares, for each macro,
+the clk0 edges that its gate passes with the accesses that the testbench's own
+traffic calls for. These are the 510 clear writes after each core reset, one
+read and one write-back for each processed slot of the macro's bank, and the
+command reads and writes that reach the macro. It works the expected accesses
+out from the ports alone and compares at the answer to a ``SLOTS_PROCESSED``
+read, once the slot memory has been idle for 2 us. Where the pickup crossing
+fills or a span holds both the clear's end and a pickup reset, the banks are
+compared through their sums. The check does not compare a gate with its own
+enable, which a select left set would satisfy (see SRAM gates).
+
+The check reads each macro's clk0, which the sign-off testbench may not reach,
+so it runs over the testbench's twelve runs as ``make check_sram_clock``, and
+the sign-off coverage and mutant checks run the same twelve runs with the
+check as an extra bench. It fails on two faults, one that puts the selects
+behind the access gate and one that holds an SRAM gate's enable at 1
+(``make check_sram_clock_bad``, and the sign-off faults check).
 
 The check ignores the edges while ``rst_core_n`` is low at the port. When the
 core reset falls while an access is pending, the select may clear after the
 gate's latch has closed but before clk0 rises. The gate then passes one edge
 on which csb0 is already high. The design is unharmed, since the clear after
 the reset rewrites every entry, but the edge has no access
-(Amakihi-CFB design review, M2).
+(Amakihi-CFB design review, M2). A span of traffic that a core reset cuts
+short is not compared.
 
 Scan
 ----
