@@ -646,7 +646,9 @@ slack and takes from hold slack, as in the note on FPGA timing constraints
      - 0.3 ns before the bank's capture registers
      - 0.201 to 0.393 ns at ss, latest capture 0.467 ns after clk0 (release
        1.0, run signoff-3). 0.173 to 0.410 ns at ss, latest capture 0.491 ns
-       (release 1.1, run signoff-6).
+       (release 1.1, run signoff-6). 0.206 to 0.349 ns at ss, latest capture
+       0.383 ns at ss and 0.150 ns at ff after the gated clk0 (release 1.2,
+       run signoff-8).
 
 Every offset is met within 150 ps in the routed tree at ss. Each bank's
 capture registers are clocked at most 0.7 ns after its SRAMs' clk0 at ss and
@@ -1121,8 +1123,8 @@ Sizes and margins
        of clock cells, 79.9 mW of flip-flops, 47.3 mW of other logic and
        116.1 mW for the SRAMs (estimate, run signoff-3). Release 1.1 drew
        255.9 mW: 46.9, 46.7, 46.2 and 116.1 mW (estimate, run signoff-6).
-       Release 1.2 gates the SRAM clocks and should draw about 220 mW
-       (estimate, see Clock gating).
+       Release 1.2 gates the SRAM clocks and draws 220.8 mW, of which
+       80.4 mW for the SRAMs (estimate, run signoff-8).
    * - repair margins
      - The routed ECO judges and repairs in the router's plain timing, to a
        setup margin of 0 and a hold margin of 0.015 ns, on parasitics from

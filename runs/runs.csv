@@ -27,3 +27,6 @@ rebuild-1.0b,fc9945b,final,0.242,0,0.029,0,0,1011600,sign-off (whole run),"SIGNO
 route-15,working tree before e2c8dad,eco,-0.728,,0.107,,0,,layout timing (ECO),"SRAM gates beside their pins; scan_en into the SRAM gates SCE at -1.053 ns stopped setup repair"
 route-16,working tree before c10dbea,eco,0.059,0,0.112,,0,,layout timing (ECO extraction),"clk_core 4.025 ns at ss (region padded past the cap); bank 5 feed alternated"
 route-17,c10dbea,eco,0.131,0,0.109,,0,,sign-off slack check (--only),"power 220.8 mW; clk_core 3.929 ns, skew 0.523 ns; offsets 0.206 to 0.349 ns"
+signoff-7,89701d7,final,0.131,0,0.109,0,1,986020,sign-off (whole run),"SIGNOFF FAIL on drc (one met3 hole of 0.09 um2, rule m3.7) and rebuilt; 29 passed; power 220.8 mW"
+signoff-8,ddc1841,final,0.131,0,0.109,0,0,986020,sign-off (whole run),"SIGNOFF FAIL on rebuilt alone (views of release 1.1 committed), 30 passed; own checks 10 of 10; power 220.8 mW"
+release-1.2,0be5fe3,final,0.131,0,0.109,0,0,986020,sign-off (release bars),"SIGNOFF PASS, 32 checks, rebuilt 13 of 13 and record 23 of 23; make handoff left the views unchanged"
