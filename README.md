@@ -24,7 +24,8 @@ A release is named by its commit, since tags do not travel with the branch. To r
 clean clone beside the locked limits and run `make signoff SIGNOFF_CORES=8`, which builds it from the RTL to GDS and the
 hand-off views and runs the whole sign-off and the own checks. Release 1.2 rebuilds from 0be5fe3, which holds its
 views, so that the rebuilt check compares like with like; ddc1841 builds the same layout. Release 1.1 rebuilds from
-5ad2aa0 and its figures come from 0558425 (runs/15). Release 1.0 rebuilds from fc9945b, which has 2becc18's RTL,
+5ad2aa0, whose release run used that build, and its figures come from 0558425 (runs/15); it has not been rebuilt beside
+release 1.2's lock, whose locked files it already holds unchanged. Release 1.0 rebuilds from fc9945b, which has 2becc18's RTL,
 constraints and flow and the locked drain rule testbench added after it: that run gave SIGNOFF PASS with release 1.0's
 figures (runs/16). 2becc18 itself gives the same figures but fails today's lock check, which holds that later
 testbench. The locked files of the release being rebuilt must stand beside the clone; a later lock may hold tests that
