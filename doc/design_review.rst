@@ -9,7 +9,10 @@ Amakihi-CFB specification or the Amakihi-CFB interface, and the test or run
 that covers it. R1 to R10 come from the first reading, S1 to S5 from a
 second reading of the fixed plan, G1 and G2 from the reading of the clock
 gating added in release 1.1, and M1 and M2 from the reading of the SRAM clock
-gating added in release 1.2.
+gating added in release 1.2. W1 comes from a reading of the interface's
+arithmetic after release 1.2 and is what release 1.3 fixes. E1 to E5 come
+from the reading of that fix, an integrator clamp that goes into release
+1.2's layout as a functional ECO.
 
 .. list-table::
    :header-rows: 1
@@ -242,3 +245,84 @@ gating added in release 1.2.
        ``+test=reset_full`` and ``+test=reset_release``) with the SRAM clock
        check on. It compares the spans after each reset; a span that a core
        reset cuts short is not compared
+   * - W1
+     - With ``KP`` 0, ``KI`` 256, the identity matrix, setpoint 0 and a sample
+       of +8191 on cavity 0's I, ``KI * e`` adds 2,096,896 a sample. The drive
+       is at +8191 from sample 256, and the integrator, saturated at 32 bits,
+       reaches ``2^31 - 1`` at sample 1,025, four times the drive's full
+       scale. When the sample turns to -8191 the drive stays at +8191, the
+       wrong sign, for 768 samples (15.3 us). A cavity trip, a setpoint step
+       or a turn-on transient gives this case.
+     - high
+     - ``A_j := sat_30(A_j + KI_j * e_j)``, within ``[-2^29, 2^29 - 1]``, and
+       the drive formula unchanged. The clamp first acts at sample 257, and
+       the first drive after the sample turns is 8160 (-8161 in the mirror
+       case).
+     - The clamp bench, which compares every drive sample with the model, on
+       the RTL (``make check_pi_clamp``) and on the ECO's netlist
+       (``make check_pi_clamp_netlist``), and which must fail on release
+       1.2's unit (``make check_pi_clamp_bad``). It also runs as an extra
+       bench of the sign-off coverage and mutant checks
+   * - E1
+     - Once ``rtl/`` holds the new unit, a start built from the committed
+       files synthesizes the clamped unit. Its netlist differs from release
+       1.2's in every PI cone, so a digest check stops the ECO, and without
+       one the patch would be empty. The clamp bench could not be seen
+       failing on release 1.2's unit either.
+     - high
+     - The start is built by the same flow with release 1.2's
+       ``cfb_loop_pi_unit``, kept as a named copy under ``eco/``. Its DEF and
+       netlist digests must equal those of a rebuild of release 1.2 from
+       0be5fe3, recorded once, and the ECO stage stops on any difference.
+       The committed generator writes the patch into the build folder, and
+       the run record lists its cells.
+     - The digest check in the ECO stage, seen stopping on a changed start
+       (``make eco_start_bad``), and ``make check_pi_clamp_bad``
+   * - E2
+     - In the new RTL bits 31, 30 and 29 of each integrator take the same
+       next state. A synthesis that merges equal registers would leave 16
+       integrator flip-flops of release 1.2 without a partner by name, and
+       the equivalence checks would report unpaired state points.
+     - low
+     - Synthesis keeps equal registers, as it already did, so every
+       integrator flip-flop pairs by name.
+     - The sign-off equiv check against the resynthesized RTL, and
+       ``make equivalence``, the proof against the RTL in full
+   * - E3
+     - A bench that checks only that the drive leaves its rail passes wrong
+       designs. A clamp at ``2^28`` gives a first turned drive of 4064, off
+       the rail, while it halves the drive range. Drive sums left at release
+       1.2's limit values give 8191 at the clamp with ``KP`` 0, as the right
+       design does. With ``KI`` +256, ``KP`` -32768, ``e`` +8191 and the
+       integrator at the clamp, the right drive is 4096 and the stale one
+       8191.
+     - high
+     - The clamp bench compares every drive sample with the changed model,
+       with ``KP`` of the sign opposite to ``KI``, with ``KI`` and ``KP`` at
+       their extremes and with ``e`` at the limits of ``sat_18``.
+     - The clamp bench on the RTL and on the ECO's netlist, and the sign-off
+       mutant check over the changed unit, with the bench as an extra bench
+   * - E4
+     - Replacing whole fan-in cones from the registers takes thousands of
+       cells, not a few hundred. The integrator cone (a 35-bit adder, the
+       limit test and a 32-bit select) and the drive cone come to about 600
+       cells a unit and about 2,500 in all (estimate), and the swap drops
+       release 1.2's placement-based sizing on the integrator path.
+     - low
+     - The generator aims at the smallest patch that it can justify. It
+       replaces only the cells whose function differs and keeps the sums
+       that both netlists compute alike. The cone swap is the fallback, and
+       the count is measured and recorded.
+     - The ECO's run record (cells added, removed, resized and moved, nets
+       rerouted), and the sign-off power, utilization and hold-area figures
+   * - E5
+     - A new cell lands on a site that held fill. The fill is missing from
+       the ECO's DEF, but an except list taken from the patch does not name
+       it, nor the cells that repair resizes, so the frozen placement
+       comparison fails on them.
+     - low
+     - The ECO stage writes the except list after placement and repair, from
+       the instances actually removed, resized or taken out as fill, each
+       group with its reason. A moved start cell is a fault unless the path
+       that needs it is named.
+     - The sign-off frozen check on the ECO's layout

@@ -511,12 +511,20 @@ and 1. The setpoint is ``I = sat_14(x)``, ``Q = sat_14(y)``. The CORDIC gain is
      - ``e_j = sat_18((u_j - (s_j << 14)) >> 14)`` for I and Q, with ``s_j``
        the active setpoint
    * - integrator
-     - ``A_j := sat_32(A_j + KI_j * e_j)`` for I and Q
+     - ``A_j := sat_30(A_j + KI_j * e_j)`` for I and Q, which keeps ``A_j``
+       within ``[-2^29, 2^29 - 1]``
    * - drive
      - ``d_j = sat_14((A_j + KP_j * e_j) >> 16)`` with the new ``A_j``
 
 The integrators reset to zero with the core. The setpoint used by a sample is
 the active one when the sample is taken.
+
+The integrator's range is the drive's full scale, since ``A_j >> 16`` spans
+the 14-bit drive range. With ``KP_j`` at 0, an integrator at its limit holds
+the drive at its rail, and the first sample that turns the integrator back
+takes the drive off it. This limit dates from release 1.3. Releases 1.0 to 1.2
+use ``A_j := sat_32(A_j + KI_j * e_j)``, and the drive formula is the same in
+every release.
 
 Cavity path
 -----------

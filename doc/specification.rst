@@ -103,7 +103,10 @@ SRAMs are most of the area.
 accepted. No clock is divided or generated inside the block. From release
 1.1 the register groups that hold their value in most cycles sit behind clock
 gates, and from release 1.2 each SRAM's clock passes a gate of its own (see
-Clock gating). The two-cycle cadence of the bunch path is a clock enable.
+Clock gating). Release 1.3 limits the cavity loop's integrators to the drive's
+full scale (see Integrator) and goes into release 1.2's layout as a functional
+ECO (see Release 1.3 ECO). The two-cycle cadence of the bunch path is a clock
+enable.
 
 Bunch path
 ----------
@@ -309,19 +312,88 @@ cycles, and only the planned array is held to the 11-cycle latency.
    * - 7 to 9
      - two multiplier stages, ending in carry-save pairs
    * - 9, 10
-     - integrator (saturated to 32 bits) and proportional sum for I then Q,
-       in carry-save form with one fast adder, drive saturated to 14 bits
+     - integrator (limited to ``[-2^29, 2^29 - 1]``) and proportional sum for
+       I then Q, in carry-save form with one fast adder, drive saturated to
+       14 bits
    * - 11
      - drive sample in the drive crossing's write register
 
 The operand select is registered once for each group of multipliers, so no
 select net crosses the array. The integrator feeds itself at this fixed
 latency. It is closed in the RTL, with carry-save inputs, one fast adder and
-the saturation in one cycle, and needs no clock offset.
+the limit in one cycle, and needs no clock offset.
 
 The matrix group switches when the marked sample reaches the matrix products
 in cycle 1, and the PI group when it reaches the PI products in cycle 6. Both
 phases of a sample therefore use one set of values.
+
+Integrator
+~~~~~~~~~~
+
+At 40 multipliers the loop has four PI units (``cfb_loop_pi_unit``). Each
+holds the integrators of two components and updates one of them a cycle. It
+adds the resolved ``KI`` product to the integrator in turn and limits the sum
+to ``[-2^29, 2^29 - 1]``, the range whose ``A_j >> 16`` is the 14-bit drive's.
+So that the drive need not wait for the limit, three drive sums are formed
+side by side (the integrator with both products, and each of the two limit
+values with the proportional product), and the limit test chooses among them
+last.
+
+Up to release 1.2 the integrator saturated at 32 bits. The drive reaches its
+rail at ``|A_j| = 2^29``, so the integrator could wind up to four times the
+drive's full scale and hold the drive on its rail long after the error had
+turned (Amakihi-CFB design review, W1). A cavity trip, a setpoint step or a
+turn-on transient gives such a case. The table follows one, with ``KP_0`` at
+0, ``KI_0`` at 256, the identity matrix, setpoint 0 and a sample of +8191 in
+the I component of cavity 0. The error is then +8191, and ``KI * e`` adds
+2,096,896 a sample.
+
+.. list-table:: Windup case
+   :header-rows: 1
+
+   * - Event
+     - Release 1.2
+     - Release 1.3
+   * - drive at +8191
+     - from sample 256
+     - from sample 256
+   * - integrator held at its limit
+     - from sample 1,025, at ``2^31 - 1``
+     - from sample 257, at ``2^29 - 1``
+   * - the sample then turns to -8191
+     - the drive stays at +8191, the wrong sign, for 768 samples (15.3 us at
+       50.099 MHz), until the integrator is back at ``2^29``
+     - the first drive is 8160, off the rail (-8161 in the mirror case)
+
+Until the first sample on which an updated integrator would leave
+``[-2^29, 2^29 - 1]``, every output and register equals release 1.2's. From
+that sample on they may differ, and the drive leaves its rail sooner. In the
+case above that is sample 257.
+
+The change lies in ``cfb_loop_pi_unit`` alone: the limit test on the updated
+sum, the two limit values, and the two drive sums formed from them. The
+integrator registers stay 32 bits wide and keep their names. Bits 31 and 30
+now repeat bit 29, and synthesis keeps equal registers, so every integrator
+flip-flop of release 1.2 has a partner of the same name in the new netlist.
+The model's integrator step changes in the same way and in nothing else.
+
+The clamp bench (``tb/pi_clamp_tb.sv``) compares every drive sample with the
+model in these cases:
+
+* the windup case above and its mirror
+* ``KP`` of the sign opposite to ``KI``. With ``KI`` at +256, ``KP`` at
+  -32768 and an error of +8191, an integrator at its limit gives a drive of
+  4096. A drive sum left at release 1.2's limit value would give 8191.
+* ``KI`` and ``KP`` at their extremes and the error at the limits of
+  ``sat_18``, where one update crosses the whole range
+
+A limit at the wrong level fails the bench. A limit at ``2^28``, for
+instance, never drives past 4095 with ``KP`` at 0. The bench runs on the RTL
+(``make check_pi_clamp``) and on the ECO's netlist
+(``make check_pi_clamp_netlist``). ``make check_pi_clamp_bad`` runs it with
+release 1.2's unit in place of the new one, where it must fail. The sign-off
+coverage and mutant checks run it as an extra bench. The locked testbench
+stays as it was and passes against the changed model.
 
 Clocks and resets
 -----------------
@@ -648,7 +720,8 @@ slack and takes from hold slack, as in the note on FPGA timing constraints
        1.0, run signoff-3). 0.173 to 0.410 ns at ss, latest capture 0.491 ns
        (release 1.1, run signoff-6). 0.206 to 0.349 ns at ss, latest capture
        0.383 ns at ss and 0.150 ns at ff after the gated clk0 (release 1.2,
-       run signoff-8).
+       run signoff-8). Release 1.3 keeps the tree, and its offsets are
+       measured again on the ECO's database (see Release 1.3 ECO).
 
 Every offset is met within 150 ps in the routed tree at ss. Each bank's
 capture registers are clocked at most 0.7 ns after its SRAMs' clk0 at ss and
@@ -1028,6 +1101,113 @@ the reset rewrites every entry, but the edge has no access
 (Amakihi-CFB design review, M2). A span of traffic that a core reset cuts
 short is not compared.
 
+Release 1.3 ECO
+---------------
+
+Release 1.3 changes the PI units' logic alone (see Integrator), after release
+1.2 was signed off. It therefore goes into release 1.2's layout as a
+functional ECO and not as a new layout, and ``rtl/`` and the model hold
+release 1.3. The ECO is a scripted stage of its own. The flow's routed ECO
+(see Clocking) is one of the stages that built its start.
+
+Start
+~~~~~
+
+The start is release 1.2's routed and filled database. It is rebuilt by the
+same flow from ``rtl/``, with release 1.2's ``cfb_loop_pi_unit`` taken from
+``eco/cfb_loop_pi_unit_release_1_2.sv`` in place of the new one. The digests
+of its DEF and of its synthesized netlist must equal those of a rebuild of
+release 1.2 from its commit 0be5fe3, which are recorded once in
+``eco/release_1_2.sha256``. The ECO stage compares them before it changes
+anything and stops on any difference, so a later change to the flow that
+would alter the start cannot pass unseen. ``make eco_start_bad`` changes the
+start and shows the stage stopping. Release 1.2 itself stays rebuildable from
+its commit.
+
+Patch
+~~~~~
+
+A committed generator, ``scripts/eco_patch.py``, compares the start's routed
+netlist with the new synthesized netlist. It simulates both from the same
+4,096 random words on every port, register and macro output, using each
+cell's Liberty function, and reads buffers as wires. A register, macro or port
+pin whose word differs between the two netlists takes the new function. The
+generator then walks the new netlist back from those pins and shares every
+start net that carries the same word, so the sums that both netlists compute
+alike stay in place. It does not share a start net that lies more logic
+levels behind the registers than the new netlist's own net, because the new
+cells behind it would then add their depth to the start's, and it never shares
+a net whose word is nearly constant (fewer than 64 ones or zeros), where equal
+words prove little. Start cells that no pin reads any more are removed. The
+patch, written into the build folder, lists the start cells to remove, the
+new cells to add, and the register pins to reconnect. Equal words are no
+proof, so the sign-off equivalence checks prove the patched netlist in full.
+The aim is the smallest patch that the generator can justify, that is the
+limit test, the limit selects and the limit-value sums, with the shared sums
+left in place. Replacing the integrator and drive cones from the registers is the
+place. Replacing the integrator and drive cones from the registers is the
+fallback. It would take about 600 cells a unit, about 2,500 in all
+(estimate), and would lose release 1.2's placement-based sizing on the
+integrator path (Amakihi-CFB design review, E4).
+
+With the patch written, the stage works in this order:
+
+#. It removes the patch's start cells.
+#. It places the new cells in free sites, those of the removed cells first,
+   and moves no start cell. Fill is taken out only where a new cell goes.
+#. It reroutes only the nets that touch a removed or an added cell.
+#. It repairs setup and hold on the changed paths only, where repair may
+   resize a cell or add a buffer.
+#. It writes the except list of the sign-off frozen check (see below).
+#. Fill, extraction, the hand-off views and the whole sign-off follow.
+
+.. list-table:: What the ECO keeps and changes
+   :header-rows: 1
+
+   * - Part
+     - In the ECO
+   * - clock tree, registers and SRAMs
+     - frozen in place
+   * - pins, their order and the outline
+     - frozen
+   * - placement of every start cell outside the patch
+     - frozen
+   * - RTL outside ``cfb_loop_pi_unit``
+     - frozen
+   * - the PI units' changed logic
+     - cells removed and added, nets rerouted
+   * - fill
+     - taken out where a new cell goes
+   * - cells on the changed paths
+     - resized or buffered by repair
+
+Sign-off
+~~~~~~~~
+
+The ``[frozen]`` table of the sign-off configuration names the start and keeps
+the clock tree, the pins, the pin order, the outline and the placement. The
+ECO stage writes its ``except`` list after placement and repair, from the
+instances actually removed, resized or taken out as fill, and gives each group
+its reason (Amakihi-CFB design review, E5). A start cell that has moved is a
+fault, unless the path that needs the move is named with it.
+
+The equivalence checks compare the ECO's netlist with the new RTL. The
+sign-off equiv check takes the new RTL as synthesized by the same flow, and
+``make equivalence`` proves the netlist against the RTL itself, over the whole
+design. The checks pair registers by name, so the equal integrator bits are
+kept (see Integrator).
+
+The clock tree, the SRAMs and every register keep their places, so release
+1.2's clock figures are expected to hold: clk_core at 3.929 ns at ss with a
+skew of 0.523 ns (run signoff-8), and the ``sram_read`` offsets in the clock
+schedule. Only extraction beside the rerouted nets can move them, so they are
+measured again on the ECO's database and not carried over. The PI units lie on
+the cavity loop's one-cycle integrator path, which makes setup and hold at
+ss, tt and ff in both modes the release's main risk. Power, IR drop,
+utilization and the hold-buffer area move by the patch's cells. The cells
+added, removed, resized and moved, the nets rerouted and the sign-off figures
+of the ECO are given in its run record (``runs/19_release_1_3_eco.rst``).
+
 Scan
 ----
 
@@ -1124,7 +1304,8 @@ Sizes and margins
        116.1 mW for the SRAMs (estimate, run signoff-3). Release 1.1 drew
        255.9 mW: 46.9, 46.7, 46.2 and 116.1 mW (estimate, run signoff-6).
        Release 1.2 gates the SRAM clocks and draws 220.8 mW, of which
-       80.4 mW for the SRAMs (estimate, run signoff-8).
+       80.4 mW for the SRAMs (estimate, run signoff-8). In release 1.3 only
+       the ECO's cells change it, and it is measured again.
    * - repair margins
      - The routed ECO judges and repairs in the router's plain timing, to a
        setup margin of 0 and a hold margin of 0.015 ns, on parasitics from
