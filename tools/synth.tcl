@@ -16,8 +16,13 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {rst_core_n rst_bx_n rst_cav_n}
 
-# Read the design flat
-read_rtl -top $top [lsort [glob rtl/*.sv]]
+# Read the design flat: the RTL files in SYNTH_RTL when it is set, else rtl/*.sv
+if {[info exists env(SYNTH_RTL)] && $env(SYNTH_RTL) ne ""} {
+  set rtl_files $env(SYNTH_RTL)
+} else {
+  set rtl_files [lsort [glob rtl/*.sv]]
+}
+read_rtl -top $top $rtl_files
 link_design $top
 
 # Constrain by the functional mode
