@@ -36,14 +36,15 @@ CHECK_READ_VIEWS = read_lef $(TECH_LEF); read_lef $(CELL_LEF); read_lef $(LAYOUT
 .PHONY: checks checks_bad checks_rtl check_clock_schedule check_clock_schedule_bad check_hold_area check_hold_area_bad \
         check_drain_rule check_drain_rule_bad check_loop_latency check_loop_latency_bad check_outline check_outline_bad check_reset_xcheck \
         check_reset_xcheck_bad check_scan_shift check_scan_shift_bad gate_activity gate_activity_bad \
-        check_stage_compare check_stage_compare_bad check_sram_clock check_sram_clock_bad
+        check_stage_compare check_stage_compare_bad check_sram_clock check_sram_clock_bad check_pi_clamp check_pi_clamp_bad \
+        check_pi_clamp_netlist check_pi_clamp_netlist_bad
 
 CHECKS = check_clock_schedule check_drain_rule check_hold_area check_loop_latency check_outline check_reset_xcheck check_scan_shift gate_activity \
-  check_stage_compare check_sram_clock
+  check_stage_compare check_sram_clock check_pi_clamp check_pi_clamp_netlist
 
 # The checks that need only the RTL, with their failures on bad inputs, for CI
 CHECKS_RTL = check_drain_rule check_drain_rule_bad check_loop_latency check_loop_latency_bad gate_activity gate_activity_bad \
-  check_sram_clock check_sram_clock_bad
+  check_sram_clock check_sram_clock_bad check_pi_clamp check_pi_clamp_bad
 
 checks_rtl:
 	@status=0; \
@@ -497,3 +498,65 @@ check_sram_clock_bad:
 	    || { echo "check_sram_clock_bad: $$name failed on something other than the SRAM clock check"; exit 1; }; \
 	  echo "check_sram_clock failed on $$name, as it must"; \
 	done
+
+# PI integrator clamp at the ports: every drive sample against the model, with the integrator held at the
+# clamp, KP against KI, gains and errors at their extremes, the rails, and the limit values to the last bit
+PI_CLAMP_BENCH    = model/cfb_model_pkg.sv tb/pi_clamp_tb.sv
+PI_CLAMP_DIR      = build/clamp_tb
+PI_CLAMP_NETLIST ?= $(LAYOUT_BUILD)/netlist/final.v
+PI_CLAMP_UNIT     = rtl/cfb_loop_pi_unit.sv
+PI_CLAMP_RELEASE  = eco/cfb_loop_pi_unit_release_1_2.sv
+PI_CLAMP_TURN     = ^FAIL clamp_turn sample 301: cavity 0 I drive 8191, expected 8160
+
+check_pi_clamp:
+	@mkdir -p $(PI_CLAMP_DIR)
+	@echo "pi clamp: the clamp cases at the ports, on the RTL"
+	@$(call check_sim,$(CHECK_RTL_SIM),pi_clamp_tb,$(PI_CLAMP_BENCH) $(RTL),tb,$(PI_CLAMP_DIR)/rtl.log,BENCH PASS)
+
+# Show that it fails with release 1.2's unit, whose integrator stays at the rail after the error turns
+check_pi_clamp_bad:
+	@mkdir -p $(PI_CLAMP_DIR)
+	@test -n "$(filter $(PI_CLAMP_UNIT),$(RTL))" || { echo "check_pi_clamp_bad: $(PI_CLAMP_UNIT) is not among the RTL files"; exit 1; }
+	@! cmp -s $(PI_CLAMP_UNIT) $(PI_CLAMP_RELEASE) || { echo "check_pi_clamp_bad: $(PI_CLAMP_RELEASE) is the unit in rtl/"; exit 1; }
+	@echo "pi clamp: the clamp cases with $(PI_CLAMP_RELEASE) in place of $(PI_CLAMP_UNIT)"
+	@if $(call check_sim,$(CHECK_RTL_SIM),pi_clamp_tb,$(PI_CLAMP_BENCH) $(filter-out $(PI_CLAMP_UNIT),$(RTL)) $(PI_CLAMP_RELEASE),tb,$(PI_CLAMP_DIR)/release_1_2.log,BENCH PASS) \
+	    > /dev/null; then \
+	  echo "check_pi_clamp passed release 1.2's unit"; exit 1; \
+	fi
+	@grep -E '^FAIL|failures$$' $(PI_CLAMP_DIR)/release_1_2.log | grep -v 'drive differs' | head -n 12
+	@grep -q '$(PI_CLAMP_TURN)' $(PI_CLAMP_DIR)/release_1_2.log \
+	  || { echo "check_pi_clamp_bad: no failure at the first drive after the turn"; exit 1; }
+	@echo "check_pi_clamp failed on release 1.2's unit, as it must"
+
+check_pi_clamp_netlist: $(PI_CLAMP_NETLIST)
+	@mkdir -p $(PI_CLAMP_DIR)
+	@test -s $(PI_CLAMP_NETLIST) || { echo "check_pi_clamp_netlist: no netlist $(PI_CLAMP_NETLIST)"; exit 1; }
+	@echo "pi clamp: the clamp cases at the ports, on $(PI_CLAMP_NETLIST)"
+	@$(call check_sim,$(CHECK_GATE_SIM),pi_clamp_tb,$(PI_CLAMP_BENCH) $(PI_CLAMP_NETLIST),tb,$(PI_CLAMP_DIR)/netlist.log,BENCH PASS)
+
+# Show that it fails when bit 29 of the first integrator register of cavity 0's unit is held at zero.
+# I and Q take turns in that register, so both lose the sign bit of every negative value, and no other cavity fails.
+define STUCK_INTEGRATOR_AWK
+!holding && /^[ \t]*sky130_fd_sc_hd__[a-z0-9_]+[ \t]+\\u_loop\.pi_lane\[0\]\.u_unit\.integrator\[29\]\$$/ { holding = 1; held = "" }
+holding { held = held (held == "" ? "" : "\n") $$0; if ($$0 !~ /\);[ \t]*$$/) next;
+  holding = 0; if (sub(/\.D\([^)]*\)/, ".D(1'b0)", held)) changed++; print held; next }
+{ print }
+END { exit changed != 1 }
+endef
+export STUCK_INTEGRATOR_AWK
+
+check_pi_clamp_netlist_bad: $(PI_CLAMP_NETLIST)
+	@mkdir -p $(PI_CLAMP_DIR)
+	@test -s $(PI_CLAMP_NETLIST) || { echo "check_pi_clamp_netlist_bad: no netlist $(PI_CLAMP_NETLIST)"; exit 1; }
+	@awk "$$STUCK_INTEGRATOR_AWK" $(PI_CLAMP_NETLIST) > $(PI_CLAMP_DIR)/stuck_integrator.v \
+	  || { echo "check_pi_clamp_netlist_bad: no single flip-flop of integrator bit 29 in $(PI_CLAMP_NETLIST)"; exit 1; }
+	@echo "pi clamp: the clamp cases on $(PI_CLAMP_NETLIST) with integrator bit 29 of cavity 0's unit held at zero"
+	@if $(call check_sim,$(CHECK_GATE_SIM),pi_clamp_tb,$(PI_CLAMP_BENCH) $(PI_CLAMP_DIR)/stuck_integrator.v,tb,$(PI_CLAMP_DIR)/stuck_integrator.log,BENCH PASS) \
+	    > /dev/null; then \
+	  echo "check_pi_clamp_netlist passed an integrator bit held at zero"; exit 1; \
+	fi
+	@grep -m 3 '^FAIL clamp_turn sample [0-9]*: drive differs from the model, cavity 0 Q' $(PI_CLAMP_DIR)/stuck_integrator.log \
+	  || { echo "check_pi_clamp_netlist_bad: the run failed, but not on cavity 0 in the clamp case"; exit 1; }
+	@! grep -E '^FAIL .*cavity [123] ' $(PI_CLAMP_DIR)/stuck_integrator.log | head -n 3 | grep . \
+	  || { echo "check_pi_clamp_netlist_bad: other cavities fail as well"; exit 1; }
+	@echo "check_pi_clamp_netlist failed on the integrator bit held at zero, as it must"
