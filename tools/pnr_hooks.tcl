@@ -16,3 +16,8 @@ proc plain_timing {} {
 proc aimed_timing {} {
   set_signoff_aim
 }
+
+# Let repair trade more area for period, for the few paths of a functional ECO
+proc favor_timing {} {
+  set_opt_config -area_per_period 20
+}

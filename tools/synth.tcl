@@ -31,11 +31,18 @@ file copy -force $env(SYNTH_SDC) $out/synth.sdc
 
 # Build
 set_thread_count $env(SYNTH_THREADS)
-synthesize -stages $out/stages
+# Build like an earlier run where SYNTH_LIKE names its choices, so that an edit keeps the
+# operators of the netlist that it is patched into
+if {[info exists env(SYNTH_LIKE)] && $env(SYNTH_LIKE) ne ""} {
+  synthesize -stages $out/stages -like $env(SYNTH_LIKE)
+} else {
+  synthesize -stages $out/stages
+}
 
 # Report and write
 report_results > $out/synth_results.txt
 report_checks -path_count 10 > $out/synth_paths.txt
 report_cell_usage > $out/synth_cells.txt
+report_choices > $out/synth_choices.txt
 write_netlist $out/synth.v
 report_results
