@@ -25,16 +25,28 @@ LAST_NETLIST = $(BUILD)/netlist/$(LAST_STAGE).v
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
+# After a functional ECO, synthesis builds its operators like the start's, so that the patch
+# shares the start's sums and keeps their logic depth
+ifeq ($(LAYOUT_FROM),eco)
+SYNTH_LIKE_FILE = $(ECO_START_DIR)/synth_choices.txt
+endif
+
+$(SYNTH_NETLIST): $(RTL) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk $(if $(SYNTH_LIKE_FILE),$(ECO_START_DIR)/synth.v)
 	@echo "synth: $(words $(RTL)) RTL files"
 	@mkdir -p $(BUILD)
-	$(SYNTHESIS) > $(BUILD)/synth.log 2>&1 || { tail -n 30 $(BUILD)/synth.log; exit 1; }
+	env SYNTH_LIKE=$(SYNTH_LIKE_FILE) $(SYNTHESIS) > $(BUILD)/synth.log 2>&1 || { tail -n 30 $(BUILD)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack|total negative slack) " $(BUILD)/synth_results.txt
 
-# Placement, by the flow
+# Placement, by the flow, or after a functional ECO the start's, which the ECO keeps
+ifeq ($(LAYOUT_FROM),eco)
+place: eco_start
+
+$(PLACED_DEF): eco_start
+else
 place: $(PLACED_STAGE)
 
 $(PLACED_DEF): $(PLACED_STAGE)
+endif
 
 # Routing, ECO and fill, without the GDS
 routed: $(BUILD)/$(ROUTED_STAGE).odb
@@ -83,7 +95,7 @@ check-placed: $(PLACED_DEF)
 	  --out build/signoff/$(TOP).placed
 
 # Macros, supplies, routing and slack of the routed layout, by the sign-off command.
-# Only rows of signoff/pending may fail here.
+# Only rows of tb/pending may fail here.
 check-routed: $(BUILD)/$(ROUTED_STAGE).odb
 	$(SIGNOFF) run $(CONFIG) --only placement,macros,grid,routing,slack -D layout=$(ROUTED_STAGE) -j $(SIGNOFF_CORES) \
 	  --out build/signoff/$(TOP).routed
@@ -114,13 +126,13 @@ placed-slack: $(PLACED_DEF)
 	@grep "^placed setup" $(BUILD)/placed_slack.log
 	@slack=$$(awk '/^placed setup slack/ {print $$4}' $(BUILD)/placed_slack.log); \
 	if awk "BEGIN {exit !($$slack < 0)}"; then \
-	  if grep -q "^$(TOP):slack" signoff/pending; then echo "placed-slack: negative, and listed in signoff/pending"; \
-	  else echo "placed-slack: negative, and not listed in signoff/pending"; exit 1; fi; \
+	  if grep -q "^$(TOP):slack" tb/pending; then echo "placed-slack: negative, and listed in tb/pending"; \
+	  else echo "placed-slack: negative, and not listed in tb/pending"; exit 1; fi; \
 	fi
 
 # Continuous integration
 # Every step runs, so that one failure does not hide the next, and each prints its time.
-CI_STEPS = bench checks_rtl synth place early check-placed routed check-routed check-floorplan equivalence
+CI_STEPS = bench checks_rtl synth place eco_start_bad early check-placed routed check-routed check-floorplan equivalence
 
 ci:
 	@passed=0; failures=0; failed=""; \

@@ -1,6 +1,10 @@
 # Layout stages
 
 LAYOUT_DESIGN  := amakihi_cfb
+
+# The layout comes from a functional ECO on a start layout (eco), or from this flow alone (new)
+LAYOUT_FROM    ?= eco
+ECO_START_DIR  ?= build/start
 LAYOUT_DIR     ?= build/$(LAYOUT_DESIGN)
 LAYOUT_NETLIST ?= $(LAYOUT_DIR)/synth.v
 LAYOUT_SDC     ?= constraints/$(LAYOUT_DESIGN).func.sdc
@@ -9,6 +13,7 @@ LAYOUT_KEYS    := $(LAYOUT_DIR)/keys
 LAYOUT_LOGS    := $(LAYOUT_DIR)/logs
 LAYOUT_PICTURE ?= doc/images/placement.png
 LAYOUT_IMAGE   ?= doc/images/layout.png
+ECO_IMAGE      ?= doc/images/eco_cells.png
 PNR_HOOKS      ?= tools/pnr_hooks.tcl
 ECO_SPEF_DIR   ?=
 
@@ -21,6 +26,7 @@ FLOW_COMMON    := flow/settings.tcl flow/setup.tcl $(wildcard $(PNR_HOOKS)) $(SR
 LAYOUT_ENV     := BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) EXTRACTOR=$(OPENROAD) \
                   VIEWS_DIR=$(LAYOUT_VIEWS) PNR_HOOKS=$(PNR_HOOKS) ECO_SPEF_DIR=$(ECO_SPEF_DIR)
 
+.PHONY: eco_start eco_start_bad eco_patch eco_edit eco_repair eco_fill eco_frozen_save eco_picture
 .PHONY: layout floorplan pdn scan_swap global_place stitch detail_place \
         cts clock_tune cts_repair global_route detail_route clock_plan eco route final layout_picture \
         placement_picture check_floorplan check_floorplan_bad layout_clean layout_always
@@ -59,7 +65,9 @@ $(eval $(call layout_key,cts_repair,$(LAYOUT_KEYS)/clock_tune.key flow/cts_repai
 $(eval $(call layout_key,global_route,$(LAYOUT_KEYS)/cts_repair.key flow/global_route.tcl))
 $(eval $(call layout_key,detail_route,$(LAYOUT_KEYS)/global_route.key flow/detail_route.tcl))
 $(eval $(call layout_key,clock_plan,$(LAYOUT_KEYS)/detail_route.key flow/clock_plan.tcl))
+ifneq ($(LAYOUT_FROM),eco)
 $(eval $(call layout_key,eco,$(LAYOUT_KEYS)/clock_plan.key flow/eco.tcl flow/extract.tcl $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))))
+endif
 $(eval $(call layout_key,final,$(LAYOUT_KEYS)/eco.key flow/finish.tcl scripts/find_small_holes.py))
 $(eval $(call layout_key,gds,$(LAYOUT_KEYS)/final.key scripts/merge_gds.py))
 $(eval $(call layout_key,layout_picture,$(LAYOUT_KEYS)/final.key scripts/layout_picture.tcl))
@@ -97,7 +105,9 @@ $(LAYOUT_DIR)/clock_tune.def: $(LAYOUT_KEYS)/clock_tune.key | $(LAYOUT_DIR)/cts.
 	@test -s $@
 clock_tune: $(LAYOUT_DIR)/clock_tune.def
 $(eval $(call layout_stage,detail_route,flow/detail_route.tcl,$(LAYOUT_DIR)/global_route.odb))
+ifneq ($(LAYOUT_FROM),eco)
 $(eval $(call layout_stage,eco,flow/eco.tcl,$(LAYOUT_DIR)/clock_plan.txt))
+endif
 
 # Plan the routed clock tree's pads and SRAM feeds in the open timer that sign-off uses
 $(LAYOUT_DIR)/clock_plan.txt: $(LAYOUT_KEYS)/clock_plan.key | $(LAYOUT_DIR)/detail_route.odb
@@ -112,7 +122,7 @@ $(eval $(call layout_stage,final,flow/finish.tcl,$(LAYOUT_DIR)/eco.odb))
 
 # Route through detailed routing, and finish to the GDS and the picture
 route: detail_route
-final: $(LAYOUT_DIR)/final.gds $(LAYOUT_IMAGE)
+final: $(LAYOUT_DIR)/final.gds $(LAYOUT_IMAGE) $(if $(filter eco,$(LAYOUT_FROM)),$(ECO_IMAGE))
 
 # Stream the final DEF with the kit's cell and SRAM layouts
 GDS_FILES      := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(SRAM_KIT)/gds/$(SRAM_NAME).gds
@@ -145,34 +155,48 @@ $(LAYOUT_PICTURE): $(LAYOUT_KEYS)/picture.key | $(LAYOUT_DIR)/detail_place.odb
 	  > $(LAYOUT_LOGS)/picture.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/picture.log; exit 1; }
 	@test -s $@
 
+# Layouts for the floorplan check: this flow's own, or after a functional ECO the start's
+# placement, which the ECO keeps, and the ECO's routed layout
+ifeq ($(LAYOUT_FROM),eco)
+FLOORPLAN_PREREQUISITES = eco_start $(LAYOUT_DIR)/final.odb
+FLOORPLAN_PLACED_DEF    = $(ECO_START_DIR)/detail_place.def
+FLOORPLAN_ROUTED_DEF    = $(LAYOUT_DIR)/final.def
+FLOORPLAN_CHAINS        = $(ECO_START_DIR)/scan_chains.txt
+else
+FLOORPLAN_PREREQUISITES = $(LAYOUT_DIR)/detail_place.odb $(LAYOUT_DIR)/detail_route.odb
+FLOORPLAN_PLACED_DEF    = $(LAYOUT_DIR)/detail_place.def
+FLOORPLAN_ROUTED_DEF    = $(LAYOUT_DIR)/detail_route.def
+FLOORPLAN_CHAINS        = $(LAYOUT_DIR)/scan_chains.txt
+endif
+
 # Hold the placed and routed design and the settings to the floorplan, scan and routing targets
-check_floorplan: $(LAYOUT_DIR)/detail_place.odb $(LAYOUT_DIR)/detail_route.odb
-	env $(LAYOUT_ENV) LAYOUT_DEF=$(LAYOUT_DIR)/detail_place.def ROUTED_DEF=$(LAYOUT_DIR)/detail_route.def \
+check_floorplan: $(FLOORPLAN_PREREQUISITES)
+	env $(LAYOUT_ENV) LAYOUT_DEF=$(FLOORPLAN_PLACED_DEF) ROUTED_DEF=$(FLOORPLAN_ROUTED_DEF) \
 	  $(OPENROAD) -exit scripts/check_floorplan.tcl
 
 # Show that the check fails on a DEF with one SRAM turned over (R180), on a routed
 # DEF with one signal wire lifted to met5, and on chains 0 and 16 crossed over
-check_floorplan_bad: $(LAYOUT_DIR)/detail_place.odb $(LAYOUT_DIR)/detail_route.odb
+check_floorplan_bad: $(FLOORPLAN_PREREQUISITES)
 	@mkdir -p $(LAYOUT_DIR)/bad
 	awk 'done == 0 && /$(SRAM_NAME)/ && / \) (N|FS) / { sub(/ \) (N|FS) /, " ) S "); done = 1 } { print }' \
-	  $(LAYOUT_DIR)/detail_place.def > $(LAYOUT_DIR)/bad/rotated_sram.def
-	@if env $(LAYOUT_ENV) LAYOUT_DEF=$(LAYOUT_DIR)/bad/rotated_sram.def ROUTED_DEF=$(LAYOUT_DIR)/detail_route.def \
+	  $(FLOORPLAN_PLACED_DEF) > $(LAYOUT_DIR)/bad/rotated_sram.def
+	@if env $(LAYOUT_ENV) LAYOUT_DEF=$(LAYOUT_DIR)/bad/rotated_sram.def ROUTED_DEF=$(FLOORPLAN_ROUTED_DEF) \
 	    $(OPENROAD) -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/bad/check.log 2>&1; then \
 	  echo "check_floorplan passed a rotated SRAM"; exit 1; \
 	fi
 	@grep 'FAIL orientation' $(LAYOUT_DIR)/bad/check.log
 	@echo "check_floorplan failed on the rotated SRAM, as it must"
 	awk '/^NETS / { nets = 1 } /^END NETS/ { nets = 0 } nets && done == 0 && / NEW met4 \( [^)]* \) \( / { sub(/ NEW met4 /, " NEW met5 "); done = 1 } { print }' \
-	  $(LAYOUT_DIR)/detail_route.def > $(LAYOUT_DIR)/bad/met5_signal.def
-	@if env $(LAYOUT_ENV) LAYOUT_DEF=$(LAYOUT_DIR)/detail_place.def ROUTED_DEF=$(LAYOUT_DIR)/bad/met5_signal.def \
+	  $(FLOORPLAN_ROUTED_DEF) > $(LAYOUT_DIR)/bad/met5_signal.def
+	@if env $(LAYOUT_ENV) LAYOUT_DEF=$(FLOORPLAN_PLACED_DEF) ROUTED_DEF=$(LAYOUT_DIR)/bad/met5_signal.def \
 	    $(OPENROAD) -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/bad/check_routed.log 2>&1; then \
 	  echo "check_floorplan passed a signal wire on met5"; exit 1; \
 	fi
 	@grep 'FAIL routing_layers' $(LAYOUT_DIR)/bad/check_routed.log
 	@echo "check_floorplan failed on the met5 signal wire, as it must"
-	python3 scripts/swap_scan_inputs.py --def $(LAYOUT_DIR)/detail_place.def --chains $(LAYOUT_DIR)/scan_chains.txt \
+	python3 scripts/swap_scan_inputs.py --def $(FLOORPLAN_PLACED_DEF) --chains $(FLOORPLAN_CHAINS) \
 	  --first 0 --second 16 --out $(LAYOUT_DIR)/bad/mixed_chain.def
-	@if env $(LAYOUT_ENV) LAYOUT_DEF=$(LAYOUT_DIR)/bad/mixed_chain.def ROUTED_DEF=$(LAYOUT_DIR)/detail_route.def \
+	@if env $(LAYOUT_ENV) LAYOUT_DEF=$(LAYOUT_DIR)/bad/mixed_chain.def ROUTED_DEF=$(FLOORPLAN_ROUTED_DEF) \
 	    $(OPENROAD) -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/bad/check_chain.log 2>&1; then \
 	  echo "check_floorplan passed a chain that mixes clocks"; exit 1; \
 	fi
@@ -186,3 +210,99 @@ layout_clean:
 	  $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/*.spef $(LAYOUT_DIR)/clock_plan.txt
 
 layout_always:
+
+# Functional ECO on the release 1.2 layout
+#
+# The start is release 1.2's layout, built by this flow from rtl/ with release 1.2's PI unit
+# in place of the new one. It must equal the recorded rebuild of release 1.2 from its commit,
+# so a flow change that would alter the start stops the ECO here.
+ECO_START_UNIT    := eco/cfb_loop_pi_unit_release_1_2.sv
+ECO_START_RTL      = $(patsubst rtl/cfb_loop_pi_unit.sv,$(ECO_START_UNIT),$(sort $(wildcard rtl/*.sv)))
+ECO_DIGESTS       := eco/release_1_2.sha256
+ECO_DIR           := $(LAYOUT_DIR)/eco
+ECO_INSERTED_PORTS = 'scan_out.*'
+
+$(ECO_START_DIR)/synth.v: $(ECO_START_RTL) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
+	@mkdir -p $(@D)
+	@echo "eco: synthesizing the start with $(ECO_START_UNIT)"
+	env SYNTH_OUT=$(ECO_START_DIR) SYNTH_RTL="$(ECO_START_RTL)" $(SYNTHESIS) > $(ECO_START_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(ECO_START_DIR)/synth.log; exit 1; }
+
+# Build the start, compare it with the record, and take it over when its content changed
+eco_start: $(ECO_START_DIR)/synth.v
+	$(MAKE) --no-print-directory LAYOUT_FROM=new LAYOUT_DIR=$(ECO_START_DIR) LAYOUT_NETLIST=$(ECO_START_DIR)/synth.v \
+	  $(ECO_START_DIR)/final.odb
+	@cd $(ECO_START_DIR) && grep -v '^#' $(CURDIR)/$(ECO_DIGESTS) | sha256sum --strict -c - \
+	  || { echo "eco: the start differs from release 1.2 rebuilt from its commit; the ECO stops"; exit 1; }
+	@mkdir -p $(LAYOUT_DIR)
+	@cmp -s $(ECO_START_DIR)/final.odb $(LAYOUT_DIR)/eco_start.odb || cp $(ECO_START_DIR)/final.odb $(LAYOUT_DIR)/eco_start.odb
+	@cmp -s $(ECO_START_DIR)/final.v $(LAYOUT_DIR)/eco_start.v || cp $(ECO_START_DIR)/final.v $(LAYOUT_DIR)/eco_start.v
+	@for file in detail_place.def scan_chains.txt; do \
+	  cmp -s $(ECO_START_DIR)/$$file $(LAYOUT_DIR)/$$file || cp $(ECO_START_DIR)/$$file $(LAYOUT_DIR)/$$file; \
+	done
+	@echo "eco: start matches release 1.2 (synth.v, final.def, final.v)"
+
+# Show that the comparison stops on a start with one cell moved
+eco_start_bad: eco_start
+	@rm -rf $(ECO_DIR)/bad_start && mkdir -p $(ECO_DIR)/bad_start
+	cp $(ECO_START_DIR)/synth.v $(ECO_START_DIR)/final.v $(ECO_DIR)/bad_start/
+	python3 -c 'import re,sys; text=open(sys.argv[1]).read(); text=re.sub(r"(\n    - \S+ \S+ \+ PLACED \( )(\d+)", lambda m: m.group(1)+str(int(m.group(2))+460), text, count=1); open(sys.argv[2],"w").write(text)' \
+	  $(ECO_START_DIR)/final.def $(ECO_DIR)/bad_start/final.def
+	@if cd $(ECO_DIR)/bad_start && grep -v '^#' $(CURDIR)/$(ECO_DIGESTS) | sha256sum --strict -c - > check.log 2>&1; then \
+	  echo "eco: the digest check passed a start with a moved cell"; exit 1; \
+	fi
+	@grep 'final.def: FAILED' $(ECO_DIR)/bad_start/check.log
+	@echo "eco: the digest check stopped on the changed start, as it must"
+
+$(eval $(call layout_key,eco_patch,$(LAYOUT_DIR)/eco_start.v $(LAYOUT_NETLIST) scripts/eco_patch.py $(SLOW_LIB),$(ECO_INSERTED_PORTS)))
+$(eval $(call layout_key,eco_edit,$(LAYOUT_KEYS)/eco_patch.key $(LAYOUT_DIR)/eco_start.odb $(FLOW_COMMON) flow/eco_change.tcl))
+$(eval $(call layout_key,eco_repair,$(LAYOUT_KEYS)/eco_edit.key flow/eco_change.tcl flow/extract.tcl))
+$(eval $(call layout_key,eco_fill,$(LAYOUT_KEYS)/eco_repair.key flow/eco_change.tcl))
+
+# Write the patch: cells to remove and add, and register pins to reconnect
+$(ECO_DIR)/patch.txt: $(LAYOUT_KEYS)/eco_patch.key
+	@mkdir -p $(@D)
+	@echo "layout stage eco_patch"
+	python3 scripts/eco_patch.py --start $(LAYOUT_DIR)/eco_start.v --new $(LAYOUT_NETLIST) \
+	  --lef $(CELL_LEF) --lef $(SRAM_LEF) --liberty $(SLOW_LIB) --inserted-port $(ECO_INSERTED_PORTS) \
+	  --out $@.new --summary $(ECO_DIR)/patch_summary.txt --path-cells $(ECO_DIR)/path_cells.txt > $(LAYOUT_LOGS)/eco_patch.log 2>&1 \
+	  || { tail -20 $(LAYOUT_LOGS)/eco_patch.log; exit 1; }
+	@mv $@.new $@
+	@tail -1 $(LAYOUT_LOGS)/eco_patch.log
+eco_patch: $(ECO_DIR)/patch.txt
+
+# Apply the patch, place and route the change, then repair the changed paths
+define eco_step
+$(LAYOUT_DIR)/$(2).odb: $(LAYOUT_KEYS)/$(1).key | $(3)
+	@mkdir -p $(LAYOUT_LOGS)
+	@echo "layout stage $(1)"
+	@start=$$$$(date +%s); \
+	env $(LAYOUT_ENV) ECO_STEP=$(4) $(PNR) -exit flow/eco_change.tcl > $(LAYOUT_LOGS)/$(1).log 2>&1 \
+	  || { tail -20 $(LAYOUT_LOGS)/$(1).log; exit 1; }; \
+	echo "layout stage $(1) done in $$$$(( $$$$(date +%s) - start )) s"
+	@test -s $$@
+$(1): $(LAYOUT_DIR)/$(2).odb
+endef
+
+ifeq ($(LAYOUT_FROM),eco)
+$(eval $(call eco_step,eco_edit,eco_route,$(ECO_DIR)/patch.txt,edit))
+$(eval $(call eco_step,eco_repair,eco_repair,$(LAYOUT_DIR)/eco_route.odb,repair))
+$(eval $(call eco_step,eco_fill,eco,$(LAYOUT_DIR)/eco_repair.odb,fill))
+$(eval $(call layout_key,eco,$(LAYOUT_KEYS)/eco_fill.key))
+$(LAYOUT_DIR)/eco_start.odb $(LAYOUT_DIR)/eco_start.v: eco_start
+endif
+
+# Copy the frozen table that the ECO wrote into the sign-off configuration
+eco_frozen_save: $(LAYOUT_DIR)/eco.odb
+	cp $(ECO_DIR)/frozen.toml signoff/$(LAYOUT_DESIGN).frozen.toml
+	@echo "eco: signoff/$(LAYOUT_DESIGN).frozen.toml written from $(ECO_DIR)/frozen.toml"
+
+# Draw the routed design with the ECO's new cells marked
+$(eval $(call layout_key,eco_picture,$(LAYOUT_KEYS)/final.key scripts/layout_picture.tcl))
+$(ECO_IMAGE): $(LAYOUT_KEYS)/eco_picture.key | $(LAYOUT_DIR)/final.odb
+	@mkdir -p $(@D)
+	env $(LAYOUT_ENV) LAYOUT_DEF=$(LAYOUT_DIR)/final.def LAYOUT_IMAGE=$@ PICTURE_KIND=eco ECO_CELLS=$(ECO_DIR)/cells_added.txt \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_settings scripts/layout_picture.tcl \
+	  > $(LAYOUT_LOGS)/eco_picture.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/eco_picture.log; exit 1; }
+	@test -s $@
+eco_picture: $(ECO_IMAGE)

@@ -44,9 +44,40 @@ proc draw_routing {image} {
   save_image -width 600 $image
 }
 
+# Show the macros and mark the cells that a functional ECO added, over a faint placement density
+proc draw_eco {image} {
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Blockages/*" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
+  set stream [open [setting ECO_CELLS ""]]
+  set count 0
+  foreach line [split [read $stream] "\n"] {
+    if {$line eq "" || [string match "#*" $line]} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst $line]
+    if {$inst eq "NULL"} {
+      error "picture: no ECO cell $line"
+    }
+    gui::highlight_inst $line 0
+    incr count
+  }
+  close $stream
+  puts "picture: $count ECO cells marked"
+  gui::fit
+  save_image -width 600 $image
+}
+
 # Draw in the offscreen window
 if {[setting PICTURE_KIND placed] eq "routed"} {
   gui::show "draw_routing $image" false
+} elseif {[setting PICTURE_KIND placed] eq "eco"} {
+  gui::show "draw_eco $image" false
 } else {
   gui::show "draw_placement $image" false
 }

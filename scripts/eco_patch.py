@@ -1,0 +1,530 @@
+#!/usr/bin/env python3
+"""Functional ECO patch
+
+Compares the start layout's netlist with a new synthesized netlist by
+structure and writes the cells to remove, the cells to add and the register,
+macro and port pins to reconnect. Generated patches carry a header that names
+this script.
+"""
+
+import argparse
+import collections
+import hashlib
+import random
+import re
+import sys
+
+CELL_PREFIX = "sky130_fd_sc_hd__"
+
+# Pins of the clock network, which the ECO never touches
+CLOCK_PINS = {"CLK", "GATE_N", "clk0", "clk1"}
+
+TRANSPARENT = re.compile(r"^(buf|clkbuf|dlygate4sd\d|clkdlybuf4s\d+|dlymetal6s\ds|bufbuf)$")
+
+
+def log(text):
+    print(f"eco_patch: {text}", flush=True)
+
+
+# Read pin directions
+def read_lef_pins(paths):
+    pins = collections.defaultdict(dict)
+    for path in paths:
+        macro = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro and pin:
+                    pins[macro][pin] = words[1]
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return pins
+
+
+def clean_name(text):
+    text = text.strip()
+    if text.startswith("\\"):
+        return text[1:].strip()
+    return text.replace(" ", "")
+
+
+# Read a flat gate-level netlist
+def read_netlist(path):
+    with open(path) as handle:
+        text = handle.read()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    body = text[text.index("module"):]
+    ports = {}
+    cells = {}
+    statements = split_statements(body)
+    for statement in statements:
+        statement = statement.strip()
+        if not statement or statement.startswith("module") or statement.startswith("endmodule"):
+            continue
+        head = statement.split(None, 1)[0]
+        if head in ("input", "output", "inout"):
+            match = re.match(r"(input|output|inout)\s*(?:wire\s*)?(\[(\d+):(\d+)\])?\s*(.*)", statement, re.S)
+            for name in match.group(5).split(","):
+                name = clean_name(name)
+                if match.group(2):
+                    high, low = int(match.group(3)), int(match.group(4))
+                    for bit in range(min(high, low), max(high, low) + 1):
+                        ports[f"{name}[{bit}]"] = match.group(1)
+                else:
+                    ports[name] = match.group(1)
+            continue
+        if head in ("wire", "assign", "supply0", "supply1", "reg"):
+            if head == "assign":
+                raise SystemExit(f"eco_patch: assign statements are not handled: {statement[:80]}")
+            continue
+        match = re.match(r"(\S+)\s+(\\\S+\s|[^\s(]+)\s*\((.*)\)\s*$", statement, re.S)
+        if not match:
+            raise SystemExit(f"eco_patch: unparsed statement in {path}: {statement[:120]}")
+        master = match.group(1)
+        name = clean_name(match.group(2))
+        connections = {}
+        for pin, value in read_connections(match.group(3)):
+            nets = [clean_name(part) for part in split_concatenation(value)]
+            if len(nets) == 1 and not value.strip().startswith("{"):
+                if nets[0]:
+                    connections[pin] = nets[0]
+                continue
+            for bit, net in enumerate(reversed(nets)):
+                if net:
+                    connections[f"{pin}[{bit}]"] = net
+        cells[name] = (master, connections)
+    return ports, cells
+
+
+# Split ".PIN(value)" lists, where escaped names end at white space
+def read_connections(text):
+    index = 0
+    length = len(text)
+    while True:
+        index = text.find(".", index)
+        if index < 0:
+            return
+        match = re.match(r"\.(\w+)\s*\(", text[index:])
+        if not match:
+            raise SystemExit(f"eco_patch: unparsed connection: {text[index:index + 80]}")
+        pin = match.group(1)
+        index += match.end()
+        start = index
+        depth = 1
+        while depth:
+            char = text[index]
+            if char == "\\":
+                while not text[index].isspace():
+                    index += 1
+                continue
+            if char == "(":
+                depth += 1
+            elif char == ")":
+                depth -= 1
+            index += 1
+        yield pin, text[start:index - 1]
+
+
+def split_concatenation(value):
+    value = value.strip()
+    if value.startswith("{"):
+        value = value[1:value.rindex("}")]
+    parts = []
+    current = ""
+    index = 0
+    while index < len(value):
+        char = value[index]
+        if char == "\\":
+            end = index
+            while end < len(value) and not value[end].isspace():
+                end += 1
+            current += value[index:end] + " "
+            index = end
+            continue
+        if char == ",":
+            parts.append(current)
+            current = ""
+        else:
+            current += char
+        index += 1
+    parts.append(current)
+    for part in parts:
+        if re.match(r"^\s*\d+'[bh]", part):
+            raise SystemExit(f"eco_patch: constant connections are not handled: {part}")
+    return parts
+
+
+def split_statements(text):
+    statements = []
+    current = []
+    index = 0
+    length = len(text)
+    start = 0
+    while index < length:
+        char = text[index]
+        if char == "\\":
+            while index < length and not text[index].isspace():
+                index += 1
+            continue
+        if char == ";":
+            statements.append(text[start:index])
+            start = index + 1
+        index += 1
+    statements.append(text[start:])
+    return statements
+
+
+def base_of(master):
+    if master.startswith(CELL_PREFIX):
+        return re.sub(r"_\d+$", "", master[len(CELL_PREFIX):])
+    return master
+
+
+# Read the combinational functions of the cells
+def read_liberty_functions(path):
+    functions = collections.defaultdict(dict)
+    cell = pin = None
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r'\s*cell\s*\(\s*"?([\w]+)"?\s*\)', line)
+            if found:
+                cell, pin = found.group(1), None
+                continue
+            found = re.match(r'\s*pin\s*\(\s*"?([\w\[\]]+)"?\s*\)', line)
+            if found:
+                pin = found.group(1)
+                continue
+            found = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+            if found and cell and pin:
+                functions[cell][pin] = found.group(1)
+    compiled = {}
+    for cell, pins in functions.items():
+        compiled[cell] = {}
+        for pin, text in pins.items():
+            if re.search(r"IQ|[^\w\s!&|^()]", text):
+                continue
+            expression = text.replace("!", "~")
+            compiled[cell][pin] = (compile(expression, f"{cell}/{pin}", "eval"),
+                                   sorted(set(re.findall(r"[A-Za-z_]\w*", text))))
+    return compiled
+
+
+class Design:
+    def __init__(self, label, ports, cells, lef_pins, functions):
+        self.label = label
+        self.ports = ports
+        self.cells = cells
+        self.driver = {}
+        self.kind = {}
+        for name, (master, connections) in cells.items():
+            if master not in lef_pins:
+                raise SystemExit(f"eco_patch: no LEF view of {master} ({label} cell {name})")
+            directions = lef_pins[master]
+            base = base_of(master)
+            outputs = [pin for pin in connections if directions.get(pin) == "OUTPUT"]
+            if not outputs:
+                self.kind[name] = "physical"
+            elif base == "conb":
+                self.kind[name] = "tie"
+            elif not master.startswith(CELL_PREFIX) or any(pin not in functions.get(master, {}) for pin in outputs):
+                self.kind[name] = "anchor"
+            elif TRANSPARENT.match(base):
+                self.kind[name] = "buffer"
+            else:
+                self.kind[name] = "logic"
+            for pin, net in connections.items():
+                direction = directions.get(pin)
+                if direction is None:
+                    raise SystemExit(f"eco_patch: {master} has no pin {pin}")
+                if direction == "OUTPUT":
+                    if net in self.driver:
+                        raise SystemExit(f"eco_patch: net {net} has two drivers in {label}")
+                    self.driver[net] = (name, pin)
+
+    def is_output(self, name, pin, net):
+        return self.driver.get(net) == (name, pin)
+
+
+class Simulation:
+    """Random words on ports, registers and macros, shared by both netlists"""
+
+    def __init__(self, functions, width):
+        self.functions = functions
+        self.width = width
+        self.mask = (1 << width) - 1
+
+    def random_word(self, label):
+        seed = hashlib.sha256(label.encode()).digest()
+        return random.Random(seed).getrandbits(self.width)
+
+    def run(self, design):
+        value = {}
+        depth = {}
+        for net in list(design.driver) + [p for p, d in design.ports.items() if d == "input"]:
+            if net in value:
+                continue
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in value:
+                    stack.pop()
+                    continue
+                source = design.driver.get(current)
+                if source is None:
+                    if design.ports.get(current) != "input":
+                        raise SystemExit(f"eco_patch: net {current} of {design.label} has no driver")
+                    value[current] = self.random_word("port " + current)
+                    stack.pop()
+                    continue
+                name, pin = source
+                kind = design.kind[name]
+                master, connections = design.cells[name]
+                if kind == "anchor":
+                    value[current] = self.random_word(f"anchor {name}/{pin}")
+                    stack.pop()
+                    continue
+                if kind == "tie":
+                    value[current] = self.mask if pin == "HI" else 0
+                    stack.pop()
+                    continue
+                code, names = self.functions[master][pin]
+                waiting = [connections[n] for n in names if connections.get(n) not in value]
+                if waiting:
+                    if any(n not in connections for n in names):
+                        raise SystemExit(f"eco_patch: {name} leaves an input of {pin} open")
+                    stack.extend(waiting)
+                    if len(stack) > 1_000_000:
+                        raise SystemExit("eco_patch: combinational loop")
+                    continue
+                stack.pop()
+                inputs = {n: value[connections[n]] for n in names}
+                value[current] = eval(code, {}, inputs) & self.mask
+                step = 0 if kind == "buffer" else 1
+                depth[current] = step + max((depth.get(connections[n], 0) for n in names), default=0)
+        return value, depth
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write a functional ECO patch")
+    parser.add_argument("--start", required=True, help="netlist of the start layout")
+    parser.add_argument("--new", required=True, help="synthesized netlist of the new RTL")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--width", type=int, default=4096, help="random patterns per net")
+    parser.add_argument("--least-ones", type=int, default=64,
+                        help="fewest ones, and zeros, in a net's words for it to be shared")
+    parser.add_argument("--extra-levels", type=int, default=0,
+                        help="logic levels that a shared start net may lie deeper than the new one")
+    parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--inserted-port", action="append", default=[],
+                        help="output ports that the layout drives and synthesis ties, as a regular expression")
+    parser.add_argument("--show", type=int, default=0, help="print so many changed sinks")
+    parser.add_argument("--out", required=True, help="patch as Tcl lists, a line an edit")
+    parser.add_argument("--summary", required=True, help="patch in text")
+    parser.add_argument("--path-cells", help="start cells on the changed paths, a line each")
+    options = parser.parse_args()
+
+    lef_pins = read_lef_pins(options.lef)
+    functions = read_liberty_functions(options.liberty)
+    log(f"reading {options.start}")
+    start = Design("start", *read_netlist(options.start), lef_pins, functions)
+    log(f"reading {options.new}")
+    new = Design("new", *read_netlist(options.new), lef_pins, functions)
+    log(f"{len(start.cells)} start cells, {len(new.cells)} new cells")
+
+    # Simulate both netlists from the same random words
+    simulation = Simulation(functions, options.width)
+    start_value, start_depth = simulation.run(start)
+    new_value, new_depth = simulation.run(new)
+    log(f"simulated {len(start_value)} start nets and {len(new_value)} new nets, {options.width} patterns each")
+
+    # Index the start nets by value, nearest the driving logic first
+    # Nets that are nearly constant under the random words are never shared, since equal words
+    # prove little there and a far-off tie or gate would be picked
+    by_value = {}
+    def rank(net):
+        source = start.driver.get(net)
+        buffered = source is not None and start.kind[source[0]] == "buffer"
+        return (buffered, net)
+    def shareable(value):
+        ones = bin(value).count("1")
+        return options.least_ones <= ones <= options.width - options.least_ones
+    for net in sorted(start_value, key=lambda net: (start_depth.get(net, 0), rank(net))):
+        if shareable(start_value[net]):
+            by_value.setdefault(start_value[net], net)
+
+    # Share a start net only where it comes no more logic levels after the registers than the
+    # new netlist's own net, so that the new cells behind it keep the depth that synthesis planned
+    def partner(net):
+        match = by_value.get(new_value[net])
+        if match is None or start_depth.get(match, 0) > new_depth.get(net, 0) + options.extra_levels:
+            return None
+        return match
+
+    # Compare the sinks: data pins of anchors, and output ports
+    changed = []
+    for name, (master, connections) in sorted(new.cells.items()):
+        if new.kind[name] != "anchor":
+            continue
+        for pin, net in sorted(connections.items()):
+            if pin in CLOCK_PINS or new.is_output(name, pin, net):
+                continue
+            if name not in start.cells or pin not in start.cells[name][1]:
+                raise SystemExit(f"eco_patch: sink {name}/{pin} is missing from the start")
+            if new_value[net] != start_value[start.cells[name][1][pin]]:
+                changed.append((name, pin, net))
+    for port, direction in sorted(new.ports.items()):
+        if direction != "output" or any(re.fullmatch(p, port) for p in options.inserted_port):
+            continue
+        if new_value[port] != start_value.get(port):
+            raise SystemExit(f"eco_patch: output port {port} changes, which this stage does not handle")
+    log(f"{len(changed)} sink pins compute something new")
+    for name, pin, net in changed[:options.show]:
+        log(f"changed sink {name}/{pin} <- {net}")
+
+    # Collect the new cells behind the changed sinks, reusing equal start nets
+    added = []
+    added_names = set()
+    seen = set()
+    stack = [net for _, _, net in changed]
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if partner(net) is not None:
+            continue
+        source = new.driver.get(net)
+        if source is None or new.kind[source[0]] == "anchor":
+            raise SystemExit(f"eco_patch: new net {net} has no partner in the start")
+        name = source[0]
+        if name in added_names:
+            continue
+        added_names.add(name)
+        added.append(name)
+        master, connections = new.cells[name]
+        for pin, other in connections.items():
+            if not new.is_output(name, pin, other):
+                stack.append(other)
+
+    # Name the patch's cells and nets
+    def digest(text):
+        return hashlib.sha256(text.encode()).hexdigest()[:10]
+
+    def patched_net(net):
+        match = partner(net)
+        return match if match is not None else f"{options.prefix}net_{digest(net)}"
+
+    additions = []
+    for name in sorted(added):
+        master, connections = new.cells[name]
+        additions.append({
+            "name": f"{options.prefix}cell_{digest(name)}",
+            "from": name,
+            "master": master,
+            "pins": {pin: patched_net(net) for pin, net in sorted(connections.items())},
+        })
+    reconnections = [{"instance": name, "pin": pin, "net": patched_net(net)} for name, pin, net in changed]
+
+    # Remove the start cells that only the changed sinks read
+    cut = {(name, pin) for name, pin, _ in changed}
+    before = live_cells(start, set())
+    after = live_cells(start, cut)
+    kept_inputs = [net for entry in additions for net in entry["pins"].values()
+                   if not net.startswith(options.prefix + "net_")]
+    after |= live_cells_from(start, kept_inputs)
+    removed = sorted(before - after)
+
+    # List the start cells on the changed paths: the fan-in of every start net that a new cell reads
+    path_cells = sorted(live_cells_from(start, kept_inputs) - set(removed))
+    if options.path_cells:
+        with open(options.path_cells, "w") as handle:
+            handle.write("# generated by scripts/eco_patch.py: start cells behind the new cells\n")
+            for name in path_cells:
+                handle.write("{" + name + "}\n")
+
+    counts_removed = collections.Counter(base_of(start.cells[n][0]) for n in removed)
+    counts_added = collections.Counter(base_of(entry["master"]) for entry in additions)
+    patch = {
+        "generated_by": "scripts/eco_patch.py",
+        "start": options.start,
+        "new": options.new,
+        "remove": [{"name": n, "master": start.cells[n][0]} for n in removed],
+        "add": additions,
+        "reconnect": reconnections,
+    }
+    def braced(word):
+        if re.search(r"[{}\s]", word):
+            raise SystemExit(f"eco_patch: name {word} cannot be braced")
+        return "{" + word + "}"
+
+    with open(options.out, "w") as handle:
+        handle.write("# generated by scripts/eco_patch.py\n")
+        for entry in patch["remove"]:
+            handle.write(f"remove {braced(entry['name'])} {entry['master']}\n")
+        for entry in additions:
+            pins = " ".join(f"{pin} {braced(net)}" for pin, net in entry["pins"].items())
+            handle.write(f"add {entry['name']} {entry['master']} {pins}\n")
+        for entry in reconnections:
+            handle.write(f"reconnect {braced(entry['instance'])} {entry['pin']} {braced(entry['net'])}\n")
+    with open(options.summary, "w") as handle:
+        handle.write("# generated by scripts/eco_patch.py\n")
+        handle.write(f"start {options.start}\nnew {options.new}\n")
+        handle.write(f"cells removed {len(removed)}\ncells added {len(additions)}\npins reconnected {len(reconnections)}\n")
+        handle.write("removed by kind: " + " ".join(f"{k}={v}" for k, v in sorted(counts_removed.items())) + "\n")
+        handle.write("added by kind: " + " ".join(f"{k}={v}" for k, v in sorted(counts_added.items())) + "\n")
+        for entry in reconnections:
+            handle.write(f"reconnect {entry['instance']}/{entry['pin']} -> {entry['net']}\n")
+        for name in removed:
+            handle.write(f"remove {name} {start.cells[name][0]}\n")
+        for entry in additions:
+            handle.write(f"add {entry['name']} {entry['master']} from {entry['from']}\n")
+    shared = {net for entry in additions for net in entry["pins"].values() if not net.startswith(options.prefix + "net_")}
+    log(f"cells removed {len(removed)}, cells added {len(additions)}, pins reconnected {len(reconnections)}, "
+        f"start nets shared {len(shared)}, start cells on the changed paths {len(path_cells)}")
+
+
+def live_cells(design, cut):
+    roots = []
+    for name, (master, connections) in design.cells.items():
+        if design.kind[name] == "anchor":
+            for pin, net in connections.items():
+                if not design.is_output(name, pin, net) and (name, pin) not in cut:
+                    roots.append(net)
+    roots.extend(port for port, direction in design.ports.items() if direction == "output")
+    return live_cells_from(design, roots)
+
+
+def live_cells_from(design, nets):
+    alive = set()
+    stack = list(nets)
+    visited = set()
+    while stack:
+        net = stack.pop()
+        if net in visited:
+            continue
+        visited.add(net)
+        source = design.driver.get(net)
+        if source is None:
+            continue
+        name = source[0]
+        if design.kind[name] == "anchor" or name in alive:
+            continue
+        alive.add(name)
+        for pin, other in design.cells[name][1].items():
+            if (name, pin) != design.driver.get(other):
+                stack.append(other)
+    return alive
+
+
+if __name__ == "__main__":
+    main()
