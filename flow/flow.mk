@@ -5,6 +5,7 @@ LAYOUT_DESIGN  := amakihi_cfb
 # The layout comes from a functional ECO on a start layout (eco), or from this flow alone (new)
 LAYOUT_FROM    ?= eco
 ECO_START_DIR  ?= build/start
+ECO_REPAIR_AIM ?= 0.0
 LAYOUT_DIR     ?= build/$(LAYOUT_DESIGN)
 LAYOUT_NETLIST ?= $(LAYOUT_DIR)/synth.v
 LAYOUT_SDC     ?= constraints/$(LAYOUT_DESIGN).func.sdc
@@ -23,7 +24,7 @@ SRAM_LEF       := $(LAYOUT_VIEWS)/$(SRAM_NAME).lef
 SRAM_LIB       := $(LAYOUT_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib
 
 FLOW_COMMON    := flow/settings.tcl flow/setup.tcl $(wildcard $(PNR_HOOKS)) $(SRAM_LEF) $(SRAM_LIB)
-LAYOUT_ENV     := BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) EXTRACTOR=$(OPENROAD) \
+LAYOUT_ENV     := BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) EXTRACTOR=$(OPENROAD) ECO_REPAIR_AIM=$(ECO_REPAIR_AIM) \
                   VIEWS_DIR=$(LAYOUT_VIEWS) PNR_HOOKS=$(PNR_HOOKS) ECO_SPEF_DIR=$(ECO_SPEF_DIR)
 
 .PHONY: eco_start eco_start_bad eco_patch eco_edit eco_repair eco_fill eco_frozen_save eco_picture
@@ -221,6 +222,7 @@ ECO_START_RTL      = $(patsubst rtl/cfb_loop_pi_unit.sv,$(ECO_START_UNIT),$(sort
 ECO_DIGESTS       := eco/release_1_2.sha256
 ECO_DIR           := $(LAYOUT_DIR)/eco
 ECO_INSERTED_PORTS = 'scan_out.*'
+ECO_EXTRA_LEVELS  ?= 0
 
 $(ECO_START_DIR)/synth.v: $(ECO_START_RTL) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
 	@mkdir -p $(@D)
@@ -254,17 +256,18 @@ eco_start_bad: eco_start
 	@grep 'final.def: FAILED' $(ECO_DIR)/bad_start/check.log
 	@echo "eco: the digest check stopped on the changed start, as it must"
 
-$(eval $(call layout_key,eco_patch,$(LAYOUT_DIR)/eco_start.v $(LAYOUT_NETLIST) scripts/eco_patch.py $(SLOW_LIB),$(ECO_INSERTED_PORTS)))
+$(eval $(call layout_key,eco_patch,$(LAYOUT_DIR)/eco_start.v $(LAYOUT_NETLIST) scripts/eco_patch.py $(SLOW_LIB),$(ECO_INSERTED_PORTS) $(ECO_EXTRA_LEVELS)))
 $(eval $(call layout_key,eco_edit,$(LAYOUT_KEYS)/eco_patch.key $(LAYOUT_DIR)/eco_start.odb $(FLOW_COMMON) flow/eco_change.tcl))
-$(eval $(call layout_key,eco_repair,$(LAYOUT_KEYS)/eco_edit.key flow/eco_change.tcl flow/extract.tcl))
+$(eval $(call layout_key,eco_repair,$(LAYOUT_KEYS)/eco_edit.key flow/eco_change.tcl flow/extract.tcl,$(ECO_REPAIR_AIM)))
 $(eval $(call layout_key,eco_fill,$(LAYOUT_KEYS)/eco_repair.key flow/eco_change.tcl))
 
 # Write the patch: cells to remove and add, and register pins to reconnect
 $(ECO_DIR)/patch.txt: $(LAYOUT_KEYS)/eco_patch.key
-	@mkdir -p $(@D)
+	@mkdir -p $(@D) $(LAYOUT_LOGS)
 	@echo "layout stage eco_patch"
 	python3 scripts/eco_patch.py --start $(LAYOUT_DIR)/eco_start.v --new $(LAYOUT_NETLIST) \
 	  --lef $(CELL_LEF) --lef $(SRAM_LEF) --liberty $(SLOW_LIB) --inserted-port $(ECO_INSERTED_PORTS) \
+	  --extra-levels $(ECO_EXTRA_LEVELS) \
 	  --out $@.new --summary $(ECO_DIR)/patch_summary.txt --path-cells $(ECO_DIR)/path_cells.txt > $(LAYOUT_LOGS)/eco_patch.log 2>&1 \
 	  || { tail -20 $(LAYOUT_LOGS)/eco_patch.log; exit 1; }
 	@mv $@.new $@

@@ -366,7 +366,9 @@ def main():
     # new netlist's own net, so that the new cells behind it keep the depth that synthesis planned
     def partner(net):
         match = by_value.get(new_value[net])
-        if match is None or start_depth.get(match, 0) > new_depth.get(net, 0) + options.extra_levels:
+        if match is None:
+            return None
+        if new_depth.get(net, 0) > 0 and start_depth.get(match, 0) > new_depth.get(net, 0) + options.extra_levels:
             return None
         return match
 
