@@ -426,6 +426,11 @@ def main():
         match = partner(net)
         return match if match is not None else f"{options.prefix}net_{digest(net)}"
 
+    # An output of a new cell always drives a net of its own. Where a start net already
+    # carries the same word (the second output of a full adder, say), that output is left unread.
+    def own_net(net):
+        return f"{options.prefix}net_{digest(net)}"
+
     additions = []
     for name in sorted(added):
         master, connections = new.cells[name]
@@ -433,7 +438,8 @@ def main():
             "name": f"{options.prefix}cell_{digest(name)}",
             "from": name,
             "master": master,
-            "pins": {pin: patched_net(net) for pin, net in sorted(connections.items())},
+            "pins": {pin: own_net(net) if new.is_output(name, pin, net) else patched_net(net)
+                     for pin, net in sorted(connections.items())},
         })
     reconnections = [{"instance": name, "pin": pin, "net": patched_net(net)} for name, pin, net in changed]
 
