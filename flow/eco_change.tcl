@@ -221,14 +221,21 @@ if {$eco_step eq "edit"} {
   }
   puts "eco: [llength $reconnections] pins reconnected"
 
-  # Drop nets left with no pins, and the wires of every touched net
+  # Drop nets that nothing reads any more, which leaves such an output open (the second output
+  # of a full adder, say), and the wires of every touched net
   set dropped 0
   foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       continue
     }
-    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    set readers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr readers
+      }
+    }
+    if {$readers == 0 && [llength [$net getBTerms]] == 0} {
       odb::dbNet_destroy $net
       dict unset touched $name
       incr dropped
@@ -481,7 +488,8 @@ if {$eco_step eq "repair"} {
     }
     set free [dict exists $rerouted [$net getName]]
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [dict exists $path_cells [[$iterm getInst] getName]]} {
+      set name [[$iterm getInst] getName]
+      if {[dict exists $path_cells $name] || [dict exists $eco_cells $name]} {
         set free 1
       }
     }
@@ -500,6 +508,7 @@ if {$eco_step eq "repair"} {
   }
   favor_timing
 
+  set stalls 0
   for {set round 0} {$round < $eco_repair_rounds} {incr round} {
     set setup_slack [sta::worst_slack -max]
     set hold_slack [sta::worst_slack -min]
@@ -518,7 +527,6 @@ if {$eco_step eq "repair"} {
     foreach net $frozen_nets {
       set_dont_touch $net
     }
-    set held [hold_start_cells [dict merge $eco_cells $path_cells]]
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_wire_length $max_wire_length
     if {$setup_slack < $eco_setup_margin} {
       repair_timing -setup -setup_margin $eco_repair_aim
@@ -558,9 +566,16 @@ if {$eco_step eq "repair"} {
         }
       }
     }
+    # Legalize what repair added, resized or moved, with every other start cell held
+    set held {}
     foreach inst [$block getInsts] {
-      if {[dict exists $eco_cells [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
+      set name [$inst getName]
+      if {[dict exists $eco_cells $name] || [dict exists $path_cells $name]} {
+        continue
+      }
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
       }
     }
     detailed_placement
@@ -576,10 +591,19 @@ if {$eco_step eq "repair"} {
       incr count
     }
     puts "eco: repair round $round, $count nets rerouted"
+
+    # A round that changes nothing aims the next 0.1 ns further; a second such round ends repair
     if {$count == 0} {
       global_route -end_incremental
-      break
+      incr stalls
+      if {$stalls > 1} {
+        break
+      }
+      set eco_repair_aim [expr {$eco_repair_aim + 0.1}]
+      puts "eco: repair aims at [format %.2f $eco_repair_aim] ns of setup slack"
+      continue
     }
+    set stalls 0
     global_route -end_incremental
     detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
       -output_drc $build_dir/reports/eco_repair_$round.drc.rpt
