@@ -324,5 +324,10 @@ from the reading of that fix, an integrator clamp that goes into release
      - The ECO stage writes the except list after placement and repair, from
        the instances actually removed, resized or taken out as fill, each
        group with its reason. A moved start cell is a fault unless the path
-       that needs it is named.
-     - The sign-off frozen check on the ECO's layout
+       that needs it is named. The frozen check turned out to count neither
+       fill nor a resize in place, and to fail on a listed name that matches
+       no change, so the table lists the removed and moved cells, and the
+       build folder and run record name the rest.
+     - The sign-off frozen check on the ECO's layout. On a trial build it
+       failed on the first form of the table, whose 3,186 names of fill and
+       resized cells matched no change, and passed on the second.

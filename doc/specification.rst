@@ -1150,16 +1150,28 @@ fallback. It would take about 600 cells a unit, about 2,500 in all
 (estimate), and would lose release 1.2's placement-based sizing on the
 integrator path (Amakihi-CFB design review, E4).
 
-With the patch written, the stage works in this order:
+With the patch written, the stage works in these steps, each of which saves
+a database (``make eco_edit``, ``eco_repair`` and ``eco_fill``):
 
-#. It removes the patch's start cells.
-#. It places the new cells in free sites, those of the removed cells first,
-   and moves no start cell. Fill is taken out only where a new cell goes.
-#. It reroutes only the nets that touch a removed or an added cell.
-#. It repairs setup and hold on the changed paths only, where repair may
-   resize a cell or add a buffer.
-#. It writes the except list of the sign-off frozen check (see below).
-#. Fill, extraction, the hand-off views and the whole sign-off follow.
+#. Edit. It takes out the fill, removes the patch's start cells, adds the new
+   cells and reconnects the register pins. Nets that nothing reads any more
+   are dropped. A new cell that drives a register pin starts where the
+   start's driver of that pin stood; the others start at the centre of the
+   pins they meet and take a removed cell's site within 40 um where one is
+   free. Legalization then places them with every start cell locked, and
+   the step stops if a start cell has moved. Only the nets that touch a
+   removed, added or reconnected pin are rerouted.
+#. Repair. Setup and hold are repaired on the paths through the new cells.
+   Repair may touch the new cells, the start cells behind them (the
+   generator lists them) and the nets that feed or leave either. Every other
+   cell and every clock net is held, and the step stops if a cell off those
+   paths has moved or changed size. Each round is rerouted and extracted
+   again, and a round that changes nothing aims 0.1 ns further before repair
+   ends.
+#. Fill. The start's fill goes back wherever it is still free, and new fill
+   takes the rest. The step writes the frozen table (see below).
+#. The flow's finish stage, the GDS, the hand-off views and the whole
+   sign-off follow.
 
 .. list-table:: What the ECO keeps and changes
    :header-rows: 1
@@ -1186,10 +1198,17 @@ Sign-off
 
 The ``[frozen]`` table of the sign-off configuration names the start and keeps
 the clock tree, the pins, the pin order, the outline and the placement. The
-ECO stage writes its ``except`` list after placement and repair, from the
-instances actually removed, resized or taken out as fill, and gives each group
-its reason (Amakihi-CFB design review, E5). A start cell that has moved is a
-fault, unless the path that needs the move is named with it.
+fill step writes it after placement and repair, from the instances actually
+removed or moved, in two groups with their reason: the cells that the patch
+removed, and the start cells on the changed paths that repair moved
+(Amakihi-CFB design review, E5). A start cell that moved off those paths
+stops the stage. The frozen check counts neither a cell resized in place nor
+fill as a change of placement, and it fails on a listed name that matches no
+change, so cells only resized and the fill taken out under new cells are
+named in the build folder (``eco/cells_resized.txt`` and
+``eco/fill_taken.txt``) and in the run record, not in the table. The table is
+committed as ``signoff/amakihi_cfb.frozen.toml`` (``make eco_frozen_save``),
+and the sign-off rebuilt check compares it with the one each build writes.
 
 The equivalence checks compare the ECO's netlist with the new RTL. The
 sign-off equiv check takes the new RTL as synthesized by the same flow, and
