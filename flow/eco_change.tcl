@@ -591,24 +591,24 @@ if {$eco_step eq "repair"} {
       incr count
     }
     puts "eco: repair round $round, $count nets rerouted"
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+      -output_drc $build_dir/reports/eco_repair_$round.drc.rpt
+    check_antennas
+    extract_corners
 
-    # A round that changes nothing aims the next 0.1 ns further; a second such round ends repair
+    # A round that adds or resizes nothing aims the next 0.1 ns further; a second such round ends repair.
+    # Its swaps of pins are routed above all the same.
     if {$count == 0} {
-      global_route -end_incremental
       incr stalls
       if {$stalls > 1} {
         break
       }
       set eco_repair_aim [expr {$eco_repair_aim + 0.1}]
       puts "eco: repair aims at [format %.2f $eco_repair_aim] ns of setup slack"
-      continue
+    } else {
+      set stalls 0
     }
-    set stalls 0
-    global_route -end_incremental
-    detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-      -output_drc $build_dir/reports/eco_repair_$round.drc.rpt
-    check_antennas
-    extract_corners
   }
   puts [format "eco: final setup slack %.3f ns, hold slack %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
   report_clock_latency

@@ -222,7 +222,7 @@ ECO_START_RTL      = $(patsubst rtl/cfb_loop_pi_unit.sv,$(ECO_START_UNIT),$(sort
 ECO_DIGESTS       := eco/release_1_2.sha256
 ECO_DIR           := $(LAYOUT_DIR)/eco
 ECO_INSERTED_PORTS = 'scan_out.*'
-ECO_EXTRA_LEVELS  ?= 0
+ECO_CHANGED_REGISTERS = 'u_loop.pi_lane*.u_unit.integrator*' 'u_loop.pi_lane*.output_lane*.value*'
 
 $(ECO_START_DIR)/synth.v: $(ECO_START_RTL) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
 	@mkdir -p $(@D)
@@ -256,7 +256,7 @@ eco_start_bad: eco_start
 	@grep 'final.def: FAILED' $(ECO_DIR)/bad_start/check.log
 	@echo "eco: the digest check stopped on the changed start, as it must"
 
-$(eval $(call layout_key,eco_patch,$(LAYOUT_DIR)/eco_start.v $(LAYOUT_NETLIST) scripts/eco_patch.py $(SLOW_LIB),$(ECO_INSERTED_PORTS) $(ECO_EXTRA_LEVELS)))
+$(eval $(call layout_key,eco_patch,$(LAYOUT_DIR)/eco_start.v $(LAYOUT_NETLIST) scripts/eco_patch.py $(SLOW_LIB),$(ECO_INSERTED_PORTS) $(ECO_CHANGED_REGISTERS)))
 $(eval $(call layout_key,eco_edit,$(LAYOUT_KEYS)/eco_patch.key $(LAYOUT_DIR)/eco_start.odb $(FLOW_COMMON) flow/eco_change.tcl))
 $(eval $(call layout_key,eco_repair,$(LAYOUT_KEYS)/eco_edit.key flow/eco_change.tcl flow/extract.tcl,$(ECO_REPAIR_AIM)))
 $(eval $(call layout_key,eco_fill,$(LAYOUT_KEYS)/eco_repair.key flow/eco_change.tcl))
@@ -267,7 +267,7 @@ $(ECO_DIR)/patch.txt: $(LAYOUT_KEYS)/eco_patch.key
 	@echo "layout stage eco_patch"
 	python3 scripts/eco_patch.py --start $(LAYOUT_DIR)/eco_start.v --new $(LAYOUT_NETLIST) \
 	  --lef $(CELL_LEF) --lef $(SRAM_LEF) --liberty $(SLOW_LIB) --inserted-port $(ECO_INSERTED_PORTS) \
-	  --extra-levels $(ECO_EXTRA_LEVELS) \
+	  $(foreach pattern,$(ECO_CHANGED_REGISTERS),--changed-register $(pattern)) \
 	  --out $@.new --summary $(ECO_DIR)/patch_summary.txt --path-cells $(ECO_DIR)/path_cells.txt > $(LAYOUT_LOGS)/eco_patch.log 2>&1 \
 	  || { tail -20 $(LAYOUT_LOGS)/eco_patch.log; exit 1; }
 	@mv $@.new $@

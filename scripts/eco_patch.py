@@ -9,6 +9,7 @@ this script.
 
 import argparse
 import collections
+import fnmatch
 import hashlib
 import random
 import re
@@ -214,7 +215,7 @@ def read_liberty_functions(path):
                 continue
             expression = text.replace("!", "~")
             compiled[cell][pin] = (compile(expression, f"{cell}/{pin}", "eval"),
-                                   sorted(set(re.findall(r"[A-Za-z_]\w*", text))))
+                                   sorted(set(re.findall(r"[A-Za-z_]\w*", text))), text)
     return compiled
 
 
@@ -296,7 +297,7 @@ class Simulation:
                     value[current] = self.mask if pin == "HI" else 0
                     stack.pop()
                     continue
-                code, names = self.functions[master][pin]
+                code, names, _ = self.functions[master][pin]
                 waiting = [connections[n] for n in names if connections.get(n) not in value]
                 if waiting:
                     if any(n not in connections for n in names):
@@ -313,6 +314,66 @@ class Simulation:
         return value, depth
 
 
+# Name each net by its structure, shared between both netlists: equal names mean equal logic
+def structure_terms(design, functions, table):
+    def intern(term):
+        key = table.get(term)
+        if key is None:
+            key = len(table) + 1
+            table[term] = key
+        return key
+
+    inverse = {}
+    terms = {}
+    for net in list(design.driver) + [p for p, d in design.ports.items() if d == "input"]:
+        if net in terms:
+            continue
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in terms:
+                stack.pop()
+                continue
+            source = design.driver.get(current)
+            if source is None:
+                terms[current] = intern(("port", current))
+                stack.pop()
+                continue
+            name, pin = source
+            kind = design.kind[name]
+            master, connections = design.cells[name]
+            if kind == "anchor":
+                terms[current] = intern(("anchor", name, pin))
+                stack.pop()
+                continue
+            if kind == "tie":
+                terms[current] = intern(("const", pin))
+                stack.pop()
+                continue
+            code, names, text = functions[master][pin]
+            waiting = [connections[n] for n in names if connections[n] not in terms]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            stack.pop()
+            if kind == "buffer":
+                terms[current] = terms[connections[names[0]]]
+                continue
+
+            inputs = tuple((n, terms[connections[n]]) for n in names)
+            if text == "(!A)" or text == "!A":
+                inner = inputs[0][1]
+                if inner in inverse:
+                    terms[current] = inverse[inner]
+                    continue
+                key = intern(("not", inner))
+                inverse[key] = inner
+                terms[current] = key
+                continue
+            terms[current] = intern(("cell", text, inputs))
+    return terms
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a functional ECO patch")
     parser.add_argument("--start", required=True, help="netlist of the start layout")
@@ -320,13 +381,11 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--width", type=int, default=4096, help="random patterns per net")
-    parser.add_argument("--least-ones", type=int, default=64,
-                        help="fewest ones, and zeros, in a net's words for it to be shared")
-    parser.add_argument("--extra-levels", type=int, default=0,
-                        help="logic levels that a shared start net may lie deeper than the new one")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--inserted-port", action="append", default=[],
                         help="output ports that the layout drives and synthesis ties, as a regular expression")
+    parser.add_argument("--changed-register", action="append", default=[],
+                        help="registers that the changed RTL loads, as a pattern with *")
     parser.add_argument("--show", type=int, default=0, help="print so many changed sinks")
     parser.add_argument("--out", required=True, help="patch as Tcl lists, a line an edit")
     parser.add_argument("--summary", required=True, help="patch in text")
@@ -347,33 +406,34 @@ def main():
     new_value, new_depth = simulation.run(new)
     log(f"simulated {len(start_value)} start nets and {len(new_value)} new nets, {options.width} patterns each")
 
-    # Index the start nets by value, nearest the driving logic first
-    # Nets that are nearly constant under the random words are never shared, since equal words
-    # prove little there and a far-off tie or gate would be picked
-    by_value = {}
+    # Share a start net only where it has the same structure as the new net, from the same
+    # registers, ports and macros through cells of the same functions, buffers aside. Equal
+    # words under simulation alone once shared a net that differs in a few values, which the
+    # clamp bench found, so the words only confirm what the structure proves.
+    table = {}
+    start_terms = structure_terms(start, functions, table)
+    new_terms = structure_terms(new, functions, table)
+    by_term = {}
     def rank(net):
         source = start.driver.get(net)
         buffered = source is not None and start.kind[source[0]] == "buffer"
         return (buffered, net)
-    def shareable(value):
-        ones = bin(value).count("1")
-        return options.least_ones <= ones <= options.width - options.least_ones
-    for net in sorted(start_value, key=lambda net: (start_depth.get(net, 0), rank(net))):
-        if shareable(start_value[net]):
-            by_value.setdefault(start_value[net], net)
+    for net in sorted(start_terms, key=rank):
+        by_term.setdefault(start_terms[net], net)
 
-    # Share a start net only where it comes no more logic levels after the registers than the
-    # new netlist's own net, so that the new cells behind it keep the depth that synthesis planned
     def partner(net):
-        match = by_value.get(new_value[net])
+        match = by_term.get(new_terms.get(net))
         if match is None:
             return None
-        if new_depth.get(net, 0) > 0 and start_depth.get(match, 0) > new_depth.get(net, 0) + options.extra_levels:
-            return None
+        if start_value[match] != new_value[net]:
+            raise SystemExit(f"eco_patch: nets {match} and {net} share a structure but not their words")
         return match
 
     # Compare the sinks: data pins of anchors, and output ports
+    # A register that the changed RTL loads is rebuilt unless its structure is the start's, since
+    # a function that differs in a few values can pass the random words
     changed = []
+    kept_named = 0
     for name, (master, connections) in sorted(new.cells.items()):
         if new.kind[name] != "anchor":
             continue
@@ -382,14 +442,19 @@ def main():
                 continue
             if name not in start.cells or pin not in start.cells[name][1]:
                 raise SystemExit(f"eco_patch: sink {name}/{pin} is missing from the start")
-            if new_value[net] != start_value[start.cells[name][1][pin]]:
+            start_net_name = start.cells[name][1][pin]
+            same = new_terms.get(net) == start_terms.get(start_net_name)
+            named = any(fnmatch.fnmatchcase(name, pattern) for pattern in options.changed_register)
+            if new_value[net] != start_value[start_net_name] or (named and not same):
                 changed.append((name, pin, net))
+            elif named:
+                kept_named += 1
     for port, direction in sorted(new.ports.items()):
         if direction != "output" or any(re.fullmatch(p, port) for p in options.inserted_port):
             continue
         if new_value[port] != start_value.get(port):
             raise SystemExit(f"eco_patch: output port {port} changes, which this stage does not handle")
-    log(f"{len(changed)} sink pins compute something new")
+    log(f"{len(changed)} sink pins compute something new, {kept_named} named ones keep their structure")
     for name, pin, net in changed[:options.show]:
         log(f"changed sink {name}/{pin} <- {net}")
 
