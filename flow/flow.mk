@@ -231,7 +231,7 @@ $(ECO_START_DIR)/synth.v: $(ECO_START_RTL) $(SYNTH_SDC) tools/synth.tcl tools/to
 	  || { tail -n 30 $(ECO_START_DIR)/synth.log; exit 1; }
 
 # Build the start, compare it with the record, and take it over when its content changed
-eco_start: $(ECO_START_DIR)/synth.v
+eco_start: $(ECO_START_DIR)/synth.v $(SRAM_LEF) $(SRAM_LIB)
 	$(MAKE) --no-print-directory LAYOUT_FROM=new LAYOUT_DIR=$(ECO_START_DIR) LAYOUT_NETLIST=$(ECO_START_DIR)/synth.v \
 	  $(ECO_START_DIR)/final.odb
 	@cd $(ECO_START_DIR) && grep -v '^#' $(CURDIR)/$(ECO_DIGESTS) | sha256sum --strict -c - \
