@@ -340,10 +340,11 @@ drive it only in the netlist.
 What is verified and what is not
 --------------------------------
 
-The block is signed off as release 1.0 (run signoff-3, SIGNOFF PASS, and the
-release run). The README's table of targets against measured results gives
-each figure with the run that made it, and signoff/pending lists every check
-that fails (none at signoff-3). Check both before you take
+Releases 1.0 and 1.2 are signed off (SIGNOFF PASS in their release runs).
+Release 1.3, the integrator clamp by ECO, misses setup of the functional mode
+at ss on the PI units' paths and is not signed off. The README's table of
+targets against measured results gives each figure with the run that made
+it, and tb/pending lists every check that fails. Check both before you take
 a view into the chip. In particular:
 
 * the SRAM read and input paths rest on a typical-only model, so their slack

@@ -30,3 +30,7 @@ route-17,c10dbea,eco,0.131,0,0.109,,0,,sign-off slack check (--only),"power 220.
 signoff-7,89701d7,final,0.131,0,0.109,0,1,986020,sign-off (whole run),"SIGNOFF FAIL on drc (one met3 hole of 0.09 um2, rule m3.7) and rebuilt; 29 passed; power 220.8 mW"
 signoff-8,ddc1841,final,0.131,0,0.109,0,0,986020,sign-off (whole run),"SIGNOFF FAIL on rebuilt alone (views of release 1.1 committed), 30 passed; own checks 10 of 10; power 220.8 mW"
 release-1.2,0be5fe3,final,0.131,0,0.109,0,0,986020,sign-off (release bars),"SIGNOFF PASS, 32 checks, rebuilt 13 of 13 and record 23 of 23; make handoff left the views unchanged"
+signoff-9,33928ef,final,-0.244,,0.109,0,,,flow timing after ECO repair,"make signoff on a clean clone; stopped at make handoff (615 unread nets without parasitics); patch shared nets by simulated words"
+signoff-10,33695a3,final,-0.234,,0.109,0,,,flow timing after ECO repair,"make signoff on a clean clone; stopped at make handoff (221 nets left unrouted by a repair round); its netlist failed the PI clamp bench in 9 samples"
+signoff-11,f8b85f4,final,-0.616,71.22,0.108,0,0,986920,sign-off (whole run),"SIGNOFF FAIL on rebuilt alone (views of release 1.2 committed), slack open (pending), 30 passed; own checks 12 of 12; power 221.5 mW; ECO 2005 cells removed, 1889 added"
+release-1.3,f2f5a56,final,-0.616,71.22,0.108,0,0,986920,sign-off (release bars),"SIGNOFF FAIL on slack alone, 32 passed, rebuilt 14 of 14 and record 23 of 23; make handoff left the views unchanged"

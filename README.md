@@ -6,11 +6,13 @@ SRAMs, and corrects the phase setpoints of four crab cavities once a turn. Besid
 decouples the I/Q of the four cavities through a complex 4x4 matrix on an array of 40 18x16 multipliers and closes a PI
 regulator per cavity. The block is one flat level, `amakihi_cfb`, in sky130 with the sky130_fd_sc_hd cells and fourteen
 sky130_sram_2kbyte_1rw1r_32x512_8 macros. It is clocked at 104 MHz (clk_core), 40.079 MHz (clk_bx) and 50.099 MHz
-(clk_cav), and has 68,766 synthesized cells in release 1.2 (68,901 in release 1.1, 72,324 in release 1.0).
+(clk_cav). Release 1.3 is release 1.2's layout (68,766 synthesized cells) with a functional ECO of 1,889 cells in
+place of 2,005 and 12 buffers of repair; the new RTL synthesizes to 69,972 cells by the sign-off size check (68,901 in release 1.1, 72,324 in
+release 1.0).
 
-<img src="doc/images/layout.png" alt="Routed layout" width="400">
+<img src="doc/images/layout.png" alt="Routed layout" width="400"> <img src="doc/images/eco_cells.png" alt="Layout with the release 1.3 ECO cells marked" width="400">
 
-The picture is the layout of run signoff-8 (commit ddc1841).
+The pictures are the layout of run signoff-11 (commit f8b85f4), the second with the ECO's cells marked.
 
 ## Releases
 
@@ -19,10 +21,13 @@ The picture is the layout of run signoff-8 (commit ddc1841).
 | 1.0 | 2becc18 (records in 09ade74; rebuild from fc9945b) | SIGNOFF PASS, 30 checks; release bars SIGNOFF PASS, 31 checks | signoff-3, release-1.0 |
 | 1.1, clock gating | 0558425 (hand-off views and records in 5ad2aa0) | SIGNOFF OPEN, 29 checks passed, the power goal open (255.9 mW against 245); release bars SIGNOFF FAIL on the power goal alone, 31 checks passed (on 5ad2aa0). Not signed off | signoff-6, release-1.1 |
 | 1.2, SRAM clock gating | ddc1841 (hand-off views and records in 0be5fe3) | SIGNOFF FAIL on rebuilt alone, 30 checks passed, until its views were committed; release bars SIGNOFF PASS, 32 checks (on 0be5fe3). Signed off | signoff-8, release-1.2 |
+| 1.3, integrator clamp by ECO | f8b85f4 (hand-off views and records in f2f5a56) | SIGNOFF FAIL on rebuilt alone with slack open (setup -0.616 ns, pending), 30 checks passed; release bars SIGNOFF FAIL on slack alone, 32 checks passed (on f2f5a56). Not signed off | signoff-11, release-1.3 |
 
 A release is named by its commit, since tags do not travel with the branch. To rebuild one, check out its commit in a
 clean clone beside the locked limits and run `make signoff SIGNOFF_CORES=8`, which builds it from the RTL to GDS and the
-hand-off views and runs the whole sign-off and the own checks. Release 1.2 rebuilds from 0be5fe3, which holds its
+hand-off views and runs the whole sign-off and the own checks. Release 1.3 rebuilds from f2f5a56: its build first
+rebuilds release 1.2's layout with release 1.2's PI unit, checks it against the digests recorded from 0be5fe3, and
+applies the ECO to it. Release 1.2 rebuilds from 0be5fe3, which holds its
 views, so that the rebuilt check compares like with like; ddc1841 builds the same layout. Release 1.1 rebuilds from
 5ad2aa0, whose release run used that build, and its figures come from 0558425 (runs/15); it has not been rebuilt beside
 release 1.2's lock, whose locked files it already holds unchanged. Release 1.0 rebuilds from fc9945b, which has 2becc18's RTL,
@@ -31,77 +36,75 @@ figures (runs/16). 2becc18 itself gives the same figures but fails today's lock 
 testbench. The locked files of the release being rebuilt must stand beside the clone; a later lock may hold tests that
 an earlier release predates.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 gates each SRAM's clock on its own select and changes nothing else (specification, SRAM gates). Each
-`cfb_sram_512x32` drives its macro's clk0 through its own `cfb_clock_gate`, whose enable is the select that drives
-csb0 and whose test enable is `scan_en`. The select registers load on every edge of the free clock, so each macro
-takes a clock edge only when it is selected: 0.109 to 0.116 of the edges in the workload (`make gate_activity`). In
-the layout a bank's two gates stand where release 1.1's SRAM leaf buffer stood, at the mouth of the pair's channel,
-fed from the tree point that gives the `sram_read` offset. The capture registers load only on the edges after a
-read, so the ports show the values that release 1.1 shows on every cycle of the testbench.
-Every figure below comes from run signoff-8, `make signoff SIGNOFF_CORES=8` on a clean clone of commit ddc1841 beside
-the locked files, and the release run from `signoff run signoff/amakihi_cfb.toml --release` on the same build at commit
-0be5fe3, which adds the hand-off views that run wrote.
+Release 1.3 clamps each PI integrator at the drive's full scale, `A_j := sat_30(A_j + KI_j * e_j)`, and changes
+nothing else (specification, Integrator). Only `cfb_loop_pi_unit` changes; the model changes in the same step. It goes
+into release 1.2's layout as a functional ECO (specification, Release 1.3 ECO): the flow rebuilds release 1.2's layout
+with release 1.2's PI unit (eco/), checks it against the digests recorded from 0be5fe3, and scripts/eco_patch.py
+writes a patch from that layout's netlist and the new synthesized one. The ECO removed 2,005 cells, added 1,889 (and
+12 slew buffers of repair), reconnected 368 register pins, resized 10 start cells and moved 2, rerouted 2,832 nets
+and took out 1,185 fill cells; the clock tree, every register, the SRAMs, pins and outline stay (sign-off frozen
+check). The new cells are marked in the second picture above, and runs/19_release_1_3_eco.rst has the record.
 
-| Target | Limit | Release 1.2 (signoff-8) | Release 1.1 (signoff-6) |
+Every figure below comes from run signoff-11, `make signoff SIGNOFF_CORES=8` on a clean clone of commit deb7197 brought
+to f8b85f4 (which adds only the frozen table and pending row that its build wrote) beside the locked files, and the
+release run from `signoff run signoff/amakihi_cfb.toml --release` on the same build at commit f2f5a56, which adds the
+hand-off views that run wrote.
+
+| Target | Limit | Release 1.3 (signoff-11) | Release 1.2 (signoff-8) |
 |---|---|---|---|
-| Whole sign-off (`signoff run signoff/amakihi_cfb.toml`) | SIGNOFF PASS | SIGNOFF FAIL on rebuilt alone (views of release 1.1 then committed), 30 passed | SIGNOFF OPEN: 29 passed; goals (power) and rebuilt open |
-| Release bars (`--release`) | SIGNOFF PASS | SIGNOFF PASS, 32 checks passed, rebuilt and record among them (release-1.2) | SIGNOFF FAIL: goals (power), 31 passed |
-| Workload power (goal since release 1.1) | at most 245 mW | 220.8 mW: clock 47.6, sequential 46.4, combinational 46.4, SRAMs 80.4 (estimate) | 255.9 mW: 46.9, 46.7, 46.2, 116.1 |
-| clk_core period, 104 MHz | 9.615 ns | setup slack +0.131 ns, hold +0.109 ns, all modes and corners | +0.146 ns, +0.114 ns |
+| Whole sign-off (`signoff run signoff/amakihi_cfb.toml`) | SIGNOFF PASS | SIGNOFF FAIL on rebuilt alone (views of release 1.2 then committed), slack open (pending), 30 passed | SIGNOFF FAIL on rebuilt alone, 30 passed |
+| Release bars (`--release`) | SIGNOFF PASS | SIGNOFF FAIL on slack alone, 32 checks passed, rebuilt and record among them (release-1.3) | SIGNOFF PASS, 32 checks passed (release-1.2) |
+| clk_core period, 104 MHz | 9.615 ns | **setup slack -0.616 ns at ss in the functional mode (196 endpoints, the PI units' drive and integrator registers), open**; hold +0.108 ns; every other mode and corner met | +0.131 ns, +0.109 ns |
+| Workload power (goal since release 1.1) | at most 245 mW | 221.5 mW: clock 47.6, sequential 46.6, combinational 47.0, SRAMs 80.4 (estimate) | 220.8 mW |
 | Clock slew at the registers, tt (sign-off clocks check) | at most 150 ps | met | met |
 | Die area (outline goal) | at most 9,371,000 um2 | 9,370,148 um2 | 9,370,148 um2 |
 | Slots dropped, slot cycles, cavity loop latency | 0, at most 2.0, at most 300 ns | 0, 2.000, 199.6 ns | 0, 2.000, 199.6 ns |
-| Cavity multiplies a sample | at most 80 | 80 | 80 |
-| IR drop, static | at most 3% | 0.41% (7.29 mV, release-1.2) | 0.39% |
-| Cells | locked limit 180,000 | 68,766 synthesized | 68,901 |
-| clk_core insertion at ss, every sink (own check) | at most 4.0 ns | 3.929 ns | 3.891 ns |
-| clk_core skew without offsets (own check) | at most 0.6 ns | 0.523 ns | 0.487 ns |
-| clk_bx / clk_cav insertion, skew (own check) | 3.5 ns, 0.5 ns | 2.172 / 1.826 ns, 0.135 / 0.160 ns | 2.313 / 1.750 ns, 0.177 / 0.159 ns |
-| `sram_read` offsets at ss, taken at the SRAM gates' outputs (own check) | 0.30 +/- 0.15 ns | 0.206 to 0.349 ns | 0.173 to 0.410 ns |
-| Capture after the gated clk0, ss and ff (own check) | at most 0.7 ns | 0.383 ns at ss, 0.150 ns at ff | 0.491 ns |
-| Hold buffers (own check) | under 2% of cell area | 1.008% | 1.110% |
-| Utilization (own check) | 55% +/- 2.5 | 53.95% placed, 54.33% routed | 53.93%, 54.39% |
+| IR drop, static | at most 3% | 0.41% (7.3 mV) | 0.41% (7.29 mV) |
+| Cells | locked limit 180,000 | 69,972 synthesized from the new RTL; the layout is release 1.2's with the ECO | 68,766 synthesized |
+| clk_core insertion at ss, every sink (own check) | at most 4.0 ns | 3.929 ns | 3.929 ns |
+| clk_core skew without offsets (own check) | at most 0.6 ns | 0.523 ns | 0.523 ns |
+| clk_bx / clk_cav insertion, skew (own check) | 3.5 ns, 0.5 ns | 2.172 / 1.827 ns, 0.135 / 0.160 ns | 2.172 / 1.826 ns, 0.135 / 0.160 ns |
+| `sram_read` offsets at ss (own check) | 0.30 +/- 0.15 ns | 0.206 to 0.349 ns | 0.206 to 0.349 ns |
+| Capture after the gated clk0, ss and ff (own check) | at most 0.7 ns | 0.383 ns at ss, 0.150 ns at ff | 0.383 ns, 0.150 ns |
+| Hold buffers (own check) | under 2% of cell area | 1.006% (one of release 1.2's lay in the removed logic) | 1.008% |
+| Utilization (own check) | 55% +/- 2.5 | 53.95% placed (the start's), 54.34% routed | 53.95%, 54.33% |
 | Coverage | 90% lines and branches | 99.8% lines, 99.8% branches | 99.8%, 99.8% |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 95% by the testbench alone, which binds at a release (release-1.2); survivors listed below | 93.3% and 95% (90% and 95% by the testbench alone) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% over all modules and 95% in control by the testbench alone; the same two survivors as release 1.2 | 90% and 95% |
 | Equivalence, routed netlist against the synthesized one (sign-off equiv check) | full proof | proved | proved |
-| Equivalence, routed netlist against the RTL (`make equivalence`) | full proof | proved: synthesized against the RTL and routed against it, 35,312 of 35,312 points, none open (CI dry run on 77e2b49) | proved in two steps |
+| Equivalence, routed netlist against the RTL (`make equivalence` steps) | full proof | proved: synthesized against the RTL, and the ECO's layout netlist (build/amakihi_cfb/final.v of signoff-11) against it, 35,312 of 35,312 points, none open | proved in two steps |
+| Frozen: clock tree, pins, pin order, outline, placement against release 1.2's DEF | unchanged but the listed changes | passed, 2,007 listed changes (2,005 removed, 2 moved by repair) | not applicable |
+| PI clamp bench (own check), on the RTL and the ECO's netlist | every drive sample equals the model | passed on both; fails on release 1.2's unit | |
 | Scan shift through all 18 chains (own check) | every chain | 18 passed, 0 failed | 18 of 18 |
-| SRAM clock check: passed clk0 edges against the accesses the traffic calls for (own check) | equal in every compared span | 12 of 12 runs | |
-| Gated stages against release 1.0 (own check) | no mismatch | 0 mismatches in the workload and apply runs | 0 |
+| SRAM clock check (own check) | equal in every compared span | 12 of 12 runs | 12 of 12 runs |
 | DRC, LVS, antennas | clean | clean (SRAMs black boxes, density unchecked) | clean |
-| Faults: capture registers on the access enable; selects behind the access gate; an SRAM gate held open | each fails its test | each fails (sign-off faults check, 3 of 3) | 1 of 1 |
+| Faults | each fails its test | 3 of 3 | 3 of 3 |
 
-Open, and not failing any check:
+The clock figures are release 1.2's to the picosecond, since the ECO holds the tree and every register.
 
-- The SRAM clock check reads each macro's clk0, which a sign-off testbench may not reach (the design check rejects a
-  `bind` or a path into the design). It therefore runs as `make check_sram_clock` over the testbench's twelve runs, in
-  CI and in `make signoff`, and again as an extra bench that the sign-off coverage and mutant checks count, but not as
-  part of the sign-off bench that binds at a release. Its two faults run through that own check. Spans of traffic that
-  a core reset cuts short are not compared, and in three runs (saturate, reset_full and part of commands) the banks
-  are compared only through their sums.
-- Mutants that survive the sign-off mutant check (the bars pass): the CORDIC gate's enable stuck at 1 and the first tilt
-  product's stage flag `product_load` never reset. Both change nothing at the ports; new RTL assertions
-  (`cordic_edges_per_turn`, `flags_set_through_reset`) fail on each in the testbench, but the mutant runs simulate the
-  RTL without assertions (reasons in signoff/amakihi_cfb.toml). The drive reader's `drained` stuck at 1 is now caught at
-  the ports by tb/drive_restart_tb.sv.
-- The directed bench (tb/amakihi_cfb_directed_tb.sv) trips no assertion any more when every register starts from a
-  random value, but 7 of 24 such runs (seeds 1 to 12 of both tests) still fail: the bench reads a response word on the
-  first clk_core edge, before reset has acted, and in cavity_gaps the drive words drift, most likely because a reset
-  that starts low gives the simulator no falling edge, so registers with an asynchronous reset keep their random value.
-  The file is locked. The sign-off runs start from a known value, where it passes.
-- The sign-off rtl check is not a full proof: some compare points in the turn filter's tap products rest on 20,000
-  random cycles. `make equivalence` proves the routed netlist against the RTL in two steps.
-- Two register values differ from release 1.0 (release 1.1's cases): the cavity FIFO entry at the write pointer's
-  clear edge, and the capture and hold registers on edges where the SRAM model drives unknown data.
+Open:
+
+- **Setup of the functional mode at ss misses by 0.616 ns** on 196 endpoints (71.2 ns in all), all in the PI units.
+  The clamp's limit test and selects come after the open sum and the updated integrator. The patch shares only start
+  logic of the same structure, so the PI units' limit and drive logic is rebuilt from the new synthesized netlist
+  without release 1.2's placement-based sizing, and repair confined to the paths through the new cells stalls. A
+  first form of the patch that shared nets by equal simulated words came within 0.17 to 0.24 ns but was functionally
+  wrong in a few values (the clamp bench caught it). The miss is the one row of tb/pending, the locked list narrowed,
+  so release 1.3 is not signed off. Closing it takes either a proof for each shared net or a new layout, which is not
+  this release's method.
+- The first synthesis of the new RTL drew the PI units 9 to 11 logic levels deeper than release 1.2's; synthesis now
+  builds its operators like the start's (tools/).
+- The SRAM clock check is not in the sign-off bench (the design check rejects a `bind`); it runs as an own check and as
+  an extra bench. Mutants that survive: the CORDIC gate's enable stuck at 1 and `product_load` never reset (reasons in
+  signoff/amakihi_cfb.toml). The directed bench still fails 7 of 24 runs from random initial values (locked file).
+- The sign-off rtl check is not a full proof (285 points rest on random cycles); the project's proof covers it.
 - The SRAM model is typical only, so SRAM paths, power and IR drop are estimates; DRC and LVS treat the SRAMs as black
-  boxes, and metal density was not checked.
-- The plan's size of about 90,000 cells is not reached.
+  boxes, and metal density was not checked. The plan's size of about 90,000 cells is not reached.
 
-See [runs/17_sram_clock_gating.rst](runs/17_sram_clock_gating.rst) for the first layouts with the SRAM gates and
-[runs/18_release_1_2.rst](runs/18_release_1_2.rst) for the whole run and the release run. Release 1.1's records are in
-[runs/15_release_1_1.rst](runs/15_release_1_1.rst), and its table stays in the README of commit c358fb3.
+See [runs/19_release_1_3_eco.rst](runs/19_release_1_3_eco.rst) for the ECO and its runs, and
+[runs/18_release_1_2.rst](runs/18_release_1_2.rst) for release 1.2, whose full section stays in the README of commit
+b00ebea.
 
 ## Building and testing
 
@@ -111,16 +114,19 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the own checks that need only the RTL
 (drain rule, loop latency, gate activity and SRAM clock) with their failures on bad inputs, synthesis, the layout through routing,
-the ECO and fill, the early sign-off run on the placed layout, the sign-off command's placement, macro, grid, routing and
+the rebuild of release 1.2's layout as the ECO's start with its digest check and that check's failure on a changed start, the functional ECO, the early sign-off run on the placed layout, the sign-off command's placement, macro, grid, routing and
 slack checks on the placed and routed layouts, the floorplan and scan check with its failure on bad layouts, and the
-equivalence of the routed netlist with the RTL. A step fails on anything that signoff/pending does not list, and every
+equivalence of the routed netlist with the RTL. A step fails on anything that tb/pending does not list, and every
 step runs even after one has failed.
 
 | Target | Does |
 |---|---|
 | `make bench` | the twelve testbench runs on the RTL, and `make bench-coverage` their line and branch coverage; the sign-off coverage and mutant checks also run the directed bench, the drive restart bench and the twelve runs with the SRAM clock check |
 | `make synth` | synthesis to build/amakihi_cfb/synth.v |
-| `make place`, `make routed`, `make final` | the layout to detailed placement, to the routed and filled DEF, and to the GDS and picture |
+| `make eco_start`, `make eco_start_bad` | release 1.2's layout rebuilt with release 1.2's PI unit in build/start and compared with the digests recorded from 0be5fe3, and the comparison's failure on a start with one cell moved |
+| `make eco_patch`, `make eco_edit`, `make eco_repair`, `make eco_fill` | the ECO's steps: the patch written by scripts/eco_patch.py, the edit with placement and routing, repair of the changed paths, and fill with the frozen table; `make eco_frozen_save` copies that table into signoff/ |
+| `make check_pi_clamp`, `make check_pi_clamp_netlist` | the PI clamp bench on the RTL and on the layout's netlist, and `make check_pi_clamp_bad` its failure on release 1.2's unit |
+| `make place`, `make routed`, `make final` | the layout to detailed placement (the ECO's start), to the routed and filled DEF after the ECO, and to the GDS and pictures; `LAYOUT_FROM=new` builds a new layout instead |
 | `make checks` | the project's own checks on the layout and the RTL, and `make checks_bad` their failure on bad inputs |
 | `make checks_rtl` | the own checks that need only the RTL, each with its failure on a bad input |
 | `make handoff` | the hand-off views (GDS, LEF, netlist, DEF, SPEF at ss, tt and ff, a Liberty model and a plain SDC per mode and corner) in build/handoff, and `make handoff_save` copies the small ones into handoff/ |
@@ -141,6 +147,6 @@ elsewhere.
 - [Specification](doc/specification.rst): units and pipeline, slot memory, cavity loop, clocks and resets, crossings,
   floorplan, clocking and the clock schedule, clock gating, scan, power, sizes and margins
 - [Interface](doc/interface.rst): ports, registers, command packets, resets and the order of requests
-- [Design review](doc/design_review.rst): findings R1 to R10, S1 to S5, G1, G2, M1 and M2, with the test or run that covers each
+- [Design review](doc/design_review.rst): findings R1 to R10, S1 to S5, G1, G2, M1, M2, W1 and E1 to E5, with the test or run that covers each
 - [Integration](doc/integration.rst): hand-off views, pins, clocking, power and test
 - [Runs](runs/): the table of runs, a record of each run that decided something, and runs/signoff.csv
