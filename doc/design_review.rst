@@ -12,7 +12,10 @@ gating added in release 1.1, and M1 and M2 from the reading of the SRAM clock
 gating added in release 1.2. W1 comes from a reading of the interface's
 arithmetic after release 1.2 and is what release 1.3 fixes. E1 to E5 come
 from the reading of that fix, an integrator clamp that goes into release
-1.2's layout as a functional ECO.
+1.2's layout as a functional ECO. C1 to C5 come from the reading of release
+1.4, which brings the same clamp to sign-off by an ECO that is rectified only
+where the function changed, or else by a new layout. C3 is also a fault of
+release 1.3 as it was built.
 
 .. list-table::
    :header-rows: 1
@@ -331,3 +334,81 @@ from the reading of that fix, an integrator clamp that goes into release
      - The sign-off frozen check on the ECO's layout. On a trial build it
        failed on the first form of the table, whose 3,186 names of fill and
        resized cells matched no change, and passed on the second.
+   * - C1
+     - The start is filled, so every free site holds fill. Repair upsizes a
+       start cell of the updated-integrator sum whose bit 29 or 30 now also
+       feeds the new limit test. If fill comes out only under new cells, the
+       larger cell has no legal site, even two rows away. If the fill comes
+       out anyway, the cell's pins move, but its nets touch no added or
+       removed cell and keep their old routes to the old pin places. That
+       gives open nets, an unrouted net in CI and an LVS failure.
+     - high
+     - Fill comes out under every new, resized or moved cell. Every net that
+       touches an added, removed, resized or moved cell is routed again and
+       listed in the build folder. A start cell may move two rows (5.44 um)
+       at most, and the ECO stops on a larger move.
+     - The sign-off routing, antenna and LVS checks of the ECO's
+       configuration, and the list of rerouted nets in the ECO's run record
+   * - C2
+     - A new layout (method B) needs synthesis that builds the PI units no
+       deeper than release 1.2's. A setting aimed at ``cfb_loop_pi_unit``, or
+       a global one, also changes the ECO's start, which synthesizes release
+       1.2's unit under the same name, so its digests no longer match and the
+       ECO stops. A function-keeping RTL change for the new layout would also
+       change the ECO's new netlist in the middle of a run.
+     - medium
+     - The new layout is built in a checkout and build folder of its own.
+       Its RTL and synthesis changes land only if it is released.
+     - The digest check of the ECO's start, which passes on every ECO run
+   * - C3
+     - The sign-off requirements keep the frozen design's RTL and scripts as
+       they are, so that make rebuilds its database, with every RTL or test
+       change as a patch in ``eco/`` that make applies to a copy, and a
+       sign-off configuration of the ECO's own. Release 1.3 put the new unit
+       in ``rtl/`` and the new step in the model, kept release 1.2's unit in
+       ``eco/`` to rebuild the start, and put the frozen table into the main
+       configuration. A clean checkout then builds the new function from
+       ``rtl/``, and the frozen database exists only through a substitution.
+     - medium
+     - ``rtl/``, the model, ``tb/`` and ``tests/cases/`` hold release 1.2's
+       content. The clamp (the unit, the model's step and the clamp bench)
+       is ``eco/integrator_clamp.patch``, which make applies to a copy in
+       the ECO's build folder. ``signoff/amakihi_cfb.toml`` signs off the
+       frozen design, and ``signoff/amakihi_cfb_eco.toml`` signs off the ECO
+       with the same limits, the frozen table and the ECO's own targets. A
+       new layout, which is not an ECO, would hold the clamp in ``rtl/``.
+     - ``make`` on a clean checkout, which rebuilds release 1.2's database
+       to the recorded digests, and both sign-off configurations in the
+       release run
+   * - C4
+     - The ECO misses setup at ss, so the new layout is taken. Its new tree
+       has to land within release 1.2's 71 ps of insertion room, and 38 ps
+       moved between releases 1.1 and 1.2 for a change of 14 leaves. If the
+       new layout meets setup with its latest clk_core sink at 4.02 ns,
+       neither layout can be released, and the plan gives no next step. The
+       switch also looked at setup at ss alone, so an ECO that met setup and
+       missed another target led nowhere.
+     - medium
+     - The ECO is released on SIGNOFF PASS of its configuration. Whatever
+       target it misses sends the choice to the new layout, which is
+       released on SIGNOFF PASS. If both miss, the target has been missed by
+       three well-founded attempts, and the release goes out from the routed
+       database with the better figure on the missed target, chosen by that
+       figure alone, with the miss in the pending list and the README saying
+       that the release is not signed off.
+     - The release run's verdict and the pending list as released
+   * - C5
+     - At the drive registers 23 to 24 levels against 22 is one to two levels
+       deeper, not two to four; only the integrators (16 to 21 against 14 to
+       17) are two to four deeper. The integrator paths miss although they
+       are no deeper than the 22-level drive paths that met in release 1.2,
+       so depth alone does not explain the miss, and a synthesis goal of
+       "no deeper than release 1.2's" could be met by a netlist that still
+       misses.
+     - low
+     - The plan gives the levels by register group and names cell size and
+       placement as causes. The new layout's synthesis is judged by arrival
+       times at the drive and integrator registers at ss, no later than
+       release 1.2's at the same stage.
+     - The synthesis timing of the new layout against release 1.2's, in the
+       release record

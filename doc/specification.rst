@@ -105,7 +105,7 @@ accepted. No clock is divided or generated inside the block. From release
 gates, and from release 1.2 each SRAM's clock passes a gate of its own (see
 Clock gating). Release 1.3 limits the cavity loop's integrators to the drive's
 full scale (see Integrator) and goes into release 1.2's layout as a functional
-ECO (see Release 1.3 ECO). The two-cycle cadence of the bunch path is a clock
+ECO (see Functional ECO). The two-cycle cadence of the bunch path is a clock
 enable.
 
 Bunch path
@@ -375,9 +375,11 @@ sum, the two limit values, and the two drive sums formed from them. The
 integrator registers stay 32 bits wide and keep their names. Bits 31 and 30
 now repeat bit 29, and synthesis keeps equal registers, so every integrator
 flip-flop of release 1.2 has a partner of the same name in the new netlist.
-The model's integrator step changes in the same way and in nothing else.
+The model's integrator step changes in the same way and in nothing else. All
+three changes, with the clamp bench, make up ``eco/integrator_clamp.patch``,
+which the ECO applies to a copy of the sources (see Functional ECO).
 
-The clamp bench (``tb/pi_clamp_tb.sv``) compares every drive sample with the
+The clamp bench (``tb/pi_clamp_tb.sv`` in the patched copy) compares every drive sample with the
 model in these cases:
 
 * the windup case above and its mirror
@@ -389,9 +391,10 @@ model in these cases:
 
 A limit at the wrong level fails the bench. A limit at ``2^28``, for
 instance, never drives past 4095 with ``KP`` at 0. The bench runs on the RTL
-(``make check_pi_clamp``) and on the ECO's netlist
-(``make check_pi_clamp_netlist``). ``make check_pi_clamp_bad`` runs it with
-release 1.2's unit in place of the new one, where it must fail. The sign-off
+(``make VARIANT=eco check_pi_clamp``) and on the ECO's netlist
+(``make VARIANT=eco check_pi_clamp_netlist``). ``make VARIANT=eco
+check_pi_clamp_bad`` runs it with release 1.2's unit from ``rtl/`` in place of
+the new one, where it must fail. The sign-off
 coverage and mutant checks run it as an extra bench. The locked testbench
 stays as it was and passes against the changed model.
 
@@ -721,7 +724,7 @@ slack and takes from hold slack, as in the note on FPGA timing constraints
        (release 1.1, run signoff-6). 0.206 to 0.349 ns at ss, latest capture
        0.383 ns at ss and 0.150 ns at ff after the gated clk0 (release 1.2,
        run signoff-8). Release 1.3 keeps the tree, and its offsets are
-       measured again on the ECO's database (see Release 1.3 ECO).
+       measured again on the ECO's database (see Functional ECO).
 
 Every offset is met within 150 ps in the routed tree at ss. Each bank's
 capture registers are clocked at most 0.7 ns after its SRAMs' clk0 at ss and
@@ -1101,73 +1104,87 @@ the reset rewrites every entry, but the edge has no access
 (Amakihi-CFB design review, M2). A span of traffic that a core reset cuts
 short is not compared.
 
-Release 1.3 ECO
----------------
+Functional ECO
+--------------
 
-Release 1.3 changes the PI units' logic alone (see Integrator), after release
-1.2 was signed off. It therefore goes into release 1.2's layout as a
-functional ECO and not as a new layout, and ``rtl/`` and the model hold
-release 1.3. The ECO is a scripted stage of its own. The flow's routed ECO
-(see Clocking) is one of the stages that built its start.
+The integrator clamp changes the PI units' logic alone (see Integrator), after
+release 1.2 was signed off. It therefore goes into release 1.2's layout as a
+functional ECO and not as a new layout. Release 1.2 stays the frozen design:
+``rtl/``, the model, ``tb/`` and ``tests/cases/`` hold its content, and
+``make`` rebuilds its database. The clamp is a patch,
+``eco/integrator_clamp.patch``, that changes ``cfb_loop_pi_unit``, the
+model's integrator step and adds the clamp bench. The ECO variant of the build
+(``make VARIANT=eco``) applies it to a copy of those folders in its own build
+folder, synthesizes the copy, and changes the frozen database to match. The
+hand-off views are the ECO's.
 
 Start
 ~~~~~
 
-The start is release 1.2's routed and filled database. It is rebuilt by the
-same flow from ``rtl/``, with release 1.2's ``cfb_loop_pi_unit`` taken from
-``eco/cfb_loop_pi_unit_release_1_2.sv`` in place of the new one. The digests
-of its DEF and of its synthesized netlist must equal those of a rebuild of
-release 1.2 from its commit 0be5fe3, which are recorded once in
-``eco/release_1_2.sha256``. The ECO stage compares them before it changes
-anything and stops on any difference, so a later change to the flow that
-would alter the start cannot pass unseen. ``make eco_start_bad`` changes the
-start and shows the stage stopping. Release 1.2 itself stays rebuildable from
-its commit.
+The start is release 1.2's routed and filled database, built by the frozen
+variant from ``rtl/``. The digests of its synthesized netlist, its DEF and its
+routed netlist must equal those of a rebuild of release 1.2 from its commit
+0be5fe3, which are recorded once in ``eco/release_1_2.sha256``. The ECO
+compares them before it changes anything and stops on any difference, so a
+later change to the flow or to synthesis that would alter the start cannot
+pass unseen. ``make VARIANT=eco eco_start_bad`` moves one cell of a copy of
+the start and shows the comparison stopping.
+
+The new netlist is synthesized with the start's operator choices, so that it
+builds its sums like the start's.
 
 Patch
 ~~~~~
 
 A committed generator, ``scripts/eco_patch.py``, compares the start's routed
-netlist with the new synthesized netlist. It simulates both from the same
-4,096 random words on every port, register and macro output, using each
-cell's Liberty function, and reads buffers as wires. A register, macro or port
-pin whose word differs between the two netlists takes the new function. The
-generator then walks the new netlist back from those pins and shares every
-start net that carries the same word, so the sums that both netlists compute
-alike stay in place. It does not share a start net that lies more logic
-levels behind the registers than the new netlist's own net, because the new
-cells behind it would then add their depth to the start's, and it never shares
-a net whose word is nearly constant (fewer than 64 ones or zeros), where equal
-words prove little. Start cells that no pin reads any more are removed. The
-patch, written into the build folder, lists the start cells to remove, the
-new cells to add, and the register pins to reconnect. Equal words are no
-proof, so the sign-off equivalence checks prove the patched netlist in full.
-The aim is the smallest patch that the generator can justify, that is the
-limit test, the limit selects and the limit-value sums, with the shared sums
-left in place. Replacing the integrator and drive cones from the registers is the
-place. Replacing the integrator and drive cones from the registers is the
-fallback. It would take about 600 cells a unit, about 2,500 in all
-(estimate), and would lose release 1.2's placement-based sizing on the
-integrator path (Amakihi-CFB design review, E4).
+netlist with the new synthesized netlist and writes the patch into the build
+folder. A new net is kept as a start net in two cases:
 
-With the patch written, the stage works in these steps, each of which saves
-a database (``make eco_edit``, ``eco_repair`` and ``eco_fill``):
+* It has the start net's structure: the same registers, ports and macros
+  through cells of the same functions, buffers aside. Such nets are equal by
+  construction.
+* A proof shows it equal to a start net, or equal to its complement.
+  Simulation proposes the pairs. Both netlists run from the same 4,096 random
+  words on every register, macro and port, by each cell's Liberty function,
+  and a new net is offered the start nets whose words equal its own, nearest
+  the logic first, or failing that its complement. The pair that the first
+  generator of release 1.3 joined on equal words alone is offered again too.
+  Each pair becomes a miter of the two cones, with the registers, macros and
+  ports that both netlists share by name as free inputs, and a SAT solver
+  decides it within 60 s. Only a proof that ends with no counterexample makes
+  a match. A counterexample, a time-out or a prover that does not finish
+  leaves the new net unmatched.
+
+Every new net with a partner is driven by the start's cell, with its place and
+size, and a complement is taken through one new inverter. The patch is the
+logic behind the new nets without one: the limit test, the limit values'
+selects, the parts of the two drive sums that the new limit values change, and
+the drive selects after them. The updated-integrator sum and the open sum keep
+release 1.2's cells. Start cells that no pin reads any more are removed. The
+patch lists the start cells to remove, the new cells to add and the register
+pins to reconnect, and the proof record lists every proposed pair with its
+answer.
+
+With the patch written, the ECO works in these steps, each of which saves a
+database (``make VARIANT=eco eco_edit``, ``eco_repair`` and ``eco_fill``):
 
 #. Edit. It takes out the fill, removes the patch's start cells, adds the new
    cells and reconnects the register pins. Nets that nothing reads any more
    are dropped. A new cell that drives a register pin starts where the
-   start's driver of that pin stood; the others start at the centre of the
-   pins they meet and take a removed cell's site within 40 um where one is
-   free. Legalization then places them with every start cell locked, and
-   the step stops if a start cell has moved. Only the nets that touch a
-   removed, added or reconnected pin are rerouted.
-#. Repair. Setup and hold are repaired on the paths through the new cells.
-   Repair may touch the new cells, the start cells behind them (the
-   generator lists them) and the nets that feed or leave either. Every other
-   cell and every clock net is held, and the step stops if a cell off those
-   paths has moved or changed size. Each round is rerouted and extracted
-   again, and a round that changes nothing aims 0.1 ns further before repair
-   ends.
+   start's driver of that pin stood, and the others start at the centre of
+   the pins they meet, on a removed cell's site within 40 um where one is
+   free. Legalization then places them with every start cell locked. The
+   nets that touch a removed, added or reconnected pin are rerouted.
+#. Repair. Setup and hold are repaired on the paths through the new cells,
+   on the extracted parasitics at ss and ff. New cells are sized, buffered and
+   moved freely. A start combinational cell behind the new cells (the
+   generator lists them) may be resized, and moved by two rows (5.44 um) at
+   most where its larger size needs room. Repair also moves other cells for
+   shorter wires, so every other start cell is put back where it stood before
+   legalization, and every register, clock-tree cell and clock net is held.
+   Every net that touches an added, removed, resized or moved cell is
+   rerouted, and each round is extracted again. A round that changes nothing
+   aims 0.1 ns further, and a second such round ends repair.
 #. Fill. The start's fill goes back wherever it is still free, and new fill
    takes the rest. The step writes the frozen table (see below).
 #. The flow's finish stage, the GDS, the hand-off views and the whole
@@ -1182,50 +1199,58 @@ a database (``make eco_edit``, ``eco_repair`` and ``eco_fill``):
      - frozen in place
    * - pins, their order and the outline
      - frozen
-   * - placement of every start cell outside the patch
+   * - placement of every start cell off the changed paths
      - frozen
    * - RTL outside ``cfb_loop_pi_unit``
      - frozen
    * - the PI units' changed logic
-     - cells removed and added, nets rerouted
+     - cells removed and added
+   * - start cells on the changed paths
+     - resized, or moved by two rows at most, where a missing path needs it
    * - fill
-     - taken out where a new cell goes
-   * - cells on the changed paths
-     - resized or buffered by repair
+     - taken out under every new, resized or moved cell
+   * - nets
+     - rerouted where they touch an added, removed, resized or moved cell
 
 Sign-off
 ~~~~~~~~
 
-The ``[frozen]`` table of the sign-off configuration names the start and keeps
-the clock tree, the pins, the pin order, the outline and the placement. The
-fill step writes it after placement and repair, from the instances actually
-removed or moved, in two groups with their reason: the cells that the patch
-removed, and the start cells on the changed paths that repair moved
-(Amakihi-CFB design review, E5). A start cell that moved off those paths
-stops the stage. The frozen check counts neither a cell resized in place nor
-fill as a change of placement, and it fails on a listed name that matches no
-change, so cells only resized and the fill taken out under new cells are
-named in the build folder (``eco/cells_resized.txt`` and
-``eco/fill_taken.txt``) and in the run record, not in the table. The table is
-committed as ``signoff/amakihi_cfb.frozen.toml`` (``make eco_frozen_save``),
-and the sign-off rebuilt check compares it with the one each build writes.
+Two configurations sign off the block. ``signoff/amakihi_cfb.toml`` signs off
+the frozen design, release 1.2's database as ``make`` builds it.
+``signoff/amakihi_cfb_eco.toml`` signs off the ECO. It includes the same
+locked limits, reads the copy's sources through their design description
+(``build/amakihi_cfb_eco/source/design.json``), and adds the frozen table and
+the ECO's own targets: the clamp bench on the copy's RTL and on the ECO's
+routed netlist, its failure on release 1.2's unit, and the hand-off views,
+which its rebuilt check compares.
 
-The equivalence checks compare the ECO's netlist with the new RTL. The
-sign-off equiv check takes the new RTL as synthesized by the same flow, and
-``make equivalence`` proves the netlist against the RTL itself, over the whole
-design. The checks pair registers by name, so the equal integrator bits are
-kept (see Integrator).
+The frozen table (``signoff/amakihi_cfb_eco.frozen.toml``, written by the fill
+step and saved by ``make VARIANT=eco eco_frozen_save``) names the start and
+keeps the clock tree, the pins, the pin order, the outline and the placement.
+Its except list holds the cells that the patch removed and the start cells
+that repair moved or replaced, each moved cell with the path that needed it.
+The frozen check counts neither a cell resized in place nor fill as a change
+of placement, and it fails on a listed name that matches no change, so the
+resized cells stand in the table as comments with their paths, and the fill
+taken out is named in the build folder (``eco/fill_taken.txt``). A start cell
+off the changed paths that moved, or a start cell moved by more than two rows,
+stops the ECO. The sign-off rebuilt check compares the committed table with
+the one each build writes.
+
+The equivalence checks compare the ECO's netlist with the copy's RTL. The
+sign-off equiv check takes that RTL as synthesized by the same flow, and
+``make VARIANT=eco equivalence`` proves the netlist against the RTL itself,
+over the whole design. The checks pair registers by name, so the equal
+integrator bits are kept (see Integrator).
 
 The clock tree, the SRAMs and every register keep their places, so release
 1.2's clock figures are expected to hold: clk_core at 3.929 ns at ss with a
 skew of 0.523 ns (run signoff-8), and the ``sram_read`` offsets in the clock
 schedule. Only extraction beside the rerouted nets can move them, so they are
 measured again on the ECO's database and not carried over. The PI units lie on
-the cavity loop's one-cycle integrator path, which makes setup and hold at
-ss, tt and ff in both modes the release's main risk. Power, IR drop,
-utilization and the hold-buffer area move by the patch's cells. The cells
-added, removed, resized and moved, the nets rerouted and the sign-off figures
-of the ECO are given in its run record (``runs/19_release_1_3_eco.rst``).
+the cavity loop's one-cycle integrator path, which makes setup at ss the
+ECO's main risk. The cells added, removed, resized and moved, the nets
+rerouted and the sign-off figures of the ECO are given in its run record.
 
 Scan
 ----
