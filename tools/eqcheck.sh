@@ -42,9 +42,9 @@ if [ "$stage" = layout ]; then
   sed -e "s|@SLOW_LIB@|$SLOW_LIB|" -e "s|@SRAM_LIB@|$KIT_SRAM_LIB|" \
       -e "s|@THREADS@|$EQCHECK_THREADS|" -e "s|@BUDGET@|$EQCHECK_BUDGET|" tools/eqcheck_layout.yaml > "$work/job.yaml"
 else
-  echo "equivalence: reference from the RTL"
+  echo "equivalence: reference from the RTL${EQUIVALENCE_RTL:+ in $(dirname "${EQUIVALENCE_RTL%% *}")}"
   gatesyn ref --top $top --lib "$SLOW_LIB" --lib "$KIT_SRAM_LIB" \
-    --findings "$work/in/ref.findings" -o "$work/in/ref.v" $(ls rtl/*.sv | sort) > "$work/out/ref.log" 2>&1 \
+    --findings "$work/in/ref.findings" -o "$work/in/ref.v" ${EQUIVALENCE_RTL:-$(ls rtl/*.sv | sort)} > "$work/out/ref.log" 2>&1 \
     || { tail -n 20 "$work/out/ref.log"; exit 5; }
   if grep -qE "^(x|z|undriven|full_case|parallel_case) " "$work/in/ref.findings"; then
     echo "equivalence: the reference holds unknown values, see $work/in/ref.findings"

@@ -21,3 +21,9 @@ proc aimed_timing {} {
 proc favor_timing {} {
   set_opt_config -area_per_period 20
 }
+
+# A functional ECO repairs a few paths, whose cells cost no area that counts: price period at the
+# top of the scale, run the longer optimization, and keep closing the ends within reach
+proc favor_timing_closing {} {
+  set_opt_config -area_per_period 100 -effort high -close_reachable 1
+}

@@ -8,7 +8,8 @@ SRAM_MODEL = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram
 # The clock gate cell that the RTL instantiates, by the project's own model
 CELL_MODEL = sim/sky130_fd_sc_hd__sdlclkp_4.v
 BENCH_TOP = amakihi_cfb_tb
-BENCH_FILES = model/cfb_model_pkg.sv tb/cfb_tb_pkg.sv tb/amakihi_cfb_tb.sv
+MODEL ?= model/cfb_model_pkg.sv
+BENCH_FILES = $(MODEL) tb/cfb_tb_pkg.sv tb/amakihi_cfb_tb.sv
 BENCH_TESTS = workload saturate reset_core reset_bx reset_cav reset_full sequence apply memory commands reset_release slow_core
 BENCH_PERIOD = 9.615
 BENCH_SEED ?= 1
