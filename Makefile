@@ -1,11 +1,43 @@
 # Amakihi-CFB build
 
 TOP = amakihi_cfb
-BUILD = build/$(TOP)
-CONFIG = signoff/$(TOP).toml
-RTL = $(sort $(wildcard rtl/*.sv))
 SIGNOFF = signoff
 SIGNOFF_CORES ?= 4
+
+# Two variants share this Makefile. The frozen one is release 1.2, built from rtl/ by the whole
+# flow; make with no target builds its routed layout. The ECO variant (VARIANT=eco) applies
+# eco/integrator_clamp.patch to a copy of rtl/, model/, tb/ and tests/ in its build folder, and
+# changes release 1.2's routed layout to match. The hand-off views are the ECO's.
+VARIANT ?= frozen
+FROZEN_BUILD = build/$(TOP)
+ECO_BUILD = build/$(TOP)_eco
+ifeq ($(VARIANT),eco)
+BUILD = $(ECO_BUILD)
+CONFIG = signoff/$(TOP)_eco.toml
+SOURCE_PREFIX = $(BUILD)/source/
+LAYOUT_FROM = eco
+LAYOUT_IMAGE = doc/images/layout.png
+LAYOUT_PICTURE = $(BUILD)/placement.png
+else ifeq ($(VARIANT),frozen)
+BUILD = $(FROZEN_BUILD)
+CONFIG = signoff/$(TOP).toml
+SOURCE_PREFIX =
+LAYOUT_FROM = new
+LAYOUT_IMAGE = $(BUILD)/layout.png
+LAYOUT_PICTURE = doc/images/placement.png
+else
+$(error VARIANT is frozen or eco, not $(VARIANT))
+endif
+LAYOUT_DIR = $(BUILD)
+ECO_START_DIR = $(FROZEN_BUILD)
+RTL_DIR = $(SOURCE_PREFIX)rtl
+RTL = $(addprefix $(SOURCE_PREFIX),$(sort $(wildcard rtl/*.sv)))
+MODEL = $(SOURCE_PREFIX)model/cfb_model_pkg.sv
+SIM_RTL = $(RTL)
+SIM_BUILD = $(BUILD)/sim
+HANDOFF_LAYOUT = $(ECO_BUILD)
+
+all: final
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -25,16 +57,19 @@ LAST_NETLIST = $(BUILD)/netlist/$(LAST_STAGE).v
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
-# After a functional ECO, synthesis builds its operators like the start's, so that the patch
-# shares the start's sums and keeps their logic depth
-ifeq ($(LAYOUT_FROM),eco)
+# The ECO's synthesis builds its operators like the start's, so that the patch shares the
+# start's sums and keeps their logic depth
+ifeq ($(VARIANT),eco)
 SYNTH_LIKE_FILE = $(ECO_START_DIR)/synth_choices.txt
+
+$(SYNTH_LIKE_FILE): $(sort $(wildcard rtl/*.sv)) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
+	$(MAKE) --no-print-directory VARIANT=frozen synth
 endif
 
-$(SYNTH_NETLIST): $(RTL) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk $(if $(SYNTH_LIKE_FILE),$(ECO_START_DIR)/synth.v)
-	@echo "synth: $(words $(RTL)) RTL files"
+$(SYNTH_NETLIST): $(RTL) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_LIKE_FILE)
+	@echo "synth: $(words $(RTL)) RTL files from $(RTL_DIR)"
 	@mkdir -p $(BUILD)
-	env SYNTH_LIKE=$(SYNTH_LIKE_FILE) $(SYNTHESIS) > $(BUILD)/synth.log 2>&1 || { tail -n 30 $(BUILD)/synth.log; exit 1; }
+	env SYNTH_RTL="$(RTL)" SYNTH_LIKE=$(SYNTH_LIKE_FILE) $(SYNTHESIS) > $(BUILD)/synth.log 2>&1 || { tail -n 30 $(BUILD)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack|total negative slack) " $(BUILD)/synth_results.txt
 
 # Placement, by the flow, or after a functional ECO the start's, which the ECO keeps
@@ -130,17 +165,19 @@ placed-slack: $(PLACED_DEF)
 	  else echo "placed-slack: negative, and not listed in tb/pending"; exit 1; fi; \
 	fi
 
-# Continuous integration
+# Continuous integration, on the released design: the ECO, whose start is the frozen layout
 # Every step runs, so that one failure does not hide the next, and each prints its time.
 CI_STEPS = bench checks_rtl synth place eco_start_bad early check-placed routed check-routed check-floorplan equivalence
+CI_MAKE = $(MAKE) --no-print-directory VARIANT=eco
 
 ci:
 	@passed=0; failures=0; failed=""; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: $$step"; start=$$(date +%s); \
 	  case $$step in \
-	    bench) $(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/$(TOP).bench; status=$$? ;; \
-	    *) $(MAKE) --no-print-directory $$step; status=$$? ;; \
+	    bench) $(CI_MAKE) eco_source && $(SIGNOFF) run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants \
+	      -j $(SIGNOFF_CORES) --out build/signoff/$(TOP)_eco.bench; status=$$? ;; \
+	    *) $(CI_MAKE) $$step; status=$$? ;; \
 	  esac; \
 	  echo "ci: $$step exit $$status after $$(( $$(date +%s) - start )) s"; \
 	  if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failures=$$((failures + 1)); failed="$$failed $$step"; fi; \
@@ -148,11 +185,15 @@ ci:
 	echo "ci: $$passed passed, $$failures failed"; \
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi
 
-# Sign-off of the whole design, from a clean checkout to GDS
-# The project's own checks run even when the command fails, and both must pass. The hand-off views are built
-# first, so that the command compares the committed ones with views of this layout.
-signoff: synth final handoff
+# Sign-off of both designs, from a clean checkout to GDS: release 1.2's frozen layout by the main
+# configuration, and the ECO by its own. The project's own checks run on the ECO's layout even when
+# the command fails, and all must pass. The hand-off views are built first, so that the command
+# compares the committed ones with views of this layout.
+signoff:
+	$(MAKE) --no-print-directory VARIANT=frozen synth final
+	$(MAKE) --no-print-directory VARIANT=eco synth final handoff
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --record --out build/signoff/$(TOP) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(SIGNOFF_CORES) --record --out build/signoff/$(TOP)_eco || status=1; \
+	$(MAKE) --no-print-directory VARIANT=eco checks || status=1; \
 	exit $$status

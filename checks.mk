@@ -2,9 +2,9 @@
 
 -include tools/checks.mk
 
-CHECKS_DIR   = build/checks
+CHECKS_DIR   = $(BUILD)/checks
 CHECK_BAD    = $(CHECKS_DIR)/bad
-LAYOUT_BUILD = build/amakihi_cfb
+LAYOUT_BUILD = $(BUILD)
 
 # The routed layout after the ECO, with the SPEF that the flow extracted for each corner.
 # Fill changes no wire, so the ECO's layout stands for the final one. The typical corner has no extraction of
@@ -39,12 +39,15 @@ CHECK_READ_VIEWS = read_lef $(TECH_LEF); read_lef $(CELL_LEF); read_lef $(LAYOUT
         check_stage_compare check_stage_compare_bad check_sram_clock check_sram_clock_bad check_pi_clamp check_pi_clamp_bad \
         check_pi_clamp_netlist check_pi_clamp_netlist_bad
 
+# The clamp's checks belong to the ECO, whose copy of the sources holds the clamp bench
+PI_CLAMP_CHECKS = $(if $(filter eco,$(VARIANT)),check_pi_clamp check_pi_clamp_netlist)
+
 CHECKS = check_clock_schedule check_drain_rule check_hold_area check_loop_latency check_outline check_reset_xcheck check_scan_shift gate_activity \
-  check_stage_compare check_sram_clock check_pi_clamp check_pi_clamp_netlist
+  check_stage_compare check_sram_clock $(PI_CLAMP_CHECKS)
 
 # The checks that need only the RTL, with their failures on bad inputs, for CI
 CHECKS_RTL = check_drain_rule check_drain_rule_bad check_loop_latency check_loop_latency_bad gate_activity gate_activity_bad \
-  check_sram_clock check_sram_clock_bad check_pi_clamp check_pi_clamp_bad
+  check_sram_clock check_sram_clock_bad $(if $(filter eco,$(VARIANT)),check_pi_clamp check_pi_clamp_bad)
 
 checks_rtl:
 	@status=0; \
@@ -171,8 +174,8 @@ check_loop_latency_bad:
 	cp $(RTL) $(CHECK_BAD)/rtl/
 	sed -i 's/localparam int LATENCY = STEP_STAGE + PI_PASSES;/localparam int LATENCY = STEP_STAGE + PI_PASSES + 1;/' \
 	  $(CHECK_BAD)/rtl/cfb_cavity_loop.sv
-	@! cmp -s rtl/cfb_cavity_loop.sv $(CHECK_BAD)/rtl/cfb_cavity_loop.sv || { echo "the loop copy is unchanged"; exit 1; }
-	@if $(call check_sim,$(CHECK_RTL_SIM),loop_latency_tb,tb/loop_latency_tb.sv $(patsubst rtl/%,$(CHECK_BAD)/rtl/%,$(RTL)),tb,$(CHECK_BAD)/loop_latency.log,loop latency check passed) \
+	@! cmp -s $(RTL_DIR)/cfb_cavity_loop.sv $(CHECK_BAD)/rtl/cfb_cavity_loop.sv || { echo "the loop copy is unchanged"; exit 1; }
+	@if $(call check_sim,$(CHECK_RTL_SIM),loop_latency_tb,tb/loop_latency_tb.sv $(patsubst $(RTL_DIR)/%,$(CHECK_BAD)/rtl/%,$(RTL)),tb,$(CHECK_BAD)/loop_latency.log,loop latency check passed) \
 	    > /dev/null; then \
 	  echo "check_loop_latency passed a loop of 12 cycles"; exit 1; \
 	fi
@@ -193,9 +196,9 @@ check_drain_rule_bad:
 	cp $(RTL) $(CHECK_BAD)/drain_rtl/
 	sed -i 's/drained_before <= drained & (state == Drain);/drained_before <= 1'"'"'b1 \& (state == Drain);/' \
 	  $(CHECK_BAD)/drain_rtl/cfb_crossing_reader_control.sv
-	@! cmp -s rtl/cfb_crossing_reader_control.sv $(CHECK_BAD)/drain_rtl/cfb_crossing_reader_control.sv \
+	@! cmp -s $(RTL_DIR)/cfb_crossing_reader_control.sv $(CHECK_BAD)/drain_rtl/cfb_crossing_reader_control.sv \
 	  || { echo "the read side copy is unchanged"; exit 1; }
-	@if $(call check_sim,$(CHECK_RTL_SIM),drain_rule_tb,tb/drain_rule_tb.sv $(patsubst rtl/%,$(CHECK_BAD)/drain_rtl/%,$(RTL)),tb,$(CHECK_BAD)/drain_rule.log,drain rule check passed) \
+	@if $(call check_sim,$(CHECK_RTL_SIM),drain_rule_tb,tb/drain_rule_tb.sv $(patsubst $(RTL_DIR)/%,$(CHECK_BAD)/drain_rtl/%,$(RTL)),tb,$(CHECK_BAD)/drain_rule.log,drain rule check passed) \
 	    > /dev/null; then \
 	  echo "check_drain_rule passed a drain that ends after one empty cycle"; exit 1; \
 	fi
@@ -395,14 +398,14 @@ gate_activity_bad:
 	@rm -rf $(CHECK_BAD)/gate_rtl $(CHECK_BAD)/unreset_gate.txt
 	@mkdir -p $(CHECK_BAD)/gate_rtl
 	cp $(RTL) $(CHECK_BAD)/gate_rtl/
-	@file=$$(grep -l -E '^[[:space:]]*cfb_clock_gate[[:space:]]' $(filter-out rtl/cfb_clock_gate.sv,$(RTL)) | head -n 1); \
+	@file=$$(grep -l -E '^[[:space:]]*cfb_clock_gate[[:space:]]' $(filter-out $(RTL_DIR)/cfb_clock_gate.sv,$(RTL)) | head -n 1); \
 	test -n "$$file" || { echo "gate_activity_bad: no cfb_clock_gate instance in rtl/"; exit 1; }; \
 	copy=$(CHECK_BAD)/gate_rtl/$$(basename $$file); \
 	awk -v gate_file=$(CHECK_BAD)/unreset_gate.txt "$$UNRESET_ENABLE_AWK" $$file > $$copy \
 	  || { echo "gate_activity_bad: could not edit the gate in $$file"; exit 1; }; \
 	! cmp -s $$file $$copy || { echo "gate_activity_bad: the copy of $$file is unchanged"; exit 1; }; \
 	echo "gate_activity_bad: $$(cat $(CHECK_BAD)/unreset_gate.txt) in $$file takes its enable from a register without reset"
-	@if $(call gate_activity_sim,$(patsubst rtl/%,$(CHECK_BAD)/gate_rtl/%,$(RTL)),$(CHECK_BAD)/gate_activity.log); then \
+	@if $(call gate_activity_sim,$(patsubst $(RTL_DIR)/%,$(CHECK_BAD)/gate_rtl/%,$(RTL)),$(CHECK_BAD)/gate_activity.log); then \
 	  echo "gate_activity passed a gate enable without reset"; exit 1; \
 	fi
 	@grep -m 3 -E "^ERROR: .*clock gate [^ ]*\.$$(cat $(CHECK_BAD)/unreset_gate.txt): enable is [xz] at a rising edge" \
@@ -447,9 +450,9 @@ check_stage_compare_bad:
 	@rm -rf $(CHECK_BAD)/stage_rtl && mkdir -p $(CHECK_BAD)/stage_rtl
 	cp $(RTL) $(CHECK_BAD)/stage_rtl/
 	sed -i 's/(ratio_load_a || switch_gains)/(ratio_load_a)/' $(CHECK_BAD)/stage_rtl/cfb_tilt_former.sv
-	@! cmp -s rtl/cfb_tilt_former.sv $(CHECK_BAD)/stage_rtl/cfb_tilt_former.sv \
+	@! cmp -s $(RTL_DIR)/cfb_tilt_former.sv $(CHECK_BAD)/stage_rtl/cfb_tilt_former.sv \
 	  || { echo "check_stage_compare_bad: the copy of rtl/cfb_tilt_former.sv is unchanged"; exit 1; }
-	@$(call stage_compare_sim,$(patsubst rtl/%,$(CHECK_BAD)/stage_rtl/%,$(RTL)),apply,$(CHECK_BAD)/stage_compare.log) || true
+	@$(call stage_compare_sim,$(patsubst $(RTL_DIR)/%,$(CHECK_BAD)/stage_rtl/%,$(RTL)),apply,$(CHECK_BAD)/stage_compare.log) || true
 	@grep -m 3 '^STAGE MISMATCH' $(CHECK_BAD)/stage_compare.log || true
 	@grep -q '^STAGE COMPARE FAIL' $(CHECK_BAD)/stage_compare.log \
 	  || { echo "check_stage_compare passed a product enable without the gain switch"; exit 1; }
@@ -488,7 +491,7 @@ check_sram_clock:
 check_sram_clock_bad:
 	@for fault in $(SRAM_CLOCK_FAULTS); do \
 	  name=$$(basename $$fault .patch); copy=$(CHECK_BAD)/sram_clock_$$name; \
-	  rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ && patch -s -d $$copy -p1 < $$fault \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r $(RTL_DIR) $$copy/ && patch -s -d $$copy -p1 < $$fault \
 	    || { echo "check_sram_clock_bad: $$fault does not apply"; exit 1; }; \
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check_sram_clock RTL="$$(echo $$copy/rtl/*.sv)" \
 	      SRAM_CLOCK_DIR=$$copy/runs > $$copy/check.log 2>&1; then \
@@ -501,11 +504,11 @@ check_sram_clock_bad:
 
 # PI integrator clamp at the ports: every drive sample against the model, with the integrator held at the
 # clamp, KP against KI, gains and errors at their extremes, the rails, and the limit values to the last bit
-PI_CLAMP_BENCH    = model/cfb_model_pkg.sv tb/pi_clamp_tb.sv
-PI_CLAMP_DIR      = build/clamp_tb
+PI_CLAMP_BENCH    = $(MODEL) $(SOURCE_PREFIX)tb/pi_clamp_tb.sv
+PI_CLAMP_DIR      = $(BUILD)/clamp_tb
 PI_CLAMP_NETLIST ?= $(LAYOUT_BUILD)/netlist/final.v
-PI_CLAMP_UNIT     = rtl/cfb_loop_pi_unit.sv
-PI_CLAMP_RELEASE  = eco/cfb_loop_pi_unit_release_1_2.sv
+PI_CLAMP_UNIT     = $(RTL_DIR)/cfb_loop_pi_unit.sv
+PI_CLAMP_RELEASE  = rtl/cfb_loop_pi_unit.sv
 PI_CLAMP_TURN     = ^FAIL clamp_turn sample 301: cavity 0 I drive 8191, expected 8160
 
 check_pi_clamp:
@@ -517,7 +520,7 @@ check_pi_clamp:
 check_pi_clamp_bad:
 	@mkdir -p $(PI_CLAMP_DIR)
 	@test -n "$(filter $(PI_CLAMP_UNIT),$(RTL))" || { echo "check_pi_clamp_bad: $(PI_CLAMP_UNIT) is not among the RTL files"; exit 1; }
-	@! cmp -s $(PI_CLAMP_UNIT) $(PI_CLAMP_RELEASE) || { echo "check_pi_clamp_bad: $(PI_CLAMP_RELEASE) is the unit in rtl/"; exit 1; }
+	@! cmp -s $(PI_CLAMP_UNIT) $(PI_CLAMP_RELEASE) || { echo "check_pi_clamp_bad: $(PI_CLAMP_UNIT) is release 1.2's unit"; exit 1; }
 	@echo "pi clamp: the clamp cases with $(PI_CLAMP_RELEASE) in place of $(PI_CLAMP_UNIT)"
 	@if $(call check_sim,$(CHECK_RTL_SIM),pi_clamp_tb,$(PI_CLAMP_BENCH) $(filter-out $(PI_CLAMP_UNIT),$(RTL)) $(PI_CLAMP_RELEASE),tb,$(PI_CLAMP_DIR)/release_1_2.log,BENCH PASS) \
 	    > /dev/null; then \

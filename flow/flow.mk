@@ -2,10 +2,12 @@
 
 LAYOUT_DESIGN  := amakihi_cfb
 
-# The layout comes from a functional ECO on a start layout (eco), or from this flow alone (new)
-LAYOUT_FROM    ?= eco
-ECO_START_DIR  ?= build/start
-ECO_REPAIR_AIM ?= 0.0
+# The layout comes from this flow alone (new), or from a functional ECO on a start layout (eco)
+LAYOUT_FROM    ?= new
+ECO_START_DIR  ?= build/$(LAYOUT_DESIGN)
+ECO_REPAIR_AIM ?= 0.2
+ECO_PROOF_JOBS ?= 8
+ECO_REPAIR_SETTING ?= favor_timing_closing
 LAYOUT_DIR     ?= build/$(LAYOUT_DESIGN)
 LAYOUT_NETLIST ?= $(LAYOUT_DIR)/synth.v
 LAYOUT_SDC     ?= constraints/$(LAYOUT_DESIGN).func.sdc
@@ -24,10 +26,11 @@ SRAM_LEF       := $(LAYOUT_VIEWS)/$(SRAM_NAME).lef
 SRAM_LIB       := $(LAYOUT_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib
 
 FLOW_COMMON    := flow/settings.tcl flow/setup.tcl $(wildcard $(PNR_HOOKS)) $(SRAM_LEF) $(SRAM_LIB)
-LAYOUT_ENV     := BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) EXTRACTOR=$(OPENROAD) ECO_REPAIR_AIM=$(ECO_REPAIR_AIM) \
-                  VIEWS_DIR=$(LAYOUT_VIEWS) PNR_HOOKS=$(PNR_HOOKS) ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+LAYOUT_ENV     := BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) EXTRACTOR=$(OPENROAD) ECO_REPAIR_AIM=$(ECO_REPAIR_AIM) ECO_REPAIR_SETTING=$(ECO_REPAIR_SETTING) \
+                  VIEWS_DIR=$(LAYOUT_VIEWS) PNR_HOOKS=$(PNR_HOOKS) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+                  ECO_START_DEF=$(ECO_START_DIR)/final.def
 
-.PHONY: eco_start eco_start_bad eco_patch eco_edit eco_repair eco_fill eco_frozen_save eco_picture
+.PHONY: eco_source eco_start eco_start_bad eco_patch eco_edit eco_repair eco_fill eco_frozen_save eco_picture
 .PHONY: layout floorplan pdn scan_swap global_place stitch detail_place \
         cts clock_tune cts_repair global_route detail_route clock_plan eco route final layout_picture \
         placement_picture check_floorplan check_floorplan_bad layout_clean layout_always
@@ -214,26 +217,38 @@ layout_always:
 
 # Functional ECO on the release 1.2 layout
 #
-# The start is release 1.2's layout, built by this flow from rtl/ with release 1.2's PI unit
-# in place of the new one. It must equal the recorded rebuild of release 1.2 from its commit,
-# so a flow change that would alter the start stops the ECO here.
-ECO_START_UNIT    := eco/cfb_loop_pi_unit_release_1_2.sv
-ECO_START_RTL      = $(patsubst rtl/cfb_loop_pi_unit.sv,$(ECO_START_UNIT),$(sort $(wildcard rtl/*.sv)))
+# The start is release 1.2's layout, built by the frozen variant from rtl/. It must equal the recorded
+# rebuild of release 1.2 from its commit, so a flow change that would alter the start stops the ECO here.
+ECO_PATCH         := eco/integrator_clamp.patch
 ECO_DIGESTS       := eco/release_1_2.sha256
 ECO_DIR           := $(LAYOUT_DIR)/eco
 ECO_INSERTED_PORTS = 'scan_out.*'
 ECO_CHANGED_REGISTERS = 'u_loop.pi_lane*.u_unit.integrator*' 'u_loop.pi_lane*.output_lane*.value*'
+ECO_SOURCE_DIR    := $(LAYOUT_DIR)/source
+ECO_SOURCE_INPUTS := $(sort $(wildcard rtl/*.sv model/* tb/* tests/cases/*)) design.json $(ECO_PATCH)
+ECO_SOURCE_FILES  := $(addprefix $(ECO_SOURCE_DIR)/,$(sort $(wildcard rtl/*.sv model/* tb/*) \
+                       $(shell sed -n 's|^+++ b/||p' $(ECO_PATCH)))) $(ECO_SOURCE_DIR)/design.json
 
-$(ECO_START_DIR)/synth.v: $(ECO_START_RTL) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
-	@mkdir -p $(@D)
-	@echo "eco: synthesizing the start with $(ECO_START_UNIT)"
-	env SYNTH_OUT=$(ECO_START_DIR) SYNTH_RTL="$(ECO_START_RTL)" $(SYNTHESIS) > $(ECO_START_DIR)/synth.log 2>&1 \
-	  || { tail -n 30 $(ECO_START_DIR)/synth.log; exit 1; }
+# Copy the sources and apply the ECO's patch to the copy. The design description lists the
+# copy's files, and the copy is dated anew only when its inputs' content changed.
+ifeq ($(LAYOUT_FROM),eco)
+$(eval $(call layout_key,source,$(ECO_SOURCE_INPUTS)))
+
+$(ECO_SOURCE_FILES) &: $(LAYOUT_KEYS)/source.key
+	@echo "eco: copying the sources and applying $(ECO_PATCH)"
+	@rm -rf $(ECO_SOURCE_DIR).new && mkdir -p $(ECO_SOURCE_DIR).new
+	cp -r rtl model tb tests $(ECO_SOURCE_DIR).new/
+	patch -d $(ECO_SOURCE_DIR).new -p1 --no-backup-if-mismatch -s < $(ECO_PATCH)
+	sed -e 's#"\(rtl\|model\|tb\|tests\)/#"$(ECO_SOURCE_DIR)/\1/#' design.json > $(ECO_SOURCE_DIR).new/design.json
+	@grep -q '"$(ECO_SOURCE_DIR)/rtl/' $(ECO_SOURCE_DIR).new/design.json || { echo "eco: no RTL path rewritten"; exit 1; }
+	@rm -rf $(ECO_SOURCE_DIR) && mv $(ECO_SOURCE_DIR).new $(ECO_SOURCE_DIR)
+	@touch $(ECO_SOURCE_FILES)
+endif
+eco_source: $(ECO_SOURCE_FILES)
 
 # Build the start, compare it with the record, and take it over when its content changed
-eco_start: $(ECO_START_DIR)/synth.v $(SRAM_LEF) $(SRAM_LIB)
-	$(MAKE) --no-print-directory LAYOUT_FROM=new LAYOUT_DIR=$(ECO_START_DIR) LAYOUT_NETLIST=$(ECO_START_DIR)/synth.v \
-	  $(ECO_START_DIR)/final.odb
+eco_start: $(SRAM_LEF) $(SRAM_LIB)
+	$(MAKE) --no-print-directory VARIANT=frozen $(ECO_START_DIR)/final.odb
 	@cd $(ECO_START_DIR) && grep -v '^#' $(CURDIR)/$(ECO_DIGESTS) | sha256sum --strict -c - \
 	  || { echo "eco: the start differs from release 1.2 rebuilt from its commit; the ECO stops"; exit 1; }
 	@mkdir -p $(LAYOUT_DIR)
@@ -258,7 +273,7 @@ eco_start_bad: eco_start
 
 $(eval $(call layout_key,eco_patch,$(LAYOUT_DIR)/eco_start.v $(LAYOUT_NETLIST) scripts/eco_patch.py $(SLOW_LIB),$(ECO_INSERTED_PORTS) $(ECO_CHANGED_REGISTERS)))
 $(eval $(call layout_key,eco_edit,$(LAYOUT_KEYS)/eco_patch.key $(LAYOUT_DIR)/eco_start.odb $(FLOW_COMMON) flow/eco_change.tcl))
-$(eval $(call layout_key,eco_repair,$(LAYOUT_KEYS)/eco_edit.key flow/eco_change.tcl flow/extract.tcl,$(ECO_REPAIR_AIM)))
+$(eval $(call layout_key,eco_repair,$(LAYOUT_KEYS)/eco_edit.key flow/eco_change.tcl flow/extract.tcl,$(ECO_REPAIR_AIM) $(ECO_REPAIR_SETTING)))
 $(eval $(call layout_key,eco_fill,$(LAYOUT_KEYS)/eco_repair.key flow/eco_change.tcl))
 
 # Write the patch: cells to remove and add, and register pins to reconnect
@@ -268,6 +283,7 @@ $(ECO_DIR)/patch.txt: $(LAYOUT_KEYS)/eco_patch.key
 	python3 scripts/eco_patch.py --start $(LAYOUT_DIR)/eco_start.v --new $(LAYOUT_NETLIST) \
 	  --lef $(CELL_LEF) --lef $(SRAM_LEF) --liberty $(SLOW_LIB) --inserted-port $(ECO_INSERTED_PORTS) \
 	  $(foreach pattern,$(ECO_CHANGED_REGISTERS),--changed-register $(pattern)) \
+	  --proof-dir $(ECO_DIR)/proof --proof-record $(ECO_DIR)/pairs.txt --proof-jobs $(ECO_PROOF_JOBS) \
 	  --out $@.new --summary $(ECO_DIR)/patch_summary.txt --path-cells $(ECO_DIR)/path_cells.txt > $(LAYOUT_LOGS)/eco_patch.log 2>&1 \
 	  || { tail -20 $(LAYOUT_LOGS)/eco_patch.log; exit 1; }
 	@mv $@.new $@
@@ -297,8 +313,8 @@ endif
 
 # Copy the frozen table that the ECO wrote into the sign-off configuration
 eco_frozen_save: $(LAYOUT_DIR)/eco.odb
-	cp $(ECO_DIR)/frozen.toml signoff/$(LAYOUT_DESIGN).frozen.toml
-	@echo "eco: signoff/$(LAYOUT_DESIGN).frozen.toml written from $(ECO_DIR)/frozen.toml"
+	cp $(ECO_DIR)/frozen.toml signoff/$(LAYOUT_DESIGN)_eco.frozen.toml
+	@echo "eco: signoff/$(LAYOUT_DESIGN)_eco.frozen.toml written from $(ECO_DIR)/frozen.toml"
 
 # Draw the routed design with the ECO's new cells marked
 $(eval $(call layout_key,eco_picture,$(LAYOUT_KEYS)/final.key scripts/layout_picture.tcl))
