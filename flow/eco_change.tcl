@@ -16,7 +16,8 @@ set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 
 # Steps of the change
 set eco_prefix eco_
-set eco_repair_rounds 8
+set eco_repair_rounds 12
+set eco_repair_setting [setting ECO_REPAIR_SETTING favor_timing]
 set eco_change_hold_margin 0.02
 set eco_site_reach 40
 set eco_repair_aim [setting ECO_REPAIR_AIM 0.0]
@@ -451,6 +452,9 @@ if {$eco_step eq "repair"} {
     }
   }
 
+  # A start cell on the changed paths may give way by two rows at most
+  set move_limit [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+
   # Extract in the extractor that sign-off uses, as the routed ECO stage does
   set extract_script [file join [file dirname [info script]] extract.tcl]
   proc extract_corners {} {
@@ -503,10 +507,10 @@ if {$eco_step eq "repair"} {
 
   # Repair stops where area costs more than period gains, a trade that suits the whole design
   # but not the few paths of the change
-  if {[info commands favor_timing] eq ""} {
-    error "eco: the router's hooks have no favor_timing"
+  if {[info commands $eco_repair_setting] eq ""} {
+    error "eco: the router's hooks have no $eco_repair_setting"
   }
-  favor_timing
+  $eco_repair_setting
 
   set stalls 0
   for {set round 0} {$round < $eco_repair_rounds} {incr round} {
@@ -517,8 +521,13 @@ if {$eco_step eq "repair"} {
       break
     }
     set before [dict create]
+    set path_places [dict create]
     foreach inst [$block getInsts] {
-      dict set before [$inst getName] [[$inst getMaster] getName]
+      set name [$inst getName]
+      dict set before $name [[$inst getMaster] getName]
+      if {[dict exists $path_cells $name]} {
+        dict set path_places $name [$inst getLocation]
+      }
     }
     global_route -start_incremental
     foreach inst $frozen_insts {
@@ -540,6 +549,27 @@ if {$eco_step eq "repair"} {
     foreach net $frozen_nets {
       unset_dont_touch $net
     }
+
+    # Repair moves cells for shorter wires, held ones too. Put every start cell back where it
+    # stood, but a cell on the changed paths that moved two rows or less.
+    set put_back 0
+    dict for {name state} $start_state {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      lassign [lindex $state 1] x0 y0
+      lassign [$inst getLocation] x1 y1
+      if {$x1 == $x0 && $y1 == $y0} {
+        continue
+      }
+      if {[dict exists $path_cells $name] && abs($x1 - $x0) <= $move_limit && abs($y1 - $y0) <= $move_limit} {
+        continue
+      }
+      $inst setLocation $x0 $y0
+      incr put_back
+    }
+    puts "eco: repair round $round, $put_back start cells put back in place"
 
     # Count what repair added or resized, and place it with the start cells held
     set changed_nets {}
@@ -566,11 +596,17 @@ if {$eco_step eq "repair"} {
         }
       }
     }
-    # Legalize what repair added, resized or moved, with every other start cell held
+    # Legalize what repair added, resized or moved, with every other start cell held. A start
+    # cell on the changed paths may give way by two rows at most, and its nets are routed again.
+    # A start cell on the changed paths that repair neither resized nor moved is held as well.
     set held {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
-      if {[dict exists $eco_cells $name] || [dict exists $path_cells $name]} {
+      if {[dict exists $eco_cells $name]} {
+        continue
+      }
+      if {[dict exists $path_places $name] && ([dict get $before $name] ne [[$inst getMaster] getName] \
+          || [$inst getLocation] ne [dict get $path_places $name])} {
         continue
       }
       if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -578,8 +614,47 @@ if {$eco_step eq "repair"} {
         lappend held $inst
       }
     }
-    detailed_placement
+    detailed_placement -max_displacement {5 5}
+
+    # Legalization may take a grown cell further than two rows. Such a cell goes back to its start
+    # size and place, and the rest is legalized again around it.
+    for {set pass 0} {$pass < 3} {incr pass} {
+      set undone 0
+      dict for {name place} $path_places {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        lassign [dict get $start_state $name] start_master start_place
+        lassign $start_place x0 y0
+        lassign [$inst getLocation] x1 y1
+        if {abs($x1 - $x0) <= $move_limit && abs($y1 - $y0) <= $move_limit} {
+          continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $start_master]
+        $inst setLocation $x0 $y0
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+        incr undone
+      }
+      if {$undone == 0} {
+        break
+      }
+      puts "eco: repair round $round, $undone start cells back at their start size and place"
+      detailed_placement -max_displacement {5 5}
+    }
     release_cells $held
+    dict for {name place} $path_places {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst getLocation] eq $place} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend changed_nets [$iterm getNet]
+        }
+      }
+    }
     connect_supplies
     set count 0
     foreach net [lsort -unique $changed_nets] {
@@ -639,6 +714,37 @@ if {$eco_step eq "repair"} {
   foreach {group names} [list resized $resized moved $moved removed_by_repair $repair_removed] {
     write_lines $eco_dir/cells_$group.txt [lsort $names]
   }
+
+  # Name the worst path through each start cell that repair resized or moved, and hold moves to two rows
+  set reasons {}
+  foreach name [lsort -unique [concat $resized $moved]] {
+    set inst [$block findInst $name]
+    set distance ""
+    if {[lsearch -exact $moved $name] >= 0} {
+      lassign [lindex [dict get $start_state $name] 1] x0 y0
+      lassign [$inst getLocation] x1 y1
+      set dx [expr {abs($x1 - $x0)}]
+      set dy [expr {abs($y1 - $y0)}]
+      if {$dx > $move_limit || $dy > $move_limit} {
+        error "eco: start cell $name moved by [expr {$dx / double($dbu)}] um across and [expr {$dy / double($dbu)}] um up or down, over two rows"
+      }
+      set distance [format "%.2f,%.2f" [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
+    }
+    set endpoint "none"
+    set slack ""
+    set ends {}
+    set cells [get_cells -quiet $name]
+    if {[llength $cells] == 1} {
+      set ends [find_timing_paths -through [get_pins -of_objects $cells] -path_delay max -group_path_count 1]
+    }
+    if {[llength $ends] > 0} {
+      set end [lindex $ends 0]
+      set endpoint [get_full_name [$end pin]]
+      set slack [format %.3f [$end slack]]
+    }
+    lappend reasons [list $name [[$inst getMaster] getName] $endpoint $slack $distance]
+  }
+  write_lines $eco_dir/cells_changed_paths.txt $reasons
   puts "eco: repair resized [llength $resized], moved [llength $moved] and removed [llength $repair_removed] start cells"
   foreach inst [$block getInsts] {
     if {![dict exists $start_names [$inst getName]] && ![is_fill $inst]} {
@@ -715,26 +821,54 @@ if {$eco_step eq "fill"} {
     }
   }
   set fill_out [lsort [concat $taken $blocked]]
+  set paths [dict create]
+  foreach line [read_lines $eco_dir/cells_changed_paths.txt] {
+    dict set paths [lindex $line 0] [lrange $line 1 end]
+  }
+  proc path_note {paths name} {
+    if {![dict exists $paths $name]} {
+      return ""
+    }
+    lassign [dict get $paths $name] master endpoint slack distance
+    set note "now $master, for the path to $endpoint ($slack ns)"
+    if {$distance ne ""} {
+      append note ", moved by $distance um"
+    }
+    return $note
+  }
   set stream [open $eco_dir/frozen.toml w]
-  puts $stream "# generated by flow/eco_change.tcl (make eco_fill) from the instances that the ECO removed or moved"
+  puts $stream "# generated by flow/eco_change.tcl (make eco_fill) from the instances that the ECO removed, moved or resized"
   puts $stream "\[frozen\]"
   puts $stream "start = \"$eco_start_def\""
   puts $stream "keep = \[\"clock_tree\", \"pins\", \"pin_order\", \"outline\", \"placement\"\]"
-  puts $stream "reason = \"Release 1.3 is a functional ECO on release 1.2's layout. The patch removed the cells that\
-computed release 1.2's integrator limit and the drive sums formed from it. Setup repair on the paths through the\
-new cells, from the PI units' product and integrator registers (u_loop.pi_lane*.u_unit) to their integrator and\
-drive registers (u_loop.pi_lane*.output_lane*.value), resized, moved or replaced start cells on those paths alone.\
-Cells that repair only resized keep their places, and the fill taken out where new cells were placed is\
-not a change of placement, so neither is listed: eco/cells_resized.txt and eco/fill_taken.txt in the build folder\
-name them.\""
+  puts $stream "reason = \"The integrator clamp is a functional ECO on release 1.2's layout. The patch removed the start cells\
+whose function changed: the PI units' limit test, the limit values' selects, the parts of the drive sums that the new\
+limit values change, and the drive selects after them. Start logic that a proof showed equal to the new logic stays.\
+Setup repair on the paths through the new cells, from the PI units' product and integrator registers\
+(u_loop.pi_lane*.u_unit) to their integrator and drive registers (u_loop.pi_lane*.output_lane*.value), resized or\
+moved start cells on those paths alone, each by two rows at most. A cell that repair only resized keeps its place,\
+and the fill taken out under new, resized or moved cells is not a change of placement, so neither counts here:\
+the resized cells stand below as comments with the path that needed them, and eco/fill_taken.txt in the build\
+folder names the fill.\""
   puts $stream "except = \["
   foreach {label names} [list "removed by the patch" $removed \
       "moved by repair on the PI units' integrator and drive paths" $moved \
       "replaced by repair on the PI units' integrator and drive paths" $repair_removed] {
     puts $stream "  # $label ([llength $names])"
     foreach name [lsort $names] {
-      puts $stream "  \"[string map {\\[ [ \\] ]} $name]\","
+      set note [path_note $paths $name]
+      puts $stream "  \"[string map {\\[ [ \\] ]} $name]\",[expr {$note eq "" ? "" : "  # $note"}]"
     }
+  }
+  set resized_only {}
+  foreach name [lsort $resized] {
+    if {[lsearch -exact $moved $name] < 0} {
+      lappend resized_only $name
+    }
+  }
+  puts $stream "  # resized in place, not a change of placement ([llength $resized_only])"
+  foreach name $resized_only {
+    puts $stream "  #   [string map {\\[ [ \\] ]} $name]: [path_note $paths $name]"
   }
   puts $stream "\]"
   close $stream
