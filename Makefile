@@ -4,10 +4,11 @@ TOP = amakihi_cfb
 SIGNOFF = signoff
 SIGNOFF_CORES ?= 4
 
-# Two variants share this Makefile. The frozen one is release 1.2, built from rtl/ by the whole
-# flow; make with no target builds its routed layout. The ECO variant (VARIANT=eco) applies
-# eco/integrator_clamp.patch to a copy of rtl/, model/, tb/ and tests/ in its build folder, and
-# changes release 1.2's routed layout to match. The hand-off views are the ECO's.
+# Two variants share this Makefile. The frozen one is the release, built from rtl/ by the whole
+# flow; make with no target builds its routed layout. The ECO variant (VARIANT=eco) is the method
+# for the next functional change: it applies eco/change.patch to a copy of rtl/, model/, tb/ and
+# tests/ in its own build folder, and changes the frozen routed layout to match. The patch is
+# empty while no change is under way, and the ECO must then leave the layout as it is.
 VARIANT ?= frozen
 FROZEN_BUILD = build/$(TOP)
 ECO_BUILD = build/$(TOP)_eco
@@ -16,14 +17,14 @@ BUILD = $(ECO_BUILD)
 CONFIG = signoff/$(TOP)_eco.toml
 SOURCE_PREFIX = $(BUILD)/source/
 LAYOUT_FROM = eco
-LAYOUT_IMAGE = doc/images/layout.png
+LAYOUT_IMAGE = $(BUILD)/layout.png
 LAYOUT_PICTURE = $(BUILD)/placement.png
 else ifeq ($(VARIANT),frozen)
 BUILD = $(FROZEN_BUILD)
 CONFIG = signoff/$(TOP).toml
 SOURCE_PREFIX =
 LAYOUT_FROM = new
-LAYOUT_IMAGE = $(BUILD)/layout.png
+LAYOUT_IMAGE = doc/images/layout.png
 LAYOUT_PICTURE = doc/images/placement.png
 else
 $(error VARIANT is frozen or eco, not $(VARIANT))
@@ -35,7 +36,7 @@ RTL = $(addprefix $(SOURCE_PREFIX),$(sort $(wildcard rtl/*.sv)))
 MODEL = $(SOURCE_PREFIX)model/cfb_model_pkg.sv
 SIM_RTL = $(RTL)
 SIM_BUILD = $(BUILD)/sim
-HANDOFF_LAYOUT = $(ECO_BUILD)
+HANDOFF_LAYOUT = $(FROZEN_BUILD)
 
 all: final
 
@@ -52,18 +53,30 @@ ROUTED_STAGE = final
 LAST_STAGE ?= $(ROUTED_STAGE)
 LAST_NETLIST = $(BUILD)/netlist/$(LAST_STAGE).v
 
-.PHONY: synth place routed equivalence equivalence-synth equivalence-bad early check-placed check-routed placed-slack check-floorplan ci signoff
+.PHONY: eco_unchanged synth place routed equivalence equivalence-synth equivalence-bad early check-placed check-routed placed-slack check-floorplan ci signoff
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
-# The ECO's synthesis builds its operators like the start's, so that the patch shares the
-# start's sums and keeps their logic depth
+# Synthesis builds its operators like release 1.2's, taken from its commit, so that the PI units'
+# sums keep the form that met timing there; the ECO's synthesis builds like its start's.
+SYNTH_REFERENCE = 0be5fe3
 ifeq ($(VARIANT),eco)
 SYNTH_LIKE_FILE = $(ECO_START_DIR)/synth_choices.txt
 
 $(SYNTH_LIKE_FILE): $(sort $(wildcard rtl/*.sv)) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
 	$(MAKE) --no-print-directory VARIANT=frozen synth
+else
+SYNTH_LIKE_DIR = $(BUILD)/like
+SYNTH_LIKE_FILE = $(SYNTH_LIKE_DIR)/synth_choices.txt
+
+$(SYNTH_LIKE_FILE): $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
+	@echo "synth: synthesizing the RTL of $(SYNTH_REFERENCE) for its operator choices"
+	@rm -rf $(SYNTH_LIKE_DIR) && mkdir -p $(SYNTH_LIKE_DIR)/source
+	git archive $(SYNTH_REFERENCE) rtl | tar -x -C $(SYNTH_LIKE_DIR)/source
+	env SYNTH_OUT=$(SYNTH_LIKE_DIR) SYNTH_RTL="$$(ls $(SYNTH_LIKE_DIR)/source/rtl/*.sv | sort)" SYNTH_LIKE= $(SYNTHESIS) \
+	  > $(SYNTH_LIKE_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_LIKE_DIR)/synth.log; exit 1; }
+	@test -s $@
 endif
 
 $(SYNTH_NETLIST): $(RTL) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_LIKE_FILE)
@@ -165,19 +178,31 @@ placed-slack: $(PLACED_DEF)
 	  else echo "placed-slack: negative, and not listed in tb/pending"; exit 1; fi; \
 	fi
 
-# Continuous integration, on the released design: the ECO, whose start is the frozen layout
+# The ECO method on the released layout with the empty patch, which must change nothing: an empty
+# patch, and the sign-off frozen check of the ECO's layout against the release's, with no exception
+ECO_UNCHANGED_OUT = build/signoff/$(TOP)_eco.frozen
+
+eco_unchanged:
+	$(MAKE) --no-print-directory VARIANT=eco build/$(TOP)_eco/final.odb
+	@grep -E '^(cells removed|cells added|pins reconnected) 0$$' $(ECO_BUILD)/eco/patch_summary.txt | wc -l | grep -qx 3 \
+	  || { echo "eco_unchanged: the empty patch changed the layout"; cat $(ECO_BUILD)/eco/patch_summary.txt; exit 1; }
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only frozen,routing -j $(SIGNOFF_CORES) --out $(ECO_UNCHANGED_OUT)
+	@echo "eco_unchanged: the ECO with the empty patch left the release's layout as it was"
+
+# Continuous integration, on the release and on the ECO method with the empty patch
 # Every step runs, so that one failure does not hide the next, and each prints its time.
-CI_STEPS = bench checks_rtl synth place eco_start_bad early check-placed routed check-routed check-floorplan equivalence
-CI_MAKE = $(MAKE) --no-print-directory VARIANT=eco
+CI_STEPS = bench checks_rtl synth place early check-placed routed check-routed check-floorplan equivalence \
+  eco_start_bad eco_unchanged
+CI_ECO_STEPS = eco_start_bad
 
 ci:
 	@passed=0; failures=0; failed=""; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: $$step"; start=$$(date +%s); \
 	  case $$step in \
-	    bench) $(CI_MAKE) eco_source && $(SIGNOFF) run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants \
-	      -j $(SIGNOFF_CORES) --out build/signoff/$(TOP)_eco.bench; status=$$? ;; \
-	    *) $(CI_MAKE) $$step; status=$$? ;; \
+	    bench) $(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/$(TOP).bench; status=$$? ;; \
+	    $(CI_ECO_STEPS)) $(MAKE) --no-print-directory VARIANT=eco $$step; status=$$? ;; \
+	    *) $(MAKE) --no-print-directory $$step; status=$$? ;; \
 	  esac; \
 	  echo "ci: $$step exit $$status after $$(( $$(date +%s) - start )) s"; \
 	  if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failures=$$((failures + 1)); failed="$$failed $$step"; fi; \
@@ -185,15 +210,11 @@ ci:
 	echo "ci: $$passed passed, $$failures failed"; \
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi
 
-# Sign-off of both designs, from a clean checkout to GDS: release 1.2's frozen layout by the main
-# configuration, and the ECO by its own. The project's own checks run on the ECO's layout even when
-# the command fails, and all must pass. The hand-off views are built first, so that the command
-# compares the committed ones with views of this layout.
-signoff:
-	$(MAKE) --no-print-directory VARIANT=frozen synth final
-	$(MAKE) --no-print-directory VARIANT=eco synth final handoff
+# Sign-off of the release, from a clean checkout to GDS
+# The project's own checks run even when the command fails, and both must pass. The hand-off views are built
+# first, so that the command compares the committed ones with views of this layout.
+signoff: synth final handoff
 	@status=0; \
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --record --out build/signoff/$(TOP) || status=1; \
-	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(SIGNOFF_CORES) --record --out build/signoff/$(TOP)_eco || status=1; \
-	$(MAKE) --no-print-directory VARIANT=eco checks || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --record || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status

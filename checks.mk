@@ -39,15 +39,14 @@ CHECK_READ_VIEWS = read_lef $(TECH_LEF); read_lef $(CELL_LEF); read_lef $(LAYOUT
         check_stage_compare check_stage_compare_bad check_sram_clock check_sram_clock_bad check_pi_clamp check_pi_clamp_bad \
         check_pi_clamp_netlist check_pi_clamp_netlist_bad
 
-# The clamp's checks belong to the ECO, whose copy of the sources holds the clamp bench
-PI_CLAMP_CHECKS = $(if $(filter eco,$(VARIANT)),check_pi_clamp check_pi_clamp_netlist)
+PI_CLAMP_CHECKS = check_pi_clamp check_pi_clamp_netlist
 
 CHECKS = check_clock_schedule check_drain_rule check_hold_area check_loop_latency check_outline check_reset_xcheck check_scan_shift gate_activity \
   check_stage_compare check_sram_clock $(PI_CLAMP_CHECKS)
 
 # The checks that need only the RTL, with their failures on bad inputs, for CI
 CHECKS_RTL = check_drain_rule check_drain_rule_bad check_loop_latency check_loop_latency_bad gate_activity gate_activity_bad \
-  check_sram_clock check_sram_clock_bad $(if $(filter eco,$(VARIANT)),check_pi_clamp check_pi_clamp_bad)
+  check_sram_clock check_sram_clock_bad check_pi_clamp check_pi_clamp_bad
 
 checks_rtl:
 	@status=0; \
@@ -508,7 +507,8 @@ PI_CLAMP_BENCH    = $(MODEL) $(SOURCE_PREFIX)tb/pi_clamp_tb.sv
 PI_CLAMP_DIR      = $(BUILD)/clamp_tb
 PI_CLAMP_NETLIST ?= $(LAYOUT_BUILD)/netlist/final.v
 PI_CLAMP_UNIT     = $(RTL_DIR)/cfb_loop_pi_unit.sv
-PI_CLAMP_RELEASE  = rtl/cfb_loop_pi_unit.sv
+PI_CLAMP_REFERENCE = 0be5fe3
+PI_CLAMP_RELEASE  = $(PI_CLAMP_DIR)/cfb_loop_pi_unit_release_1_2.sv
 PI_CLAMP_TURN     = ^FAIL clamp_turn sample 301: cavity 0 I drive 8191, expected 8160
 
 check_pi_clamp:
@@ -516,8 +516,13 @@ check_pi_clamp:
 	@echo "pi clamp: the clamp cases at the ports, on the RTL"
 	@$(call check_sim,$(CHECK_RTL_SIM),pi_clamp_tb,$(PI_CLAMP_BENCH) $(RTL),tb,$(PI_CLAMP_DIR)/rtl.log,BENCH PASS)
 
-# Show that it fails with release 1.2's unit, whose integrator stays at the rail after the error turns
-check_pi_clamp_bad:
+# Show that it fails with release 1.2's unit, whose integrator stays at the rail after the error turns.
+# The unit comes from release 1.2's commit.
+$(PI_CLAMP_RELEASE):
+	@mkdir -p $(@D)
+	git show $(PI_CLAMP_REFERENCE):rtl/cfb_loop_pi_unit.sv > $@.new && mv $@.new $@
+
+check_pi_clamp_bad: $(PI_CLAMP_RELEASE)
 	@mkdir -p $(PI_CLAMP_DIR)
 	@test -n "$(filter $(PI_CLAMP_UNIT),$(RTL))" || { echo "check_pi_clamp_bad: $(PI_CLAMP_UNIT) is not among the RTL files"; exit 1; }
 	@! cmp -s $(PI_CLAMP_UNIT) $(PI_CLAMP_RELEASE) || { echo "check_pi_clamp_bad: $(PI_CLAMP_UNIT) is release 1.2's unit"; exit 1; }

@@ -841,15 +841,12 @@ if {$eco_step eq "fill"} {
   puts $stream "\[frozen\]"
   puts $stream "start = \"$eco_start_def\""
   puts $stream "keep = \[\"clock_tree\", \"pins\", \"pin_order\", \"outline\", \"placement\"\]"
-  puts $stream "reason = \"The integrator clamp is a functional ECO on release 1.2's layout. The patch removed the start cells\
-whose function changed: the PI units' limit test, the limit values' selects, the parts of the drive sums that the new\
-limit values change, and the drive selects after them. Start logic that a proof showed equal to the new logic stays.\
-Setup repair on the paths through the new cells, from the PI units' product and integrator registers\
-(u_loop.pi_lane*.u_unit) to their integrator and drive registers (u_loop.pi_lane*.output_lane*.value), resized or\
-moved start cells on those paths alone, each by two rows at most. A cell that repair only resized keeps its place,\
-and the fill taken out under new, resized or moved cells is not a change of placement, so neither counts here:\
-the resized cells stand below as comments with the path that needed them, and eco/fill_taken.txt in the build\
-folder names the fill.\""
+  puts $stream "reason = \"A functional ECO (eco/change.patch) on the release's layout. The patch removes the start\
+cells whose function changes, and start logic that a proof shows equal to the new logic stays. Repair on the\
+paths through the new cells resizes or moves start cells on those paths alone, each by two rows at most. A cell\
+that repair only resized keeps its place, and the fill taken out under new, resized or moved cells is not a\
+change of placement, so neither counts here: the resized cells stand below as comments with the path that\
+needed them, and eco/fill_taken.txt in the build folder names the fill.\""
   puts $stream "except = \["
   foreach {label names} [list "removed by the patch" $removed \
       "moved by repair on the PI units' integrator and drive paths" $moved \

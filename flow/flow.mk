@@ -215,12 +215,12 @@ layout_clean:
 
 layout_always:
 
-# Functional ECO on the release 1.2 layout
+# Functional ECO on the released layout
 #
-# The start is release 1.2's layout, built by the frozen variant from rtl/. It must equal the recorded
-# rebuild of release 1.2 from its commit, so a flow change that would alter the start stops the ECO here.
-ECO_PATCH         := eco/integrator_clamp.patch
-ECO_DIGESTS       := eco/release_1_2.sha256
+# The start is the release's routed layout, built by the frozen variant from rtl/. It must equal the
+# recorded build of the release, so a flow change that would alter the start stops the ECO here.
+ECO_PATCH         := eco/change.patch
+ECO_DIGESTS       := eco/release.sha256
 ECO_DIR           := $(LAYOUT_DIR)/eco
 ECO_INSERTED_PORTS = 'scan_out.*'
 ECO_CHANGED_REGISTERS = 'u_loop.pi_lane*.u_unit.integrator*' 'u_loop.pi_lane*.output_lane*.value*'
@@ -238,7 +238,8 @@ $(ECO_SOURCE_FILES) &: $(LAYOUT_KEYS)/source.key
 	@echo "eco: copying the sources and applying $(ECO_PATCH)"
 	@rm -rf $(ECO_SOURCE_DIR).new && mkdir -p $(ECO_SOURCE_DIR).new
 	cp -r rtl model tb tests $(ECO_SOURCE_DIR).new/
-	patch -d $(ECO_SOURCE_DIR).new -p1 --no-backup-if-mismatch -s < $(ECO_PATCH)
+	@if grep -q '^+++ ' $(ECO_PATCH); then patch -d $(ECO_SOURCE_DIR).new -p1 --no-backup-if-mismatch -s < $(ECO_PATCH); \
+	else echo "eco: $(ECO_PATCH) holds no change"; fi
 	sed -e 's#"\(rtl\|model\|tb\|tests\)/#"$(ECO_SOURCE_DIR)/\1/#' design.json > $(ECO_SOURCE_DIR).new/design.json
 	@grep -q '"$(ECO_SOURCE_DIR)/rtl/' $(ECO_SOURCE_DIR).new/design.json || { echo "eco: no RTL path rewritten"; exit 1; }
 	@rm -rf $(ECO_SOURCE_DIR) && mv $(ECO_SOURCE_DIR).new $(ECO_SOURCE_DIR)
@@ -250,14 +251,14 @@ eco_source: $(ECO_SOURCE_FILES)
 eco_start: $(SRAM_LEF) $(SRAM_LIB)
 	$(MAKE) --no-print-directory VARIANT=frozen $(ECO_START_DIR)/final.odb
 	@cd $(ECO_START_DIR) && grep -v '^#' $(CURDIR)/$(ECO_DIGESTS) | sha256sum --strict -c - \
-	  || { echo "eco: the start differs from release 1.2 rebuilt from its commit; the ECO stops"; exit 1; }
+	  || { echo "eco: the start differs from the recorded build of the release; the ECO stops"; exit 1; }
 	@mkdir -p $(LAYOUT_DIR)
 	@cmp -s $(ECO_START_DIR)/final.odb $(LAYOUT_DIR)/eco_start.odb || cp $(ECO_START_DIR)/final.odb $(LAYOUT_DIR)/eco_start.odb
 	@cmp -s $(ECO_START_DIR)/final.v $(LAYOUT_DIR)/eco_start.v || cp $(ECO_START_DIR)/final.v $(LAYOUT_DIR)/eco_start.v
 	@for file in detail_place.def scan_chains.txt; do \
 	  cmp -s $(ECO_START_DIR)/$$file $(LAYOUT_DIR)/$$file || cp $(ECO_START_DIR)/$$file $(LAYOUT_DIR)/$$file; \
 	done
-	@echo "eco: start matches release 1.2 (synth.v, final.def, final.v)"
+	@echo "eco: start matches the recorded build of the release (synth.v, final.def, final.v)"
 
 # Show that the comparison stops on a start with one cell moved
 eco_start_bad: eco_start

@@ -380,8 +380,8 @@ package cfb_model_pkg;
         end
         error_i = saturate((sum_i - (longint'(field14(setpoint_i, j)) <<< 14)) >>> 14, 18);
         error_q = saturate((sum_q - (longint'(field14(setpoint_q, j)) <<< 14)) >>> 14, 18);
-        integrator_i[j] = saturate(integrator_i[j] + longint'(coefficients.ki[j]) * error_i, 32);
-        integrator_q[j] = saturate(integrator_q[j] + longint'(coefficients.ki[j]) * error_q, 32);
+        integrator_i[j] = saturate(integrator_i[j] + longint'(coefficients.ki[j]) * error_i, 30);
+        integrator_q[j] = saturate(integrator_q[j] + longint'(coefficients.ki[j]) * error_q, 30);
         drive_i = put14(drive_i, j, int'(saturate((integrator_i[j] + longint'(coefficients.kp[j]) * error_i) >>> 16, 14)));
         drive_q = put14(drive_q, j, int'(saturate((integrator_q[j] + longint'(coefficients.kp[j]) * error_q) >>> 16, 14)));
       end

@@ -34,14 +34,16 @@ module cfb_loop_pi_unit #(
   // Update the integrator of the component in turn
   assign current = integrator[0];
   assign updated = {{2{current[31]}}, current} + integral_product;
-  assign above = !updated[33] && updated[32:31] != 2'b00;
-  assign below = updated[33] && updated[32:31] != 2'b11;
+  // Clamp at the drive's full scale: keep the sum within [-2^29, 2^29 - 1],
+  // so that bits 31 and 30 repeat bit 29
+  assign above = !updated[33] && updated[32:29] != 4'b0000;
+  assign below = updated[33] && updated[32:29] != 4'b1111;
 
   always_comb begin
     if (above) begin
-      limited = 32'h7fffffff;
+      limited = 32'h1fffffff;
     end else if (below) begin
-      limited = 32'h80000000;
+      limited = 32'he0000000;
     end else begin
       limited = updated[31:0];
     end
@@ -61,8 +63,8 @@ module cfb_loop_pi_unit #(
   endfunction
 
   assign open_sum = {{3{current[31]}}, current} + {integral_product[33], integral_product} + {proportional_product[33], proportional_product};
-  assign high_sum = 35'h07fffffff + {proportional_product[33], proportional_product};
-  assign low_sum = {proportional_product[33], proportional_product} - 35'h080000000;
+  assign high_sum = 35'h01fffffff + {proportional_product[33], proportional_product};
+  assign low_sum = {proportional_product[33], proportional_product} - 35'h020000000;
 
   // Choose last, so that the integrator limit does not wait for a saturation
   always_comb begin

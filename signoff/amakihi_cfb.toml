@@ -23,8 +23,18 @@ sdc = ["constraints/amakihi_cfb.shift.sdc"]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/amakihi_cfb/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
-# This configuration signs off release 1.2's layout, the frozen design that the ECO starts from. The
-# hand-off views are the ECO layout's, and signoff/amakihi_cfb_eco.toml compares them.
+# Hand-off views that integration takes, committed, and built again by make handoff before the run
+[[rebuilt]]
+committed = "handoff/amakihi_cfb.lef"
+built = "build/handoff/amakihi_cfb.lef"
+
+[[rebuilt]]
+committed = "handoff/amakihi_cfb.*.lib"
+built = "build/handoff/amakihi_cfb.*.lib"
+
+[[rebuilt]]
+committed = "handoff/amakihi_cfb.*.sdc"
+built = "build/handoff/amakihi_cfb.*.sdc"
 
 [[timing.macro_pin]]
 name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
@@ -212,6 +222,14 @@ reason = "the core reset clears the pickup side's event counts through a reset s
 # restarts one clk_cav cycle later than after the same reset with no traffic before it. This is
 # what u_drive_out.u_reader_control.drained stuck at 1 (rtl/cfb_crossing_reader_control.sv, line
 # 65) changes, and what make check_drain_rule reads inside the RTL.
+# The PI integrator clamp at the ports: every drive sample against the model with the integrator held at
+# the clamp and the error turned (first drive 8160 and -8161), KP against KI (4096), gains and errors at
+# their extremes, a steady error to the rails, and the limit values and drive sums to the last bit
+[[extra_bench]]
+top = "pi_clamp_tb"
+files = ["model/cfb_model_pkg.sv", "tb/pi_clamp_tb.sv"]
+plusargs = ["+test=all"]
+
 [[extra_bench]]
 top = "drive_restart_tb"
 files = ["tb/drive_restart_tb.sv"]

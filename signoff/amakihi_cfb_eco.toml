@@ -1,8 +1,9 @@
 include = ["signoff/amakihi_cfb.limits.toml", "signoff/amakihi_cfb_eco.frozen.toml"]
 name = "amakihi_cfb_eco"
 
-# The ECO's sources: a copy of rtl/, model/, tb/ and tests/ with eco/integrator_clamp.patch applied,
-# which make VARIANT=eco eco_source writes with a design description that lists the copy's files
+# The ECO method on the released layout. Its sources are a copy of rtl/, model/, tb/ and tests/ with
+# eco/change.patch applied, which make VARIANT=eco eco_source writes with a design description that
+# lists the copy's files. The hand-off views are the release's, which signoff/amakihi_cfb.toml compares.
 design = "build/amakihi_cfb_eco/source/design.json"
 
 # Judge the final layout, or a stage of the flow named by -D layout=NAME
@@ -31,20 +32,6 @@ lef = "build/amakihi_cfb_eco/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 [[rebuilt]]
 committed = "signoff/amakihi_cfb_eco.frozen.toml"
 built = "build/amakihi_cfb_eco/eco/frozen.toml"
-
-# Hand-off views that integration takes, committed, and built again by make VARIANT=eco handoff before the run
-
-[[rebuilt]]
-committed = "handoff/amakihi_cfb.lef"
-built = "build/handoff/amakihi_cfb.lef"
-
-[[rebuilt]]
-committed = "handoff/amakihi_cfb.*.lib"
-built = "build/handoff/amakihi_cfb.*.lib"
-
-[[rebuilt]]
-committed = "handoff/amakihi_cfb.*.sdc"
-built = "build/handoff/amakihi_cfb.*.sdc"
 
 [[timing.macro_pin]]
 name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
