@@ -53,7 +53,7 @@ ROUTED_STAGE = final
 LAST_STAGE ?= $(ROUTED_STAGE)
 LAST_NETLIST = $(BUILD)/netlist/$(LAST_STAGE).v
 
-.PHONY: eco_unchanged synth place routed equivalence equivalence-synth equivalence-bad early check-placed check-routed placed-slack check-floorplan ci signoff
+.PHONY: eco_unchanged eco_unchanged_bad synth place routed equivalence equivalence-synth equivalence-bad early check-placed check-routed placed-slack check-floorplan ci signoff
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -181,18 +181,27 @@ placed-slack: $(PLACED_DEF)
 # The ECO method on the released layout with the empty patch, which must change nothing: an empty
 # patch, and the sign-off frozen check of the ECO's layout against the release's, with no exception
 ECO_UNCHANGED_OUT = build/signoff/$(TOP)_eco.frozen
+ECO_EMPTY_PATCH = grep -E '^(cells removed|cells added|pins reconnected) 0$$' $(1) | wc -l | grep -qx 3
 
 eco_unchanged:
 	$(MAKE) --no-print-directory VARIANT=eco build/$(TOP)_eco/final.odb
-	@grep -E '^(cells removed|cells added|pins reconnected) 0$$' $(ECO_BUILD)/eco/patch_summary.txt | wc -l | grep -qx 3 \
+	@$(call ECO_EMPTY_PATCH,$(ECO_BUILD)/eco/patch_summary.txt) \
 	  || { echo "eco_unchanged: the empty patch changed the layout"; cat $(ECO_BUILD)/eco/patch_summary.txt; exit 1; }
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only frozen,routing -j $(SIGNOFF_CORES) --out $(ECO_UNCHANGED_OUT)
 	@echo "eco_unchanged: the ECO with the empty patch left the release's layout as it was"
 
+# Show that the patch test fails on a summary with one added cell
+eco_unchanged_bad:
+	@mkdir -p $(ECO_BUILD)/eco/bad
+	printf 'cells removed 0\ncells added 1\npins reconnected 0\n' > $(ECO_BUILD)/eco/bad/patch_summary.txt
+	@if $(call ECO_EMPTY_PATCH,$(ECO_BUILD)/eco/bad/patch_summary.txt); then \
+	  echo "eco_unchanged_bad: a patch with an added cell passed as empty"; exit 1; fi
+	@echo "eco_unchanged_bad: the patch with an added cell is not empty, as it must"
+
 # Continuous integration, on the release and on the ECO method with the empty patch
 # Every step runs, so that one failure does not hide the next, and each prints its time.
 CI_STEPS = bench checks_rtl synth place early check-placed routed check-routed check-floorplan equivalence \
-  eco_start_bad eco_unchanged
+  eco_start_bad eco_unchanged eco_unchanged_bad
 CI_ECO_STEPS = eco_start_bad
 
 ci:

@@ -740,7 +740,7 @@ if {$eco_step eq "repair"} {
     if {[llength $ends] > 0} {
       set end [lindex $ends 0]
       set endpoint [get_full_name [$end pin]]
-      set slack [format %.3f [$end slack]]
+      set slack [format %.3f [expr {[$end slack] * 1e9}]]
     }
     lappend reasons [list $name [[$inst getMaster] getName] $endpoint $slack $distance]
   }
@@ -849,8 +849,8 @@ change of placement, so neither counts here: the resized cells stand below as co
 needed them, and eco/fill_taken.txt in the build folder names the fill.\""
   puts $stream "except = \["
   foreach {label names} [list "removed by the patch" $removed \
-      "moved by repair on the PI units' integrator and drive paths" $moved \
-      "replaced by repair on the PI units' integrator and drive paths" $repair_removed] {
+      "moved by repair on the changed paths" $moved \
+      "replaced by repair on the changed paths" $repair_removed] {
     puts $stream "  # $label ([llength $names])"
     foreach name [lsort $names] {
       set note [path_note $paths $name]
