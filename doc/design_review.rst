@@ -347,8 +347,10 @@ release 1.3 as it was built.
        touches an added, removed, resized or moved cell is routed again and
        listed in the build folder. A start cell may move two rows (5.44 um)
        at most, and the ECO stops on a larger move.
-     - The sign-off routing, antenna and LVS checks of the ECO's
-       configuration, and the list of rerouted nets in the ECO's run record
+     - The ECO's trials in the release 1.4 record: a start cell moved off
+       the changed paths, or too far, stopped two of them. The sign-off
+       routing, antenna and LVS checks of the ECO's configuration judge a
+       released ECO
    * - C2
      - A new layout (method B) needs synthesis that builds the PI units no
        deeper than release 1.2's. A setting aimed at ``cfb_loop_pi_unit``, or
@@ -377,9 +379,10 @@ release 1.3 as it was built.
        frozen design, and ``signoff/amakihi_cfb_eco.toml`` signs off the ECO
        with the same limits, the frozen table and the ECO's own targets. A
        new layout, which is not an ECO, would hold the clamp in ``rtl/``.
-     - ``make`` on a clean checkout, which rebuilds release 1.2's database
-       to the recorded digests, and both sign-off configurations in the
-       release run
+     - The ECO's trials in commit b31eca6, in which ``make`` rebuilt release
+       1.2's database to the recorded digests. Release 1.4 is a new layout,
+       so ``rtl/`` now holds the clamp, and the ECO keeps the same
+       arrangement with an empty patch (``make eco_unchanged`` in CI)
    * - C4
      - The ECO misses setup at ss, so the new layout is taken. Its new tree
        has to land within release 1.2's 71 ps of insertion room, and 38 ps
@@ -396,7 +399,8 @@ release 1.3 as it was built.
        database with the better figure on the missed target, chosen by that
        figure alone, with the miss in the pending list and the README saying
        that the release is not signed off.
-     - The release run's verdict and the pending list as released
+     - The release run's verdict and the pending list as released. The ECO
+       missed setup (-0.130 ns), so release 1.4 is the new layout
    * - C5
      - At the drive registers 23 to 24 levels against 22 is one to two levels
        deeper, not two to four; only the integrators (16 to 21 against 14 to
@@ -410,5 +414,6 @@ release 1.3 as it was built.
        placement as causes. The new layout's synthesis is judged by arrival
        times at the drive and integrator registers at ss, no later than
        release 1.2's at the same stage.
-     - The synthesis timing of the new layout against release 1.2's, in the
-       release record
+     - The arrival times of the new layout's synthesis against release
+       1.2's, in the release 1.4 record (7.348 against 7.614 ns at the drive
+       registers, 7.393 against 7.523 ns at the integrators)

@@ -104,8 +104,9 @@ accepted. No clock is divided or generated inside the block. From release
 1.1 the register groups that hold their value in most cycles sit behind clock
 gates, and from release 1.2 each SRAM's clock passes a gate of its own (see
 Clock gating). Release 1.3 limits the cavity loop's integrators to the drive's
-full scale (see Integrator) and goes into release 1.2's layout as a functional
-ECO (see Functional ECO). The two-cycle cadence of the bunch path is a clock
+full scale (see Integrator) and went into release 1.2's layout as a functional
+ECO. Release 1.4 builds the same function as a new layout (see Functional
+ECO). The two-cycle cadence of the bunch path is a clock
 enable.
 
 Bunch path
@@ -375,11 +376,9 @@ sum, the two limit values, and the two drive sums formed from them. The
 integrator registers stay 32 bits wide and keep their names. Bits 31 and 30
 now repeat bit 29, and synthesis keeps equal registers, so every integrator
 flip-flop of release 1.2 has a partner of the same name in the new netlist.
-The model's integrator step changes in the same way and in nothing else. All
-three changes, with the clamp bench, make up ``eco/integrator_clamp.patch``,
-which the ECO applies to a copy of the sources (see Functional ECO).
+The model's integrator step changes in the same way and in nothing else.
 
-The clamp bench (``tb/pi_clamp_tb.sv`` in the patched copy) compares every drive sample with the
+The clamp bench (``tb/pi_clamp_tb.sv``) compares every drive sample with the
 model in these cases:
 
 * the windup case above and its mirror
@@ -391,10 +390,10 @@ model in these cases:
 
 A limit at the wrong level fails the bench. A limit at ``2^28``, for
 instance, never drives past 4095 with ``KP`` at 0. The bench runs on the RTL
-(``make VARIANT=eco check_pi_clamp``) and on the ECO's netlist
-(``make VARIANT=eco check_pi_clamp_netlist``). ``make VARIANT=eco
-check_pi_clamp_bad`` runs it with release 1.2's unit from ``rtl/`` in place of
-the new one, where it must fail. The sign-off
+(``make check_pi_clamp``) and on the routed netlist
+(``make check_pi_clamp_netlist``). ``make check_pi_clamp_bad`` runs it with
+release 1.2's unit, taken from its commit 0be5fe3, in place of the new one,
+where it must fail. The sign-off
 coverage and mutant checks run it as an extra bench. The locked testbench
 stays as it was and passes against the changed model.
 
@@ -723,8 +722,8 @@ slack and takes from hold slack, as in the note on FPGA timing constraints
        1.0, run signoff-3). 0.173 to 0.410 ns at ss, latest capture 0.491 ns
        (release 1.1, run signoff-6). 0.206 to 0.349 ns at ss, latest capture
        0.383 ns at ss and 0.150 ns at ff after the gated clk0 (release 1.2,
-       run signoff-8). Release 1.3 keeps the tree, and its offsets are
-       measured again on the ECO's database (see Functional ECO).
+       run signoff-8). Release 1.3 kept that tree. Release 1.4 has a new
+       one, on which the offsets are measured again (see Functional ECO).
 
 Every offset is met within 150 ps in the routed tree at ss. Each bank's
 capture registers are clocked at most 0.7 ns after its SRAMs' clk0 at ss and
@@ -1107,28 +1106,37 @@ short is not compared.
 Functional ECO
 --------------
 
-The integrator clamp changes the PI units' logic alone (see Integrator), after
-release 1.2 was signed off. It therefore goes into release 1.2's layout as a
-functional ECO and not as a new layout. Release 1.2 stays the frozen design:
-``rtl/``, the model, ``tb/`` and ``tests/cases/`` hold its content, and
-``make`` rebuilds its database. The clamp is a patch,
-``eco/integrator_clamp.patch``, that changes ``cfb_loop_pi_unit``, the
-model's integrator step and adds the clamp bench. The ECO variant of the build
-(``make VARIANT=eco``) applies it to a copy of those folders in its own build
-folder, synthesizes the copy, and changes the frozen database to match. The
-hand-off views are the ECO's.
+A change to the logic alone, after a release is signed off, goes into the
+release's layout as a functional ECO. The ECO is a scripted stage of its own,
+kept in the build as the method for the next change. The release stays the
+frozen design: ``rtl/``, the model, ``tb/`` and ``tests/cases/`` hold its
+content, and ``make`` rebuilds its database. The change is a patch,
+``eco/change.patch``, that the ECO variant of the build (``make VARIANT=eco``)
+applies to a copy of those folders in its own build folder, with a design
+description of the copy. It synthesizes the copy and changes the frozen
+database to match. While no change is under way the patch is empty, and the
+ECO must then leave the layout exactly as it is. CI runs it in that form
+(``make eco_unchanged``): the patch must come out empty, and the sign-off
+frozen check must find the ECO's routed layout equal to the release's, with
+no exception.
+
+Release 1.3 put the integrator clamp into release 1.2's layout by such an ECO
+and missed setup at ss. Release 1.4 tried it again with the patch rectified by
+proof and repair held to the changed paths, and missed by 0.130 ns (see
+Release 1.4). It is therefore a new layout of the clamped RTL, built by the
+whole flow with release 1.2's floorplan, pin placement, power grid, clock
+schedule and constraints.
 
 Start
 ~~~~~
 
-The start is release 1.2's routed and filled database, built by the frozen
+The start is the release's routed and filled database, built by the frozen
 variant from ``rtl/``. The digests of its synthesized netlist, its DEF and its
-routed netlist must equal those of a rebuild of release 1.2 from its commit
-0be5fe3, which are recorded once in ``eco/release_1_2.sha256``. The ECO
-compares them before it changes anything and stops on any difference, so a
-later change to the flow or to synthesis that would alter the start cannot
-pass unseen. ``make VARIANT=eco eco_start_bad`` moves one cell of a copy of
-the start and shows the comparison stopping.
+routed netlist must equal those recorded from the release's build, in
+``eco/release.sha256``. The ECO compares them before it changes anything and
+stops on any difference, so a later change to the flow or to synthesis that
+would alter the start cannot pass unseen. ``make VARIANT=eco eco_start_bad``
+moves one cell of a copy of the start and shows the comparison stopping.
 
 The new netlist is synthesized with the start's operator choices, so that it
 builds its sums like the start's.
@@ -1148,22 +1156,19 @@ folder. A new net is kept as a start net in two cases:
   words on every register, macro and port, by each cell's Liberty function,
   and a new net is offered the start nets whose words equal its own, nearest
   the logic first, or failing that its complement. The pair that the first
-  generator of release 1.3 joined on equal words alone is offered again too.
-  Each pair becomes a miter of the two cones, with the registers, macros and
-  ports that both netlists share by name as free inputs, and a SAT solver
+  generator of release 1.3 would have joined on equal words alone is offered
+  too. Each pair becomes a miter of the two cones, with the registers, macros
+  and ports that both netlists share by name as free inputs, and a SAT solver
   decides it within 60 s. Only a proof that ends with no counterexample makes
   a match. A counterexample, a time-out or a prover that does not finish
   leaves the new net unmatched.
 
 Every new net with a partner is driven by the start's cell, with its place and
 size, and a complement is taken through one new inverter. The patch is the
-logic behind the new nets without one: the limit test, the limit values'
-selects, the parts of the two drive sums that the new limit values change, and
-the drive selects after them. The updated-integrator sum and the open sum keep
-release 1.2's cells. Start cells that no pin reads any more are removed. The
-patch lists the start cells to remove, the new cells to add and the register
-pins to reconnect, and the proof record lists every proposed pair with its
-answer.
+logic behind the new nets without one. Start cells that no pin reads any more
+are removed. The patch lists the start cells to remove, the new cells to add
+and the register pins to reconnect, and the proof record lists every proposed
+pair with its answer.
 
 With the patch written, the ECO works in these steps, each of which saves a
 database (``make VARIANT=eco eco_edit``, ``eco_repair`` and ``eco_fill``):
@@ -1179,16 +1184,16 @@ database (``make VARIANT=eco eco_edit``, ``eco_repair`` and ``eco_fill``):
    on the extracted parasitics at ss and ff. New cells are sized, buffered and
    moved freely. A start combinational cell behind the new cells (the
    generator lists them) may be resized, and moved by two rows (5.44 um) at
-   most where its larger size needs room. Repair also moves other cells for
-   shorter wires, so every other start cell is put back where it stood before
-   legalization, and every register, clock-tree cell and clock net is held.
-   Every net that touches an added, removed, resized or moved cell is
-   rerouted, and each round is extracted again. A round that changes nothing
-   aims 0.1 ns further, and a second such round ends repair.
+   most where its larger size needs room. A grown cell that legalization
+   would take further goes back to its start size and place. Repair also
+   moves other cells for shorter wires, so every other start cell is put back
+   where it stood before legalization, and every register, clock-tree cell and
+   clock net is held. Every net that touches an added, removed, resized or
+   moved cell is rerouted, and each round is extracted again. A round that
+   changes nothing aims 0.1 ns further, and a second such round ends repair.
 #. Fill. The start's fill goes back wherever it is still free, and new fill
    takes the rest. The step writes the frozen table (see below).
-#. The flow's finish stage, the GDS, the hand-off views and the whole
-   sign-off follow.
+#. The flow's finish stage and the GDS follow.
 
 .. list-table:: What the ECO keeps and changes
    :header-rows: 1
@@ -1201,9 +1206,9 @@ database (``make VARIANT=eco eco_edit``, ``eco_repair`` and ``eco_fill``):
      - frozen
    * - placement of every start cell off the changed paths
      - frozen
-   * - RTL outside ``cfb_loop_pi_unit``
+   * - RTL outside the patch
      - frozen
-   * - the PI units' changed logic
+   * - the changed logic
      - cells removed and added
    * - start cells on the changed paths
      - resized, or moved by two rows at most, where a missing path needs it
@@ -1215,14 +1220,11 @@ database (``make VARIANT=eco eco_edit``, ``eco_repair`` and ``eco_fill``):
 Sign-off
 ~~~~~~~~
 
-Two configurations sign off the block. ``signoff/amakihi_cfb.toml`` signs off
-the frozen design, release 1.2's database as ``make`` builds it.
-``signoff/amakihi_cfb_eco.toml`` signs off the ECO. It includes the same
-locked limits, reads the copy's sources through their design description
-(``build/amakihi_cfb_eco/source/design.json``), and adds the frozen table and
-the ECO's own targets: the clamp bench on the copy's RTL and on the ECO's
-routed netlist, its failure on release 1.2's unit, and the hand-off views,
-which its rebuilt check compares.
+``signoff/amakihi_cfb.toml`` signs off the release. ``signoff/amakihi_cfb_eco.toml``
+signs off an ECO. It includes the same locked limits, reads the copy's sources
+through their design description (``build/amakihi_cfb_eco/source/design.json``)
+and adds the frozen table. An ECO that is released adds its own targets there,
+and its hand-off views replace the release's.
 
 The frozen table (``signoff/amakihi_cfb_eco.frozen.toml``, written by the fill
 step and saved by ``make VARIANT=eco eco_frozen_save``) names the start and
@@ -1234,23 +1236,33 @@ of placement, and it fails on a listed name that matches no change, so the
 resized cells stand in the table as comments with their paths, and the fill
 taken out is named in the build folder (``eco/fill_taken.txt``). A start cell
 off the changed paths that moved, or a start cell moved by more than two rows,
-stops the ECO. The sign-off rebuilt check compares the committed table with
-the one each build writes.
+stops the ECO. With the empty patch the list is empty.
 
-The equivalence checks compare the ECO's netlist with the copy's RTL. The
+The equivalence checks compare an ECO's netlist with the copy's RTL. The
 sign-off equiv check takes that RTL as synthesized by the same flow, and
 ``make VARIANT=eco equivalence`` proves the netlist against the RTL itself,
-over the whole design. The checks pair registers by name, so the equal
-integrator bits are kept (see Integrator).
+over the whole design.
 
-The clock tree, the SRAMs and every register keep their places, so release
-1.2's clock figures are expected to hold: clk_core at 3.929 ns at ss with a
-skew of 0.523 ns (run signoff-8), and the ``sram_read`` offsets in the clock
-schedule. Only extraction beside the rerouted nets can move them, so they are
-measured again on the ECO's database and not carried over. The PI units lie on
-the cavity loop's one-cycle integrator path, which makes setup at ss the
-ECO's main risk. The cells added, removed, resized and moved, the nets
-rerouted and the sign-off figures of the ECO are given in its run record.
+Release 1.4
+~~~~~~~~~~~
+
+The clamp's ECO on release 1.2's layout, rectified by proof, replaced 619
+start cells with 626 new ones, against release 1.3's 2,005 and 1,889. Its
+worst path runs from an integrator register through release 1.2's
+updated-integrator adder, whose last carries are three full adders of about
+0.8 ns each, into the new limit test, whose flag drives the 14 drive selects.
+With every start cell off that path held, and those on it held to two rows,
+repair ended 0.130 ns short at ss (45 endpoints, sign-off slack check). A new
+layout of the same RTL met setup with 0.166 ns to spare. Release 1.4 is that
+layout.
+
+Its synthesis builds the operators like release 1.2's, whose RTL it takes from
+commit 0be5fe3, because a default synthesis of the clamped RTL drew the PI
+units 9 to 11 logic levels deeper. It is judged by the latest arrival at the
+PI units' registers at ss, with ideal clocks and no wires
+(``scripts/register_arrival.tcl``): 7.348 ns at the drive registers and 7.393
+ns at the integrators, against 7.614 ns and 7.523 ns for release 1.2's
+netlist. Every clock figure is measured on the new tree.
 
 Scan
 ----
@@ -1348,8 +1360,8 @@ Sizes and margins
        116.1 mW for the SRAMs (estimate, run signoff-3). Release 1.1 drew
        255.9 mW: 46.9, 46.7, 46.2 and 116.1 mW (estimate, run signoff-6).
        Release 1.2 gates the SRAM clocks and draws 220.8 mW, of which
-       80.4 mW for the SRAMs (estimate, run signoff-8). In release 1.3 only
-       the ECO's cells change it, and it is measured again.
+       80.4 mW for the SRAMs (estimate, run signoff-8). Release 1.4 is a
+       new layout, and its power is measured again.
    * - repair margins
      - The routed ECO judges and repairs in the router's plain timing, to a
        setup margin of 0 and a hold margin of 0.015 ns, on parasitics from
