@@ -16,7 +16,7 @@ LAYOUT_KEYS    := $(LAYOUT_DIR)/keys
 LAYOUT_LOGS    := $(LAYOUT_DIR)/logs
 LAYOUT_PICTURE ?= doc/images/placement.png
 LAYOUT_IMAGE   ?= doc/images/layout.png
-ECO_IMAGE      ?= doc/images/eco_cells.png
+ECO_IMAGE      ?= $(LAYOUT_DIR)/eco_cells.png
 PNR_HOOKS      ?= tools/pnr_hooks.tcl
 ECO_SPEF_DIR   ?=
 
