@@ -21,7 +21,7 @@ set eco_repair_setting [setting ECO_REPAIR_SETTING favor_timing]
 set eco_change_hold_margin 0.02
 set eco_site_reach 40
 set eco_repair_aim [setting ECO_REPAIR_AIM 0.0]
-set eco_start_def [setting ECO_START_DEF build/start/final.def]
+set eco_start_def [setting ECO_START_DEF build/amakihi_cfb/final.def]
 
 proc write_lines {path lines} {
   set stream [open $path w]
