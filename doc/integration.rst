@@ -342,7 +342,9 @@ What is verified and what is not
 
 Releases 1.0 and 1.2 are signed off (SIGNOFF PASS in their release runs).
 Release 1.3, the integrator clamp by ECO, misses setup of the functional mode
-at ss on the PI units' paths and is not signed off. The README's table of
+at ss on the PI units' paths and is not signed off. Release 1.4 has the same
+function as a new layout, with a new clock tree, so its views replace release
+1.3's whole; its release run is in the README. The README's table of
 targets against measured results gives each figure with the run that made
 it, and tb/pending lists every check that fails. Check both before you take
 a view into the chip. In particular:

@@ -34,3 +34,11 @@ signoff-9,33928ef,final,-0.244,,0.109,0,,,flow timing after ECO repair,"make sig
 signoff-10,33695a3,final,-0.234,,0.109,0,,,flow timing after ECO repair,"make signoff on a clean clone; stopped at make handoff (221 nets left unrouted by a repair round); its netlist failed the PI clamp bench in 9 samples"
 signoff-11,f8b85f4,final,-0.616,71.22,0.108,0,0,986920,sign-off (whole run),"SIGNOFF FAIL on rebuilt alone (views of release 1.2 committed), slack open (pending), 30 passed; own checks 12 of 12; power 221.5 mW; ECO 2005 cells removed, 1889 added"
 release-1.3,f2f5a56,final,-0.616,71.22,0.108,0,0,986920,sign-off (release bars),"SIGNOFF FAIL on slack alone, 32 passed, rebuilt 14 of 14 and record 23 of 23; make handoff left the views unchanged"
+eco-a1,pre-ba2e845,eco_repair,-0.010,,0.110,0,,,flow timing after ECO repair,"method A trial 1: patch by proof (619 out, 626 in) on release 1.3's repair rules; stopped: a start cell off the changed paths moved"
+eco-a2,pre-ba2e845,eco_repair,-0.172,,0.109,0,,,flow timing after ECO repair,"method A trial 2: start cells put back, favor_timing_closing, aim 0.05 ns; stopped: a start cell moved 10.58 um by legalization"
+eco-a3,pre-ba2e845,eco_repair,-1.087,,0.109,0,,,flow timing after ECO repair,"method A trial 3: grown cells sized back when they cannot stay within two rows, favor_timing; stopped by hand"
+eco-a4,ba2e845,eco,-0.130,2.795,0.109,0,,,sign-off (slack check alone),"method A trial 4, the best legal ECO: flow -0.131 ns; 45 endpoints miss; 372 start cells resized, 172 moved, 3341 nets rerouted"
+layout-b,c00e91b,final,0.166,,0.052,0,,,sign-off (slack and electrical checks),"method B, the new layout in a clone of its own: flow +0.284 ns setup, +0.052 ns hold; synthesis arrival 7.348 / 7.393 ns at the drive / integrator registers (release 1.2 7.614 / 7.523)"
+signoff-12,2802b5c,final,0.166,0,0.052,0,0,994944,sign-off (whole run),"make signoff on a clean clone: SIGNOFF FAIL on rebuilt alone (views of release 1.3 then committed), 30 passed; own checks 12 of 12; power 222.6 mW; new layout of the clamped RTL"
+release-1.4,55c4dd0,final,0.166,0,0.052,0,0,994944,sign-off (release bars),"SIGNOFF PASS, 32 passed, rebuilt 13 of 13 and record 23 of 23; frozen and levels not applicable; tb/pending empty"
+ci-1.4,0cef189,final,,,,,,,CI dry run,".ci/run on a clean clone: 13 of 13 steps in 3247 s, equivalence proved in full, ECO with the empty patch unchanged"
