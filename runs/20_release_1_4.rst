@@ -233,7 +233,6 @@ routed netlist against the RTL in two steps (1,621 and 35,312 compare points,
 none open), and ran the ECO with the empty patch: frozen 5 of 5 and routing
 6 of 6 passed.
 
-What was not run: a CI run on the final commit (later commits change only the
-views, records, the ECO's picture path and the frozen table's default start),
-and a whole sign-off of the ECO's configuration, which signs off no released
-layout in this release.
+A second CI dry run, on commit 661d541 with the views and records, passed 13
+of 13 steps in 2,982 s as well. What was not run: a whole sign-off of the
+ECO's configuration, which signs off no released layout in this release.

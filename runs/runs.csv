@@ -42,3 +42,4 @@ layout-b,c00e91b,final,0.166,,0.052,0,,,sign-off (slack and electrical checks),"
 signoff-12,2802b5c,final,0.166,0,0.052,0,0,994944,sign-off (whole run),"make signoff on a clean clone: SIGNOFF FAIL on rebuilt alone (views of release 1.3 then committed), 30 passed; own checks 12 of 12; power 222.6 mW; new layout of the clamped RTL"
 release-1.4,55c4dd0,final,0.166,0,0.052,0,0,994944,sign-off (release bars),"SIGNOFF PASS, 32 passed, rebuilt 13 of 13 and record 23 of 23; frozen and levels not applicable; tb/pending empty"
 ci-1.4,0cef189,final,,,,,,,CI dry run,".ci/run on a clean clone: 13 of 13 steps in 3247 s, equivalence proved in full, ECO with the empty patch unchanged"
+ci-1.4b,661d541,final,,,,,,,CI dry run,".ci/run on a clean clone: 13 of 13 steps in 2982 s"
