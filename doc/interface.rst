@@ -26,19 +26,21 @@ unless the table says otherwise.
      - 1
      -
      - north
-     - core clock, 104.0 MHz, from the chip tree
+     - core clock, from the chip tree. It runs at 104.0 MHz
    * - ``clk_bx``
      - in
      - 1
      -
      - west
-     - pickup clock, 40.079 MHz, forwarded with the pickup data
+     - pickup clock, 40.079 MHz, forwarded with the pickup data. It may lie
+       within 0.5% of nominal
    * - ``clk_cav``
      - in
      - 1
      -
      - east
-     - cavity clock, 50.099 MHz, forwarded with the cavity I/Q
+     - cavity clock, 50.099 MHz, forwarded with the cavity I/Q. It may lie
+       within 0.5% of nominal
    * - ``rst_core_n``
      - in
      - 1
@@ -423,12 +425,14 @@ Bunch path
 The pickups present a slot number on every clk_bx cycle, counting 0 to 3563
 and wrapping to 0. The receiver checks every number. A number that is above
 3563, or that is not the previous number plus one (3563 followed by 0), is a
-sequence error. It increments ``SEQUENCE_ERRORS``, and the receiver drops every
+sequence error. Plus one is taken in 12 bits, so 0 after 4095 is no error. A
+sequence error increments ``SEQUENCE_ERRORS``, and the receiver drops every
 slot until the first slot number 0 that arrives at least 32 clk_bx cycles after
 the most recent sequence error. That 0, valid or not, restarts the turn. The
 number in error never restarts a turn, even if it is 0. After ``rst_bx_n`` is
 released, the receiver starts in the same state as after a sequence error at
-the release edge.
+the release edge. The number captured on the release edge is not checked, and
+the next one is checked against it.
 
 In sequence, every slot 0 enters the pickup crossing with a turn flag, whether
 ``pu_valid`` is set or not, and every other slot enters it only when
@@ -545,7 +549,7 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage
 synchroniser in its own domain. With ``scan_mode`` high the synchronisers are
-bypassed.
+bypassed. Hold each reset low for at least one period of its own clock.
 
 .. list-table::
    :header-rows: 1
@@ -554,13 +558,17 @@ bypassed.
      - What it does
    * - ``rst_core_n``
      - Clears the core: registers, counters, integrators, setpoints, the
-       pending apply. ``cmd_ready`` and ``rsp_valid`` are low. All three
-       crossings stop. After release the slot memory writes zero to all 510
-       addresses of the seven banks (510 cycles, ``STATUS`` bit 0).
+       pending apply. ``cmd_ready`` and ``rsp_valid`` are low. The pickup and
+       drive crossings stop. After release the slot memory writes zero to all
+       510 addresses of the seven banks (510 cycles, ``STATUS`` bit 0). When a
+       core reset comes or goes while clk_bx is stopped, a valid slot
+       presented in the first four clk_bx cycles after clk_bx restarts may be
+       lost without a count.
    * - ``rst_bx_n``
-     - ``pu_valid`` is ignored and nothing is counted. A valid slot presented
-       in the last two clk_bx cycles before ``rst_bx_n`` falls may be lost
-       without a count, because the receiver's own pipeline is cleared. The pickup crossing
+     - ``pu_valid`` is ignored and nothing is counted. A valid slot or a
+       sequence error presented in the last two clk_bx cycles before
+       ``rst_bx_n`` falls may be lost without a count, because the receiver's
+       own pipeline is cleared. The pickup crossing
        stops and is cleared. The core keeps running, and slots already in the
        core complete.
    * - ``rst_cav_n``
@@ -568,7 +576,8 @@ bypassed.
        drive crossings stop and are cleared. The core keeps running, and its
        integrators keep their values.
 
-A crossing stops when either of its sides is in reset. The side that keeps
+The pickup and drive crossings stop when either of their sides is in reset,
+and the cavity input crossing stops only for ``rst_cav_n``. The side that keeps
 running sees the other side's reset through a synchroniser of its own, stops
 transfers, and only then are the pointers cleared, so the running side never
 takes a partly cleared word. While a crossing is stopped or clearing, its write
@@ -578,7 +587,9 @@ released.
 
 The cavity input crossing has no stop of its own. Its write side keeps
 overwriting the oldest entry through a core reset, and 8 clk_core cycles after
-the core's release the loop takes only samples written from then on. Samples
+the core's release the loop takes only samples written from then on.
+``STATUS`` bit 3 is set from a core reset until the loop may take again, 8
+clk_core cycles after the release, whether or not clk_cav runs. Samples
 left untaken at a reset of either side are not counted in ``CAVITY_DROPPED``.
 
 Ordering

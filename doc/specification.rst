@@ -445,9 +445,11 @@ in the interface (Resets). Inside the block it works as follows.
    * - Reset alone
      - Inside the block
    * - ``rst_core_n``
-     - The core and its counters are cleared. The clk_bx and clk_cav sides of
-       all three crossings see the core reset through their own synchronisers
-       and stop. After release the slot memory clear runs for 510 cycles.
+     - The core and its counters are cleared. The clk_bx side of the pickup
+       crossing and the clk_cav side of the drive crossing see the core reset
+       through their own synchronisers and stop. The cavity input crossing's
+       write side keeps running. After release the slot memory clear runs for
+       510 cycles.
    * - ``rst_bx_n``
      - The clk_bx side stops at once. The core side sees the reset through its
        own synchroniser, stops popping, and the pickup crossing is then
