@@ -37,16 +37,16 @@ CHECK_READ_VIEWS = read_lef $(TECH_LEF); read_lef $(CELL_LEF); read_lef $(LAYOUT
         check_drain_rule check_drain_rule_bad check_loop_latency check_loop_latency_bad check_outline check_outline_bad check_reset_xcheck \
         check_reset_xcheck_bad check_scan_shift check_scan_shift_bad gate_activity gate_activity_bad \
         check_stage_compare check_stage_compare_bad check_sram_clock check_sram_clock_bad check_pi_clamp check_pi_clamp_bad \
-        check_pi_clamp_netlist check_pi_clamp_netlist_bad
+        check_pi_clamp_netlist check_pi_clamp_netlist_bad check_apply_cancel check_apply_cancel_bad
 
 PI_CLAMP_CHECKS = check_pi_clamp check_pi_clamp_netlist
 
 CHECKS = check_clock_schedule check_drain_rule check_hold_area check_loop_latency check_outline check_reset_xcheck check_scan_shift gate_activity \
-  check_stage_compare check_sram_clock $(PI_CLAMP_CHECKS)
+  check_stage_compare check_sram_clock $(PI_CLAMP_CHECKS) check_apply_cancel
 
 # The checks that need only the RTL, with their failures on bad inputs, for CI
 CHECKS_RTL = check_drain_rule check_drain_rule_bad check_loop_latency check_loop_latency_bad gate_activity gate_activity_bad \
-  check_sram_clock check_sram_clock_bad check_pi_clamp check_pi_clamp_bad
+  check_sram_clock check_sram_clock_bad check_pi_clamp check_pi_clamp_bad check_apply_cancel check_apply_cancel_bad
 
 checks_rtl:
 	@status=0; \
@@ -568,3 +568,34 @@ check_pi_clamp_netlist_bad: $(PI_CLAMP_NETLIST)
 	@! grep -E '^FAIL .*cavity [123] ' $(PI_CLAMP_DIR)/stuck_integrator.log | head -n 3 | grep . \
 	  || { echo "check_pi_clamp_netlist_bad: other cavities fail as well"; exit 1; }
 	@echo "check_pi_clamp_netlist failed on the integrator bit held at zero, as it must"
+
+# APPLY and CANCEL at the ports, at 40 and 16 multipliers: both cavity groups switch or neither where the marked
+# sample was within five cycles of its PI stage, and a KP written right behind the CANCEL never reaches the drive
+APPLY_CANCEL_BENCH     = $(MODEL) $(SOURCE_PREFIX)tb/apply_cancel_tb.sv
+APPLY_CANCEL_DIR       = $(BUILD)/apply_cancel_tb
+APPLY_CANCEL_LOOP      = $(RTL_DIR)/cfb_cavity_loop.sv
+APPLY_CANCEL_REFERENCE = 650299a
+APPLY_CANCEL_RELEASE   = $(APPLY_CANCEL_DIR)/cfb_cavity_loop_release_1_4.sv
+
+check_apply_cancel:
+	@mkdir -p $(APPLY_CANCEL_DIR)
+	@echo "apply cancel: APPLY then CANCEL at every spacing from 0 to 8 cycles, on the RTL"
+	@$(call check_sim,$(CHECK_RTL_SIM),apply_cancel_tb,$(APPLY_CANCEL_BENCH) $(RTL),tb,$(APPLY_CANCEL_DIR)/rtl.log,BENCH PASS)
+
+# Show that it fails with release 1.4's loop, whose CANCEL removed every mark. The loop comes from that release's commit.
+$(APPLY_CANCEL_RELEASE):
+	@mkdir -p $(@D)
+	git show $(APPLY_CANCEL_REFERENCE):rtl/cfb_cavity_loop.sv > $@.new && mv $@.new $@
+
+check_apply_cancel_bad: $(APPLY_CANCEL_RELEASE)
+	@mkdir -p $(APPLY_CANCEL_DIR)
+	@test -n "$(filter $(APPLY_CANCEL_LOOP),$(RTL))" || { echo "check_apply_cancel_bad: $(APPLY_CANCEL_LOOP) is not among the RTL files"; exit 1; }
+	@! cmp -s $(APPLY_CANCEL_LOOP) $(APPLY_CANCEL_RELEASE) || { echo "check_apply_cancel_bad: $(APPLY_CANCEL_LOOP) is release 1.4's loop"; exit 1; }
+	@echo "apply cancel: the same trials with $(APPLY_CANCEL_RELEASE) in place of $(APPLY_CANCEL_LOOP)"
+	@if $(call check_sim,$(CHECK_RTL_SIM),apply_cancel_tb,$(APPLY_CANCEL_BENCH) $(filter-out $(APPLY_CANCEL_LOOP),$(RTL)) $(APPLY_CANCEL_RELEASE),tb,$(APPLY_CANCEL_DIR)/release_1_4.log,BENCH PASS) \
+	    > /dev/null; then \
+	  echo "check_apply_cancel passed release 1.4's loop"; exit 1; \
+	fi
+	@grep -m 3 '^FAIL array 40 .*must switch the PI group' $(APPLY_CANCEL_DIR)/release_1_4.log \
+	  || { echo "check_apply_cancel_bad: no failure of a kept mark at 40 multipliers"; exit 1; }
+	@echo "check_apply_cancel failed on release 1.4's loop, as it must"

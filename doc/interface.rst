@@ -416,6 +416,10 @@ every coefficient ``WRITE`` and every further ``APPLY`` gets status 1.
 their new values, the others keep their old ones, and the marks on items in
 flight are removed. A marked cavity sample that is already within five cycles
 of its PI stage still switches the PI group, up to six cycles after the
+``CANCEL``. At 40 multipliers every sample that has switched the matrix is
+that close, so both cavity groups switch or neither does. The late PI switch
+can come after a coefficient ``WRITE`` that follows the ``CANCEL``, and it
+loads the values that the ``APPLY`` marked, never a value written after the
 ``CANCEL``. Use ``CANCEL`` when clk_bx or clk_cav is stopped or held in
 reset, because the marked item can then never arrive.
 

@@ -165,21 +165,45 @@ module cfb_cavity_loop #(
   // Accept a sample once the previous one has cleared its first stages
   assign sample_ready = ~|valid_at[CYCLES-2:0];
 
-  // Apply request and marks
+  // Apply request and marks. The mark of stage s is ERROR_STAGE - s cycles
+  // from the PI switch. A CANCEL removes the marks that are more than five
+  // cycles from it and keeps the others, so that a sample that has switched
+  // the matrix at the planned array also switches the PI group. A kept mark
+  // is not reported as switched, since its apply is no longer pending.
+  localparam int KEPT_FROM = (ERROR_STAGE > 5) ? ERROR_STAGE - 5 : 0;
+
+  function automatic logic [ERROR_STAGE-1:0] kept_stages();
+    logic [ERROR_STAGE-1:0] mask;
+    for (int stage = 0; stage < ERROR_STAGE; stage++) begin
+      mask[stage] = (stage >= KEPT_FROM);
+    end
+    return mask;
+  endfunction
+
+  localparam logic [ERROR_STAGE-1:0] KEPT = kept_stages();
+
   logic                     pending;
   logic                     matrix_switch;
   logic [ERROR_STAGE-1:1]   mark_stage;
   logic [ERROR_STAGE-1:0]   mark_at;
+  logic [ERROR_STAGE-1:0]   mark_next;
+  logic [ERROR_STAGE-1:1]   cancelled_stage;
+  logic [ERROR_STAGE-1:0]   cancelled_at;
   logic                     pi_switch;
+  logic                     pi_cancelled;
 
   assign matrix_switch = sample_valid & pending;
   assign mark_at = {mark_stage, matrix_switch};
+  assign mark_next = mark_at & ~({ERROR_STAGE{apply_cancel}} & ~KEPT);
+  assign cancelled_at = {cancelled_stage, 1'b0} | {ERROR_STAGE{apply_cancel}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
       mark_stage <= '0;
+      cancelled_stage <= '0;
       pi_switch <= 1'b0;
+      pi_cancelled <= 1'b0;
       switched_matrix <= 1'b0;
       switched_pi <= 1'b0;
     end else begin
@@ -188,12 +212,32 @@ module cfb_cavity_loop #(
       end else if (apply_req) begin
         pending <= 1'b1;
       end
-      mark_stage <= mark_at[ERROR_STAGE-2:0] & {(ERROR_STAGE-1){~apply_cancel}};
-      pi_switch <= mark_at[ERROR_STAGE-1] & ~apply_cancel;
+      mark_stage <= mark_next[ERROR_STAGE-2:0];
+      cancelled_stage <= mark_next[ERROR_STAGE-2:0] & cancelled_at[ERROR_STAGE-2:0];
+      pi_switch <= mark_next[ERROR_STAGE-1];
+      pi_cancelled <= mark_next[ERROR_STAGE-1] & cancelled_at[ERROR_STAGE-1];
       switched_matrix <= matrix_switch;
-      switched_pi <= pi_switch;
+      switched_pi <= pi_switch & ~pi_cancelled;
     end
   end
+
+  // A mark kept through a CANCEL switches the PI group with the gains taken
+  // with its sample. A new mark reloads them, so none may start until the
+  // kept one has switched; the command port's turnaround ensures it.
+  logic [1:0] reset_held = 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && reset_held != 2'd2) reset_held <= reset_held + 2'd1;
+  end
+
+  // verilator lint_off SYNCASYNCNET
+  property new_mark_after_kept;
+    @(posedge clk) disable iff (!rst_n || reset_held != 2'd2)
+      matrix_switch |-> !(|mark_stage);
+  endproperty
+
+  assert property (new_mark_after_kept);
+  // verilator lint_on SYNCASYNCNET
 
   // Active coefficients
   logic [255:0] active_re;
@@ -216,6 +260,24 @@ module cfb_cavity_loop #(
     end
   end
 
+  // Take the shadow gains with the marked sample, so that its PI switch
+  // loads them even when a WRITE after a CANCEL has changed the shadow
+  logic [63:0] marked_kp;
+  logic [63:0] marked_ki;
+  logic        marked_clk;
+
+  cfb_clock_gate u_marked_gate (.clk(clk), .enable(matrix_switch), .test_enable(scan_en), .gated_clk(marked_clk));
+
+  always_ff @(posedge marked_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marked_kp <= '0;
+      marked_ki <= '0;
+    end else begin
+      marked_kp <= kp_gains;
+      marked_ki <= ki_gains;
+    end
+  end
+
   // Clock the active gains on their switch
   cfb_clock_gate u_gains_gate (.clk(clk), .enable(pi_switch), .test_enable(scan_en), .gated_clk(gains_clk));
 
@@ -224,8 +286,8 @@ module cfb_cavity_loop #(
       active_kp <= '0;
       active_ki <= '0;
     end else begin
-      active_kp <= kp_gains;
-      active_ki <= ki_gains;
+      active_kp <= marked_kp;
+      active_ki <= marked_ki;
     end
   end
 
@@ -434,7 +496,7 @@ module cfb_cavity_loop #(
         shadow_select <= 1'b0;
       end else begin
         pass_select <= valid_at[ERROR_STAGE+LANES-2:ERROR_STAGE];
-        shadow_select <= mark_at[ERROR_STAGE-1] & ~apply_cancel;
+        shadow_select <= mark_next[ERROR_STAGE-1];
       end
     end
 
@@ -450,8 +512,8 @@ module cfb_cavity_loop #(
     // Select the operands of the coming pass
     always_comb begin
       error_next = error_choice[0];
-      kp_next = shadow_select ? kp_gains[16*(i%4) +: 16] : kp_choice[0];
-      ki_next = shadow_select ? ki_gains[16*(i%4) +: 16] : ki_choice[0];
+      kp_next = shadow_select ? marked_kp[16*(i%4) +: 16] : kp_choice[0];
+      ki_next = shadow_select ? marked_ki[16*(i%4) +: 16] : ki_choice[0];
       for (int t = 1; t < LANES; t++) begin
         if (pass_select[t]) begin
           error_next = error_choice[t];
