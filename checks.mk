@@ -37,12 +37,13 @@ CHECK_READ_VIEWS = read_lef $(TECH_LEF); read_lef $(CELL_LEF); read_lef $(LAYOUT
         check_drain_rule check_drain_rule_bad check_loop_latency check_loop_latency_bad check_outline check_outline_bad check_reset_xcheck \
         check_reset_xcheck_bad check_scan_shift check_scan_shift_bad gate_activity gate_activity_bad \
         check_stage_compare check_stage_compare_bad check_sram_clock check_sram_clock_bad check_pi_clamp check_pi_clamp_bad \
-        check_pi_clamp_netlist check_pi_clamp_netlist_bad check_apply_cancel check_apply_cancel_bad
+        check_pi_clamp_netlist check_pi_clamp_netlist_bad check_apply_cancel check_apply_cancel_bad \
+        check_sram_budget check_sram_budget_bad
 
 PI_CLAMP_CHECKS = check_pi_clamp check_pi_clamp_netlist
 
 CHECKS = check_clock_schedule check_drain_rule check_hold_area check_loop_latency check_outline check_reset_xcheck check_scan_shift gate_activity \
-  check_stage_compare check_sram_clock $(PI_CLAMP_CHECKS) check_apply_cancel
+  check_stage_compare check_sram_clock $(PI_CLAMP_CHECKS) check_apply_cancel check_sram_budget
 
 # The checks that need only the RTL, with their failures on bad inputs, for CI
 CHECKS_RTL = check_drain_rule check_drain_rule_bad check_loop_latency check_loop_latency_bad gate_activity gate_activity_bad \
@@ -599,3 +600,32 @@ check_apply_cancel_bad: $(APPLY_CANCEL_RELEASE)
 	@grep -m 3 '^FAIL array 40 .*must switch the PI group' $(APPLY_CANCEL_DIR)/release_1_4.log \
 	  || { echo "check_apply_cancel_bad: no failure of a kept mark at 40 multipliers"; exit 1; }
 	@echo "check_apply_cancel failed on release 1.4's loop, as it must"
+
+# SRAM paths at ss and ff, with the read budget of 2.3 times the typical access and setup in the timing at ss
+SRAM_BUDGET_DIR = $(CHECKS_DIR)/sram_budget
+SRAM_BUDGET_REFERENCE = 650299a
+
+check_sram_budget:
+	@mkdir -p $(SRAM_BUDGET_DIR)
+	cp $(CHECK_DEF) $(SRAM_BUDGET_DIR)/layout.def
+	@status=0; \
+	for corner in ss ff; do \
+	  spef=$$(if [ $$corner = ff ]; then echo $(CHECK_SPEF_FF); else echo $(CHECK_SPEF_SS); fi); \
+	  env $(CHECK_ENV) LAYOUT_DEF=$(SRAM_BUDGET_DIR)/layout.def LAYOUT_SPEF=$$spef CHECK_CORNER=$$corner \
+	    $(CHECK_OPENROAD) -exit scripts/check_sram_budget.tcl > $(SRAM_BUDGET_DIR)/$$corner.log 2>&1 || status=1; \
+	  grep -E '^(checking|PASS|FAIL|worst|check_sram_budget)' $(SRAM_BUDGET_DIR)/$$corner.log \
+	    || { echo "FAIL $$corner: no report, see $(SRAM_BUDGET_DIR)/$$corner.log"; status=1; }; \
+	done; \
+	exit $$status
+
+# Show that it fails with release 1.4's constraints, which timed the SRAM at 1.10 times its typical figures
+check_sram_budget_bad:
+	@mkdir -p $(CHECK_BAD)/sram_budget
+	git show $(SRAM_BUDGET_REFERENCE):constraints/$(TOP).func.sdc > $(CHECK_BAD)/sram_budget/release_1_4.sdc
+	@if env $(CHECK_ENV) LAYOUT_DEF=$(CHECK_DEF) LAYOUT_SPEF=$(CHECK_SPEF_SS) CHECK_CORNER=ss SDC=$(CHECK_BAD)/sram_budget/release_1_4.sdc \
+	    $(CHECK_OPENROAD) -exit scripts/check_sram_budget.tcl > $(CHECK_BAD)/sram_budget/ss.log 2>&1; then \
+	  echo "check_sram_budget passed release 1.4's constraints"; exit 1; \
+	fi
+	@grep -E '^FAIL (access|setup)_budget' $(CHECK_BAD)/sram_budget/ss.log \
+	  || { echo "check_sram_budget_bad: the run failed, but not on the budget"; tail -n 5 $(CHECK_BAD)/sram_budget/ss.log; exit 1; }
+	@echo "check_sram_budget failed on release 1.4's constraints, as it must"

@@ -24,9 +24,17 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM has a typical view only, so its own delays get twice the margin of the cells.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+# The SRAM has a typical view only, so its own delays get twice the margin of the cells. Where the slow library is
+# loaded, its access and setup are budgeted at 2.3 times the typical figures, the ratio of the cells' ss and tt delays.
+set sram_cell [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+if {[llength [get_libs -quiet sky130_fd_sc_hd__ss_*]] > 0} {
+  set sram_late 2.30
+} else {
+  set sram_late 1.10
+}
+set_timing_derate -early -cell_delay 0.90 $sram_cell
+set_timing_derate -late -cell_delay $sram_late $sram_cell
+set_timing_derate -late -cell_check $sram_late $sram_cell
 
 # Hold test mode on, so that the reset synchronisers are bypassed and the SRAMs deselected. The scan enable stays
 # free, because the tester switches it between shift and capture at this period.

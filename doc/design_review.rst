@@ -89,9 +89,15 @@ release 1.3 as it was built.
      - medium
      - The offset is 0.3 ns. Each bank's capture registers are clocked at
        most 0.7 ns after their SRAMs' clk0 at every corner, and the read is
-       budgeted with 2.3 times the typical access (estimate).
+       budgeted with 2.3 times the typical access (estimate). The
+       constraints time the SRAM's access and setup at 2.3 times their
+       typical figures at ss.
      - the clock schedule script, which measures each bank at ss and ff in
-       the routed tree and fails past 0.7 ns
+       the routed tree and fails past 0.7 ns, and ``make
+       check_sram_budget``, which fails on negative slack of the SRAM read
+       and input paths at ss or ff and on an access or setup timed at ss
+       below 2.3 times its typical figure (``check_sram_budget_bad`` fails
+       it on release 1.4's constraints, which timed them at 1.10 and 1.0)
    * - R7
      - A coefficient switch in one cycle tears samples in flight. A sample
        gets old phase A and new phase B matrix values, or old I and new Q

@@ -206,8 +206,15 @@ the half cycle.
 
 The SRAM has a typical-only timing model. Its access is budgeted at 2.3 times
 the typical figure, which is the ratio of the cells' ss and tt delays, giving
-about 1.2 ns (estimate). The capture registers are clocked 0.3 ns after their
-SRAMs' clk0 (the ``sram_read`` offset, see Clocking).
+about 1.2 ns (estimate). Its input setup is budgeted the same way. The
+constraints hold both budgets at ss: wherever the slow library is loaded,
+they derate the SRAM's late cell delays and setup checks by 2.3, and at the
+other corners by 1.10, so the flow's repair and the sign-off time the same
+figures. ``make check_sram_budget`` reports the worst slack of the read and
+input paths at ss and ff and fails on a negative slack, or at ss on an
+access or setup that is timed below 2.3 times its typical value. The
+capture registers are clocked 0.3 ns after their SRAMs' clk0 (the
+``sram_read`` offset, see Clocking).
 
 .. list-table:: Read path at ss, from the rising edge of clk0 (estimates)
    :header-rows: 1
