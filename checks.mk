@@ -38,16 +38,17 @@ CHECK_READ_VIEWS = read_lef $(TECH_LEF); read_lef $(CELL_LEF); read_lef $(LAYOUT
         check_reset_xcheck_bad check_scan_shift check_scan_shift_bad gate_activity gate_activity_bad \
         check_stage_compare check_stage_compare_bad check_sram_clock check_sram_clock_bad check_pi_clamp check_pi_clamp_bad \
         check_pi_clamp_netlist check_pi_clamp_netlist_bad check_apply_cancel check_apply_cancel_bad \
-        check_sram_budget check_sram_budget_bad
+        check_loop_pin_latency check_loop_pin_latency_bad check_sram_budget check_sram_budget_bad
 
 PI_CLAMP_CHECKS = check_pi_clamp check_pi_clamp_netlist
 
 CHECKS = check_clock_schedule check_drain_rule check_hold_area check_loop_latency check_outline check_reset_xcheck check_scan_shift gate_activity \
-  check_stage_compare check_sram_clock $(PI_CLAMP_CHECKS) check_apply_cancel check_sram_budget
+  check_stage_compare check_sram_clock $(PI_CLAMP_CHECKS) check_apply_cancel check_loop_pin_latency check_sram_budget
 
 # The checks that need only the RTL, with their failures on bad inputs, for CI
 CHECKS_RTL = check_drain_rule check_drain_rule_bad check_loop_latency check_loop_latency_bad gate_activity gate_activity_bad \
-  check_sram_clock check_sram_clock_bad check_pi_clamp check_pi_clamp_bad check_apply_cancel check_apply_cancel_bad
+  check_sram_clock check_sram_clock_bad check_pi_clamp check_pi_clamp_bad check_apply_cancel check_apply_cancel_bad \
+  check_loop_pin_latency check_loop_pin_latency_bad
 
 checks_rtl:
 	@status=0; \
@@ -600,6 +601,72 @@ check_apply_cancel_bad: $(APPLY_CANCEL_RELEASE)
 	@grep -m 3 '^FAIL array 40 .*must switch the PI group' $(APPLY_CANCEL_DIR)/release_1_4.log \
 	  || { echo "check_apply_cancel_bad: no failure of a kept mark at 40 multipliers"; exit 1; }
 	@echo "check_apply_cancel failed on release 1.4's loop, as it must"
+
+# Cavity loop latency at the pins, at every array size that the documents accept. A size over the limit fails
+# unless tb/pending lists it as loop_pin_latency_SIZE, and a listed size that meets the limit fails too.
+LOOP_PIN_SIZES  = $(shell seq 16 40)
+LOOP_PIN_DIR   ?= $(CHECKS_DIR)/loop_pin_latency
+LOOP_PIN_BENCH  = $(MODEL) $(SOURCE_PREFIX)tb/loop_pin_latency_tb.sv
+LOOP_PIN_RTL   ?= $(RTL)
+LOOP_PIN_JOBS   = 3
+LOOP_PIN_RUNS   = $(addprefix loop_pin_latency_,$(LOOP_PIN_SIZES))
+
+# Turn a log into a row of the table; a run without its result line, its pass line or a clean exit fails
+define LOOP_PIN_ROW_AWK
+/^RESULT / { for (n = 2; n <= NF; n++) { split($$n, pair, "="); field[pair[1]] = pair[2] }; found = 1 }
+/^BENCH PASS$$/ { passed = 1 }
+END {
+  verdict = (found && passed && status == 0 && field["multipliers"] == size) ? "PASS" : "FAIL"
+  if (!found) { field["cycles_per_sample"] = "-"; field["edge_max"] = "-"; field["pin_max"] = "-" }
+  printf "%-5s %-17s %-12s %-12s %s\n", size, field["cycles_per_sample"], field["edge_max"], field["pin_max"], verdict
+}
+endef
+export LOOP_PIN_ROW_AWK
+
+.PHONY: $(LOOP_PIN_RUNS)
+
+$(LOOP_PIN_RUNS): loop_pin_latency_%:
+	@mkdir -p $(LOOP_PIN_DIR)
+	@rm -f $(LOOP_PIN_DIR)/size_$*.row
+	@$(CHECK_RTL_SIM) --top loop_pin_latency_tb -I tb -DLOOP_MULTIPLIERS=$* $(LOOP_PIN_BENCH) $(LOOP_PIN_RTL) \
+	  > $(LOOP_PIN_DIR)/size_$*.log 2>&1; status=$$?; \
+	awk -v size=$* -v status=$$status "$$LOOP_PIN_ROW_AWK" $(LOOP_PIN_DIR)/size_$*.log > $(LOOP_PIN_DIR)/size_$*.row; \
+	cat $(LOOP_PIN_DIR)/size_$*.row
+
+check_loop_pin_latency:
+	@mkdir -p $(LOOP_PIN_DIR)
+	@echo "loop pin latency: sizes $(firstword $(LOOP_PIN_SIZES)) to $(lastword $(LOOP_PIN_SIZES)), limit 300 ns pin to pin"
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(LOOP_PIN_JOBS) $(LOOP_PIN_RUNS) CHECK_SIM_THREADS=4 > /dev/null
+	@{ printf "%-5s %-17s %-12s %-12s %s\n" size cycles_per_sample edge_max_ns pin_max_ns verdict; \
+	  for size in $(LOOP_PIN_SIZES); do \
+	    if [ -s $(LOOP_PIN_DIR)/size_$$size.row ]; then cat $(LOOP_PIN_DIR)/size_$$size.row; \
+	    else printf "%-5s %-17s %-12s %-12s %s\n" $$size - - - FAIL; fi; \
+	  done; } > $(LOOP_PIN_DIR)/summary.txt
+	@cat $(LOOP_PIN_DIR)/summary.txt
+	@status=0; \
+	for size in $(LOOP_PIN_SIZES); do \
+	  verdict=$$(awk -v size=$$size '$$1 == size { print $$5 }' $(LOOP_PIN_DIR)/summary.txt); \
+	  listed=$$(grep -c "^loop_pin_latency_$$size[[:space:]]" tb/pending); \
+	  if [ "$$verdict" = PASS ] && [ $$listed -gt 0 ]; then echo "FAIL $$size: meets the limit but is listed in tb/pending"; status=1; \
+	  elif [ "$$verdict" != PASS ] && [ $$listed -gt 0 ]; then echo "listed miss $$size: over the limit, in tb/pending"; \
+	  elif [ "$$verdict" != PASS ]; then echo "FAIL $$size: see $(LOOP_PIN_DIR)/size_$$size.log"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "check_loop_pin_latency passed, listed misses aside"; fi; \
+	exit $$status
+
+# Show that it fails when the drive leaves one clk_cav cycle later, at 20 multipliers, which meet the limit by 7 ns
+LOOP_PIN_FAULT = tests/faults/drive_one_cycle_later.patch
+
+check_loop_pin_latency_bad:
+	@rm -rf $(CHECK_BAD)/loop_pin && mkdir -p $(CHECK_BAD)/loop_pin
+	@cp -r $(RTL_DIR) $(CHECK_BAD)/loop_pin/ && patch -s -d $(CHECK_BAD)/loop_pin -p1 < $(LOOP_PIN_FAULT) \
+	  || { echo "check_loop_pin_latency_bad: $(LOOP_PIN_FAULT) does not apply"; exit 1; }
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) loop_pin_latency_20 \
+	  LOOP_PIN_RTL="$$(echo $(CHECK_BAD)/loop_pin/rtl/*.sv)" LOOP_PIN_DIR=$(CHECK_BAD)/loop_pin/runs
+	@grep -q ' FAIL$$' $(CHECK_BAD)/loop_pin/runs/size_20.row \
+	  || { echo "check_loop_pin_latency passed the later drive at 20 multipliers"; exit 1; }
+	@grep -m 2 '^FAIL' $(CHECK_BAD)/loop_pin/runs/size_20.log
+	@echo "check_loop_pin_latency failed on the later drive, as it must"
 
 # SRAM paths at ss and ff, with the read budget of 2.3 times the typical access and setup in the timing at ss
 SRAM_BUDGET_DIR = $(CHECKS_DIR)/sram_budget

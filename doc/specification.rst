@@ -292,6 +292,54 @@ takes one sample in 2.9, which is still about every third sample. The input
 crossing takes the newest sample whenever the loop is ready, so a smaller array
 drops the older samples rather than falling behind.
 
+Below 20 multipliers the loop misses the 300 ns pin-to-pin limit. A sample
+that arrives just after a take waits for the next one, and a smaller array
+has both a longer wait and a longer loop. ``make check_loop_pin_latency``
+measures every size from 16 to 40 in the RTL, from the clk_cav edge that
+captures a sample to the edge that loads its drive, plus 11.96 ns for the
+clock insertion and output path (see Sizes and margins). Each size sees a
+ramp with random gaps of one to three clk_cav cycles and 16,000 random
+samples with clk_cav within 0.5% of nominal (run latency-1).
+
+.. list-table:: Cavity loop latency at the pins, worst case measured
+   :header-rows: 1
+
+   * - M
+     - Cycles per sample
+     - Read register to write register
+     - Pin to pin
+     - Against 300 ns
+   * - 16
+     - 6
+     - 17
+     - 332.3 ns
+     - 32.3 ns over
+   * - 17 to 19
+     - 5
+     - 16
+     - 312.3 to 312.9 ns
+     - 12.3 to 12.9 ns over
+   * - 20 to 25
+     - 4
+     - 15
+     - 292.8 ns
+     - met
+   * - 26, 27
+     - 4
+     - 14
+     - 272.7 ns
+     - met
+   * - 28 to 39
+     - 3
+     - 12 or 13
+     - 252.7 ns
+     - met
+   * - 40
+     - 2
+     - 11
+     - 212.6 ns
+     - met
+
 At 40 the array takes a sample every two cycles in two phases, A and B. Each
 phase has 32 matrix products and 8 PI products. The cycle table below is for
 the planned array. A smaller array spreads the operand phases over more
