@@ -15,7 +15,8 @@ from the reading of that fix, an integrator clamp that goes into release
 1.2's layout as a functional ECO. C1 to C5 come from the reading of release
 1.4, which brings the same clamp to sign-off by an ECO that is rectified only
 where the function changed, or else by a new layout. C3 is also a fault of
-release 1.3 as it was built.
+release 1.3 as it was built. D1 to D3 are faults of release 1.4, which
+release 1.5 fixes.
 
 .. list-table::
    :header-rows: 1
@@ -423,3 +424,45 @@ release 1.3 as it was built.
      - The arrival times of the new layout's synthesis against release
        1.2's, in the release 1.4 record (7.348 against 7.614 ns at the drive
        registers, 7.393 against 7.523 ns at the integrators)
+   * - D1
+     - At 40 multipliers, with ``cav_valid`` on every clk_cav edge, a
+       ``CANCEL`` presented 0 to 2 cycles after an ``APPLY``'s status word
+       left the new matrix active with the old ``KP`` in about half of the
+       tries, until the next ``APPLY``. The active matrix loads when the
+       marked sample is taken, but a ``CANCEL`` removed the mark at every
+       later stage, so the PI group never switched. At 16 multipliers marks
+       within five cycles of the PI stage were dropped the same way.
+     - high
+     - A ``CANCEL`` removes only the marks more than five cycles from the PI
+       switch. The PI gains are taken with the marked sample, so that a late
+       switch loads the ``APPLY``'s values and never a ``WRITE`` accepted
+       after the ``CANCEL``. A kept mark is not reported as switched.
+     - ``make check_apply_cancel`` (``tb/apply_cancel_tb.sv``, also an extra
+       bench of the sign-off) at 40 and 16, every spacing from 0 to 8 cycles,
+       with a ``KP`` written right behind the ``CANCEL``; it fails 42 trials
+       on release 1.4's loop (``check_apply_cancel_bad``)
+   * - D2
+     - The read was budgeted at 2.3 times the SRAM's typical access (R6),
+       but the constraints derated its delays by 1.10 and left its setup
+       underated, so at ss the read data was timed with 0.46 to 0.64 ns less
+       access than the budget, and neither the flow's repair nor the
+       sign-off saw the budget.
+     - medium
+     - Wherever the slow library is loaded, the constraints derate the
+       SRAM's late cell delays and setup checks by 2.3.
+     - the sign-off slack check at ss, and ``make check_sram_budget``, which
+       reports the SRAM paths' worst slack at ss and ff and fails unless the
+       access and setup are timed at 2.3 times their typical figures at ss
+       (``check_sram_budget_bad`` fails on release 1.4's constraints)
+   * - D3
+     - The 300 ns pin-to-pin limit holds at every accepted array, 16 to 40,
+       but only 40 was measured. At 16 a sample that arrives just after a
+       take waits up to 5 cycles and then takes 17 cycles to the drive
+       crossing, about 331 ns at the pins.
+     - medium
+     - Sizes 16 to 19 miss the limit, by 12.3 to 32.3 ns. The specification
+       (Cavity loop) gives each size's figure, and the misses stand in the
+       pending list and the README's open items.
+     - ``make check_loop_pin_latency`` at all 25 sizes, which fails on an
+       unlisted size over 300 ns (``check_loop_pin_latency_bad`` fails at
+       20 with the drive one clk_cav cycle later)

@@ -100,13 +100,16 @@ replace with a count. The cavity loop is more than half of the logic, and the
 SRAMs are most of the area.
 
 ``MULTIPLIERS`` sizes the cavity loop. Its default is 40, and 16 to 40 are
-accepted. No clock is divided or generated inside the block. From release
+accepted, though below 20 the loop misses its 300 ns limit (see Cavity loop).
+No clock is divided or generated inside the block. From release
 1.1 the register groups that hold their value in most cycles sit behind clock
 gates, and from release 1.2 each SRAM's clock passes a gate of its own (see
 Clock gating). Release 1.3 limits the cavity loop's integrators to the drive's
 full scale (see Integrator) and went into release 1.2's layout as a functional
 ECO. Release 1.4 builds the same function as a new layout (see Functional
-ECO). The two-cycle cadence of the bunch path is a clock
+ECO). Release 1.5 keeps the cavity groups together through a ``CANCEL`` (see
+Apply in the interface) and times the SRAM at its budget at ss (see Read
+timing), as another new layout. The two-cycle cadence of the bunch path is a clock
 enable.
 
 Bunch path
@@ -381,7 +384,14 @@ the limit in one cycle, and needs no clock offset.
 
 The matrix group switches when the marked sample reaches the matrix products
 in cycle 1, and the PI group when it reaches the PI products in cycle 6. Both
-phases of a sample therefore use one set of values.
+phases of a sample therefore use one set of values. The shadow PI gains are
+copied into a register of their own when the marked sample is taken, and the
+PI switch loads that copy. A ``CANCEL`` removes only the marks that are more
+than five cycles from the PI switch, which at 40 multipliers is none, so a
+sample that has switched the matrix also switches the PI group, with the
+gains of its own ``APPLY`` even if a ``WRITE`` after the ``CANCEL`` has
+changed the shadow. A mark kept so does not count as switched in the command
+port, whose apply is no longer pending.
 
 Integrator
 ~~~~~~~~~~
@@ -887,9 +897,10 @@ in its enable.
      - at most 0.5
      - 0.295 and 0.472
    * - configuration (command shadow registers, one gate each; the loop's
-       active matrix and PI gains; tilt gains, filter taps, regulator group)
-     - 64
-     - 1,840
+       active matrix and PI gains, and the PI gains taken with a marked
+       sample; tilt gains, filter taps, regulator group)
+     - 65
+     - 1,968
      - the register's write or its group's apply switch
      - almost none
      - 0.000
@@ -966,8 +977,8 @@ in release 1.0. ``make check_stage_compare`` runs release 1.0's bunch path
 every gated stage register on every edge, unknown values included. The turn
 filter's stages after the slot memory read free-running entry registers and
 stay on the free clock, as do the cavity loop's operands and products, whose
-two phases alternate on every cycle: of its 6,330 flip-flops 432 are gated
-besides the active matrix and gains. A trial of the same rule on the turn
+two phases alternate on every cycle: of its 6,463 flip-flops 432 are gated
+besides the active matrix and gains and the gains taken with a marked sample. A trial of the same rule on the turn
 filter, with the slot memory's entry registers gated on the read and the edge
 after it, found those stages loading on 0.61 to 0.70 of the edges, for about
 0.4 mW, so they stay on the free clock. The command port's header, data,
@@ -1183,6 +1194,13 @@ proof and repair held to the changed paths, and missed by 0.130 ns (see
 Release 1.4). It is therefore a new layout of the clamped RTL, built by the
 whole flow with release 1.2's floorplan, pin placement, power grid, clock
 schedule and constraints.
+
+Release 1.5 is a new layout too, built the same way. Its change adds 133
+registers to the cavity loop, 128 of them behind a new clock gate, and
+changes the SRAM's derate in the constraints that every path is timed with.
+The ECO holds the clock tree and the start's registers where they are, so it
+cannot take the new gate and its registers, and it repairs only the paths
+through new cells.
 
 Start
 ~~~~~
