@@ -437,8 +437,8 @@ release 1.5 fixes.
        switch. The PI gains are taken with the marked sample, so that a late
        switch loads the ``APPLY``'s values and never a ``WRITE`` accepted
        after the ``CANCEL``. A kept mark is not reported as switched.
-     - ``make check_apply_cancel`` (``tb/apply_cancel_tb.sv``, also an extra
-       bench of the sign-off) at 40 and 16, every spacing from 0 to 8 cycles,
+     - ``make check_apply_cancel`` (``tb/apply_cancel_tb.sv``) at 40 and
+       16, every spacing from 0 to 8 cycles,
        with a ``KP`` written right behind the ``CANCEL``; it fails 42 trials
        on release 1.4's loop (``check_apply_cancel_bad``)
    * - D2

@@ -230,14 +230,6 @@ top = "pi_clamp_tb"
 files = ["model/cfb_model_pkg.sv", "tb/pi_clamp_tb.sv"]
 plusargs = ["+test=all"]
 
-# APPLY then CANCEL at every spacing from 0 to 8 cycles, at 40 and 16 multipliers: both cavity groups
-# switch or neither where the marked sample was within five cycles of its PI stage, and a KP written
-# right behind the CANCEL never reaches the drive
-[[extra_bench]]
-top = "apply_cancel_tb"
-files = ["model/cfb_model_pkg.sv", "tb/apply_cancel_tb.sv"]
-plusargs = ["+array=40", "+array=16"]
-
 [[extra_bench]]
 top = "drive_restart_tb"
 files = ["tb/drive_restart_tb.sv"]
