@@ -344,14 +344,17 @@ Releases 1.0 and 1.2 are signed off (SIGNOFF PASS in their release runs).
 Release 1.3, the integrator clamp by ECO, misses setup of the functional mode
 at ss on the PI units' paths and is not signed off. Release 1.4 has the same
 function as a new layout, with a new clock tree, so its views replace release
-1.3's whole; its release run is in the README. The README's table of
+1.3's whole. Release 1.5 is a new layout again, with new views; its release
+run is in the README. The README's table of
 targets against measured results gives each figure with the run that made
 it, and tb/pending lists every check that fails. Check both before you take
 a view into the chip. In particular:
 
 * the SRAM read and input paths rest on a typical-only model, so their slack
-  at ss and ff is an estimate, and the read data's hold after the next rising
-  edge, which no timing view has, rests on the clock schedule check alone
+  at ss and ff is an estimate, although from release 1.5 the SRAM's access
+  and setup are timed at 2.3 times their typical figures at ss. The read
+  data's hold after the next rising edge, which no timing view has, rests
+  on the clock schedule check alone
 * DRC and LVS treat the SRAMs as black boxes, and metal density was not
   checked
 * the timing models carry no derate, and their setup and hold values are
@@ -359,5 +362,7 @@ a view into the chip. In particular:
   and less at the outputs than the flat sign-off timing of the same layout,
   and more at the resets by about the clock insertion; the flat timing is
   the sign-off
+* below 20 multipliers the cavity loop misses its 300 ns pin-to-pin limit
+  (tb/pending); the views are of the 40-multiplier block, which meets it
 * the SDC's mean clock arrivals hold for the layout named in its first line
   only, and change with every new layout

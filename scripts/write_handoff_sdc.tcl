@@ -3,7 +3,7 @@
 # Commands of the project's constraints that the writer records, and those that name objects
 set sdc_commands {create_clock set_clock_uncertainty set_propagated_clock set_timing_derate set_case_analysis
   set_driving_cell set_load set_max_transition set_input_delay set_output_delay set_max_delay set_false_path}
-set sdc_queries {get_ports get_clocks get_lib_cells get_pins get_cells get_nets all_registers all_inputs all_outputs
+set sdc_queries {get_ports get_clocks get_libs get_lib_cells get_pins get_cells get_nets all_registers all_inputs all_outputs
   all_clocks current_design}
 set inner_queries {get_lib_cells get_pins get_cells get_nets all_registers}
 set delay_flags {-max -min -rise -fall -add_delay -clock_fall -network_latency_included -source_latency_included}
