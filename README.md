@@ -6,12 +6,13 @@ SRAMs, and corrects the phase setpoints of four crab cavities once a turn. Besid
 decouples the I/Q of the four cavities through a complex 4x4 matrix on an array of 40 18x16 multipliers and closes a PI
 regulator per cavity. The block is one flat level, `amakihi_cfb`, in sky130 with the sky130_fd_sc_hd cells and fourteen
 sky130_sram_2kbyte_1rw1r_32x512_8 macros. It is clocked at 104 MHz (clk_core), 40.079 MHz (clk_bx) and 50.099 MHz
-(clk_cav). Release 1.4 is a new layout of the RTL with the integrator clamp of release 1.3, synthesized to 69,972 cells
-by the sign-off size check (68,766 in release 1.2, 68,901 in release 1.1, 72,324 in release 1.0).
+(clk_cav). Release 1.5 is a new layout that keeps the cavity loop's coefficient groups together through a `CANCEL` and
+times the SRAMs at their read budget at ss, synthesized to 69,501 cells by the sign-off size check (69,972 in release
+1.4, 68,766 in release 1.2, 72,324 in release 1.0).
 
 <img src="doc/images/layout.png" alt="Routed layout" width="400">
 
-The picture is the routed layout of run signoff-12 (commit 2802b5c).
+The picture is the routed layout of run signoff-13 (commit f856017).
 
 ## Releases
 
@@ -22,10 +23,12 @@ The picture is the routed layout of run signoff-12 (commit 2802b5c).
 | 1.2, SRAM clock gating | ddc1841 (hand-off views and records in 0be5fe3) | SIGNOFF FAIL on rebuilt alone, 30 checks passed, until its views were committed; release bars SIGNOFF PASS, 32 checks (on 0be5fe3). Signed off | signoff-8, release-1.2 |
 | 1.3, integrator clamp by ECO | f8b85f4 (hand-off views and records in f2f5a56) | SIGNOFF FAIL on rebuilt alone with slack open (setup -0.616 ns, pending), 30 checks passed; release bars SIGNOFF FAIL on slack alone, 32 checks passed (on f2f5a56). Not signed off | signoff-11, release-1.3 |
 | 1.4, integrator clamp as a new layout | 2802b5c (hand-off views and records in 55c4dd0) | SIGNOFF FAIL on rebuilt alone, 30 checks passed, until its views were committed; release bars SIGNOFF PASS, 32 checks, frozen and levels not applicable (on 55c4dd0). Signed off | signoff-12, release-1.4 |
+| 1.5, CANCEL and SRAM budget, new layout | f856017 (hand-off views and records in 3645e30) | SIGNOFF FAIL on rebuilt alone, 30 checks passed, until its views were committed; release bars SIGNOFF PASS, 32 checks, frozen and levels not applicable (on 3645e30). Signed off | signoff-13, release-1.5 |
 
 A release is named by its commit, since tags do not travel with the branch. To rebuild one, check out its commit in a
 clean clone beside the locked limits and run `make signoff SIGNOFF_CORES=8`, which builds it from the RTL to GDS and the
-hand-off views and runs the whole sign-off and the own checks. Release 1.4 rebuilds from 55c4dd0; its synthesis and
+hand-off views and runs the whole sign-off and the own checks. Release 1.5 rebuilds from 3645e30, and its synthesis
+reads release 1.2's RTL from commit 0be5fe3 as release 1.4's does. Release 1.4 rebuilds from 55c4dd0; its synthesis and
 clamp bench read release 1.2's RTL from commit 0be5fe3, so the clone needs the repository's history. Release 1.3
 rebuilds from f2f5a56: its build first rebuilds release 1.2's layout with release 1.2's PI unit, checks it against
 the digests recorded from 0be5fe3, and applies the ECO to it. Release 1.2 rebuilds from 0be5fe3, which holds its
@@ -37,68 +40,72 @@ figures (runs/16). 2becc18 itself gives the same figures but fails today's lock 
 testbench. The locked files of the release being rebuilt must stand beside the clone; a later lock may hold tests that
 an earlier release predates.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 has the function of release 1.3: each PI integrator is clamped at the drive's full scale,
-`A_j := sat_30(A_j + KI_j * e_j)`, and nothing else changes (specification, Integrator). Release 1.3 put the clamp into
-release 1.2's layout by a functional ECO and missed setup at ss by 0.616 ns. Release 1.4 first repeated that ECO in the
-arrangement that sign-off sets for an ECO (release 1.2 in `rtl/`, the clamp as a patch applied to a copy, a sign-off
-configuration of the ECO's own) and rectified it by proof: every start net that simulation paired with a new net was
-kept only where a SAT proof showed the two equal, so the patch fell to 619 cells out and 626 in, against 2,005 and
-1,889. With the start cells held to two-row moves, repair still ended 0.130 ns short at ss (45 endpoints, the sign-off
-slack check on the ECO's layout): the limit flag after release 1.2's updated-integrator adder drives 14 drive
-selects, and the held start cells leave no room for larger cells near them. Release 1.4 is therefore a new layout of
-the clamped RTL, built by the whole flow with release 1.2's floorplan, pin placement, power grid, clock schedule and
-constraints, and with synthesis built like release 1.2's operator choices. At synthesis its latest arrivals at the PI
-units' drive and integrator registers at ss are 7.348 and 7.393 ns, against release 1.2's 7.614 and 7.523 ns.
-runs/20_release_1_4.rst has the record of both.
+Release 1.5 mends three faults of release 1.4 and is a new layout, built by the whole flow with release 1.4's
+floorplan, pin placement, power grid, clock schedule and synthesis choices (specification, Functional ECO, says why
+not an ECO). runs/21_release_1_5.rst has the record.
 
-The ECO stays as the method for the next change (specification, Functional ECO). Its start is this release's layout,
-checked against eco/release.sha256, and its patch, eco/change.patch, is empty. CI runs it in that form,
-`make eco_unchanged`: the patch must come out empty and the sign-off frozen check of the ECO's layout must pass with no
-exception.
+- A `CANCEL` right behind an `APPLY` could leave the new matrix active with the old PI gains, because it removed the
+  apply's mark at every stage of the loop. The loop now keeps every mark within five cycles of the PI stage, takes the
+  PI gains with the marked sample so that a late switch never loads a `WRITE` made after the `CANCEL`, and does not
+  report a kept mark as switched (interface, Apply). `make check_apply_cancel` runs APPLY then CANCEL at every spacing
+  from 0 to 8 cycles at 40 and 16 multipliers; it passes 108 trials and fails 42 on release 1.4's loop
+  (`make check_apply_cancel_bad`).
+- The SRAM's read was budgeted at 2.3 times its typical access, but the constraints timed it at 1.10 times and its
+  setup at 1.0. Wherever the slow library is loaded they now derate the SRAM's late delays and setup checks by 2.3, so
+  the flow's repair and the sign-off see the budget. `make check_sram_budget` reports the SRAM paths' worst slack at ss
+  and ff and fails unless access and setup are timed at the budget; it fails on release 1.4's constraints.
+- The loop's 300 ns pin-to-pin limit holds at every accepted array size, and only 40 was measured.
+  `make check_loop_pin_latency` measures all 25 sizes from 16 to 40. Sizes 16 to 19 miss (below), and stand in
+  tb/pending.
 
-Every figure below comes from run signoff-12, `make signoff SIGNOFF_CORES=8` on a clean clone of commit 2802b5c beside
+Every figure below comes from run signoff-13, `make signoff SIGNOFF_CORES=8` on a clean clone of commit f856017 beside
 the locked files, and the release run from `signoff run signoff/amakihi_cfb.toml --release -j 8` on the same build at
-commit 55c4dd0, which adds the hand-off views and runs/signoff.csv of signoff-12.
+commit 3645e30, which adds the hand-off views, runs/signoff.csv and the ECO start's digests of signoff-13.
 
-| Target | Limit | Release 1.4 (signoff-12) | Release 1.2 (signoff-8) |
+| Target | Limit | Release 1.5 (signoff-13) | Release 1.4 (signoff-12) |
 |---|---|---|---|
-| Whole sign-off (`signoff run signoff/amakihi_cfb.toml`) | SIGNOFF PASS | SIGNOFF FAIL on rebuilt alone (views of release 1.3 then committed), 30 passed | SIGNOFF FAIL on rebuilt alone, 30 passed |
-| Release bars (`--release`) | SIGNOFF PASS | **SIGNOFF PASS**, 32 checks passed, rebuilt 13 of 13 and record 23 of 23 among them; frozen and levels not applicable (release-1.4) | SIGNOFF PASS, 32 checks passed (release-1.2) |
-| clk_core period, 104 MHz | 9.615 ns | setup +0.166 ns at ss (cmd_valid to the command words), hold +0.052 ns at ff; both modes, ss, tt and ff | +0.131 ns, +0.109 ns |
-| Workload power (goal since release 1.1) | at most 245 mW | 222.6 mW: clock 48.7, sequential 46.8, combinational 46.7, SRAMs 80.4 (estimate) | 220.8 mW |
-| Clock slew at the registers, tt (sign-off clocks check) | at most 150 ps | 136 ps | met |
+| Whole sign-off (`signoff run signoff/amakihi_cfb.toml`) | SIGNOFF PASS | SIGNOFF FAIL on rebuilt alone (views of release 1.4 then committed), 30 passed | SIGNOFF FAIL on rebuilt alone, 30 passed |
+| Release bars (`--release`) | SIGNOFF PASS | **SIGNOFF PASS**, 32 checks passed, rebuilt 13 of 13 and record 23 of 23 among them; frozen and levels not applicable (release-1.5) | SIGNOFF PASS, 32 checks passed (release-1.4) |
+| clk_core period, 104 MHz | 9.615 ns | setup +0.478 ns at ss (PI lane 0's error operand to its product), hold +0.023 ns at ss (`cav_i[3]` to its capture register, +0.026 ns at ff); both modes, ss, tt and ff | +0.166 ns, +0.052 ns |
+| SRAM read and input paths, with the 2.3 budget at ss (own check, estimate) | positive slack | read setup +3.272 ns and input setup +4.341 ns at ss; read hold +4.873 ns and input hold +0.194 ns at ff | not timed at the budget |
+| Workload power (goal since release 1.1) | at most 245 mW | 223.0 mW: clock 47.8, sequential 46.2, combinational 48.7, SRAMs 80.4 (estimate) | 222.6 mW |
+| Clock slew at the registers, tt (sign-off clocks check) | at most 150 ps | 128 ps | 136 ps |
 | Die area (outline goal) | at most 9,371,000 um2 | 9,370,148 um2 | 9,370,148 um2 |
-| Slots dropped, slot cycles, cavity loop latency | 0, at most 2.0, at most 300 ns | 0, 2.000, 199.6 ns | 0, 2.000, 199.6 ns |
-| IR drop, static | at most 3% | 0.42% (7.49 mV) | 0.41% (7.29 mV) |
-| Cells | locked limit 180,000 | 69,972 synthesized | 68,766 synthesized |
-| clk_core insertion at ss, every sink (own check) | at most 4.0 ns | 3.848 ns | 3.929 ns |
-| clk_core skew without offsets (own check) | at most 0.6 ns | 0.522 ns | 0.523 ns |
-| clk_bx / clk_cav insertion, skew (own check) | 3.5 ns, 0.5 ns | 2.175 / 2.259 ns, 0.186 / 0.172 ns | 2.172 / 1.826 ns, 0.135 / 0.160 ns |
-| `sram_read` offsets at ss (own check) | 0.30 +/- 0.15 ns | 0.244 to 0.377 ns | 0.206 to 0.349 ns |
-| Capture after the gated clk0, ss and ff (own check) | at most 0.7 ns | 0.481 ns at ss, 0.180 ns at ff | 0.383 ns, 0.150 ns |
-| Hold buffers (own check) | under 2% of cell area | 1.157% | 1.008% |
-| Utilization (own check) | 55% +/- 2.5 | 53.68% placed, 54.43% routed | 53.95%, 54.33% |
+| Slots dropped, slot cycles, cavity loop latency (sign-off bench, 40 multipliers) | 0, at most 2.0, at most 300 ns | 0, 2.000, 199.6 ns | 0, 2.000, 199.6 ns |
+| Cavity loop latency at the pins, every array size (own check, run latency-1) | at most 300 ns | 212.6 ns at 40; 292.8 ns or less at 20 to 39; **missed** at 16 (332.3 ns) and 17 to 19 (312.3 to 312.9 ns) | not measured below 40 |
+| APPLY and CANCEL bench (own check) | both cavity groups switch or neither | 108 trials passed; 42 failures on release 1.4's loop | not applicable |
+| IR drop, static | at most 3% | 0.41% (7.37 mV) | 0.42% |
+| Cells | locked limit 180,000 | 69,501 synthesized | 69,972 synthesized |
+| clk_core insertion at ss, every sink (own check) | at most 4.0 ns | 3.964 ns | 3.848 ns |
+| clk_core skew without offsets (own check) | at most 0.6 ns | 0.471 ns | 0.522 ns |
+| clk_bx / clk_cav insertion, skew (own check) | 3.5 ns, 0.5 ns | 2.418 / 1.705 ns, 0.171 / 0.142 ns | 2.175 / 2.259 ns, 0.186 / 0.172 ns |
+| `sram_read` offsets at ss (own check) | 0.30 +/- 0.15 ns | 0.229 to 0.403 ns | 0.244 to 0.377 ns |
+| Capture after the gated clk0, ss and ff (own check) | at most 0.7 ns | 0.453 ns at ss, 0.168 ns at ff | 0.481 ns, 0.180 ns |
+| Hold buffers (own check) | under 2% of cell area | 0.993% | 1.157% |
+| Utilization (own check) | 55% +/- 2.5 | 53.79% placed, 54.82% routed | 53.68%, 54.43% |
 | Coverage | 90% lines and branches | 99.8% lines, 99.8% branches | 99.8%, 99.8% |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% over all modules and 95% in control by the testbench alone; the same two survivors as release 1.2 | 90% and 95% |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% over all modules and 95% in control by the testbench alone (96.7% over all with the extra benches); the same two survivors as release 1.4 | 90% and 95% by the testbench alone |
 | Equivalence, routed netlist against the synthesized one (sign-off equiv check) | full proof | proved | proved |
-| Equivalence, routed netlist against the RTL (`make equivalence` steps) | full proof | proved in two steps in the CI dry run on 0cef189, which builds the same layout: synthesized netlist against the RTL (1,621 points), routed netlist against it (35,312 points), none open | proved in two steps |
-| PI clamp bench (own check), on the RTL and the routed netlist | every drive sample equals the model | passed on both, 0 failures; fails on release 1.2's unit (`make check_pi_clamp_bad`, CI) | not applicable |
+| Equivalence, routed netlist against the RTL (`make equivalence` steps) | full proof | not yet run on this layout | proved in two steps |
+| PI clamp bench (own check), on the RTL and the routed netlist | every drive sample equals the model | passed on both | passed on both |
 | Scan shift through all 18 chains (own check) | every chain | 18 passed, 0 failed | 18 of 18 |
 | SRAM clock check (own check) | equal in every compared span | 12 of 12 runs | 12 of 12 runs |
 | DRC, LVS, antennas | clean | clean (SRAMs black boxes, density unchecked) | clean |
 | Faults | each fails its test | 3 of 3 | 3 of 3 |
-| ECO method with the empty patch (`make eco_unchanged`) | nothing changes | empty patch; frozen 5 of 5 and routing passed (trial on the release's layout, and CI) | not applicable |
-
-Release 1.4 is signed off: the release run gave SIGNOFF PASS with an empty pending list. Every clock figure is
-measured on the new tree. The insertion delay fell to 3.848 ns, and the `sram_read` offsets and
-captures moved within their limits.
+| ECO method with the empty patch (`make eco_unchanged`) | nothing changes | not yet run on this layout | empty patch; frozen 5 of 5 |
 
 Open:
 
-- The clamp's ECO on release 1.2's layout misses setup at ss by 0.130 ns at best (method A of the record). It is not
-  the release, and its figures stand in runs/20_release_1_4.rst.
+- Below 20 multipliers the cavity loop misses its 300 ns pin-to-pin limit: 332.3 ns at 16 and 312.3 to 312.9 ns at 17
+  to 19 (run latency-1; specification, Cavity loop). A sample that arrives just after a take waits up to one sample
+  period, and the smaller array's loop is longer. tb/pending lists the four sizes. The released block has 40
+  multipliers, which meet the limit.
+- The clk_core tree's latest sink is 36 ps inside the 4.0 ns limit (release 1.4: 152 ps).
+- The APPLY and CANCEL bench reads loop internals, so it runs on the RTL only and is not an extra bench of the
+  sign-off's mutant check. Its late-`WRITE` case bites only at 16 multipliers, on cavity 0, in 6 trials, and `KI` is 0
+  throughout.
 - The SRAM clock check is not in the sign-off bench (the design check rejects a `bind`); it runs as an own check and as
   an extra bench. Mutants that survive: the CORDIC gate's enable stuck at 1 and `product_load` never reset (reasons in
   signoff/amakihi_cfb.toml). The directed bench still fails 7 of 24 runs from random initial values (locked file).
@@ -106,9 +113,14 @@ Open:
 - The SRAM model is typical only, so SRAM paths, power and IR drop are estimates; DRC and LVS treat the SRAMs as black
   boxes, and metal density was not checked. The plan's size of about 90,000 cells is not reached.
 
-See [runs/20_release_1_4.rst](runs/20_release_1_4.rst) for release 1.4 and its two methods,
-[runs/19_release_1_3_eco.rst](runs/19_release_1_3_eco.rst) for release 1.3, whose full section stays in the README of
-commit c00e91b, and [runs/18_release_1_2.rst](runs/18_release_1_2.rst) for release 1.2.
+Release 1.4's section, with its ECO trials, stays in the README of commit 650299a. See
+[runs/21_release_1_5.rst](runs/21_release_1_5.rst) for release 1.5, [runs/20_release_1_4.rst](runs/20_release_1_4.rst)
+for release 1.4 and its two methods, and [runs/19_release_1_3_eco.rst](runs/19_release_1_3_eco.rst) for release 1.3.
+
+The ECO stays as the method for the next change (specification, Functional ECO). Its start is this release's layout,
+checked against eco/release.sha256, and its patch, eco/change.patch, is empty. CI runs it in that form,
+`make eco_unchanged`: the patch must come out empty and the sign-off frozen check of the ECO's layout must pass with no
+exception.
 
 ## Building and testing
 
@@ -117,7 +129,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the own checks that need only the RTL
-(drain rule, loop latency, gate activity, SRAM clock and PI clamp) with their failures on bad inputs, synthesis, the
+(drain rule, loop latency, gate activity, SRAM clock, PI clamp, APPLY and CANCEL, and the loop's pin-to-pin latency
+at every array size) with their failures on bad inputs, synthesis, the
 layout through routing, the early sign-off run on the placed layout, the sign-off command's placement, macro, grid,
 routing and slack checks on the placed and routed layouts, the floorplan and scan check with its failure on bad
 layouts, and the equivalence of the routed netlist with the RTL. It then runs the ECO method with its empty patch on
@@ -137,6 +150,9 @@ changes the release's routed layout to match.
 | `make place`, `make routed`, `make final` | the layout to detailed placement, to the routed and filled DEF, and to the GDS and pictures |
 | `make check_pi_clamp`, `make check_pi_clamp_netlist` | the PI clamp bench on the RTL and on the routed netlist, and `make check_pi_clamp_bad` its failure on release 1.2's unit from 0be5fe3 |
 | `make checks` | the project's own checks on the layout and the RTL, and `make checks_bad` their failure on bad inputs |
+| `make check_apply_cancel` | APPLY then CANCEL at every spacing from 0 to 8 cycles at 40 and 16 multipliers, and `check_apply_cancel_bad` its failure on release 1.4's loop from 650299a |
+| `make check_loop_pin_latency` | the cavity loop's pin-to-pin latency at every size from 16 to 40, failing on a size over 300 ns that tb/pending does not list, and `check_loop_pin_latency_bad` its failure with the drive one clk_cav cycle later |
+| `make check_sram_budget` | the SRAM read and input paths' worst slack at ss and ff, and the access and setup timed at 2.3 times their typical figures at ss; `check_sram_budget_bad` fails on release 1.4's constraints from 650299a |
 | `make checks_rtl` | the own checks that need only the RTL, each with its failure on a bad input |
 | `make handoff` | the hand-off views (GDS, LEF, netlist, DEF, SPEF at ss, tt and ff, a Liberty model and a plain SDC per mode and corner) in build/handoff, and `make handoff_save` copies the small ones into handoff/ |
 | `make time_views` | the ports timed from the committed views alone, in every mode and corner |
@@ -151,7 +167,7 @@ changes the release's routed layout to match.
 
 The build needs the sign-off command `signoff` (version 1.6d), OpenROAD, KLayout, Verilator, Python 3, Yosys (for the
 ECO's proofs), git with the repository's history (synthesis and the clamp bench read release 1.2's RTL from commit
-0be5fe3) and the sky130A kit under `$PDK_ROOT`, and the synthesis, layout, simulation and equivalence tools named in
+0be5fe3, and the CANCEL and SRAM budget checks' failures read release 1.4's loop and constraints from 650299a) and the sky130A kit under `$PDK_ROOT`, and the synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), which also says which tool runs each step. `build/` may be a link to a folder
 elsewhere.
 
