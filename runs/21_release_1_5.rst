@@ -233,6 +233,15 @@ came out 0.12 ns later. The new gate and its 128 flip-flops sit beside the
 active gains, but no measurement here separates their share of that from
 the new tree's own spread, so the margin is recorded and not explained.
 
+CI dry run
+----------
+
+``.ci/run`` on a clean clone of a1603d9 with an empty environment and HOME
+passed 13 of 13 steps in 3,544 s. Its build gave the digests recorded in
+``eco/release.sha256`` (synth.v, final.def and final.v OK), the two
+equivalence steps proved 1,624 and 35,714 points with none open, and the
+ECO with the empty patch left the layout as it was (frozen 5 of 5).
+
 What was not run or not met
 ---------------------------
 

@@ -47,3 +47,4 @@ sdc-15,f856017,final,0.166,0,0.052,,,,sign-off (sdc and slack checks),"release 1
 latency-1,9b41cef,rtl,,,,,,,own check (loop pin-to-pin latency),"25 sizes: 16 gives 332.3 ns, 17 to 19 give 312.3 to 312.9 ns, 20 to 40 meet 300 ns (40: 212.6 ns)"
 signoff-13,f856017,final,0.478,0,0.023,0,0,1031449,sign-off (whole run),"make signoff on a clean clone: SIGNOFF FAIL on rebuilt alone (views of release 1.4 then committed), 30 passed; own checks 15 of 15; power 223.0 mW; flow +0.340 / +0.022 ns"
 release-1.5,3645e30,final,0.478,0,0.023,0,0,1031449,sign-off (release bars),"SIGNOFF PASS, 32 passed, rebuilt 13 of 13 and record 23 of 23; frozen and levels not applicable; tb/pending holds the own latency check's rows for 16 to 19 multipliers"
+ci-1.5,a1603d9,final,,,,,,,CI dry run,".ci/run on a clean clone with an empty environment and HOME: 13 of 13 steps in 3544 s; the start digests equal signoff-13's; equivalence proved in full (1,624 and 35,714 points)"

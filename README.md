@@ -88,13 +88,13 @@ commit 3645e30, which adds the hand-off views, runs/signoff.csv and the ECO star
 | Coverage | 90% lines and branches | 99.8% lines, 99.8% branches | 99.8%, 99.8% |
 | Mutants caught | 85% of 30, 70% of 20 in control | 90% over all modules and 95% in control by the testbench alone (96.7% over all with the extra benches); the same two survivors as release 1.4 | 90% and 95% by the testbench alone |
 | Equivalence, routed netlist against the synthesized one (sign-off equiv check) | full proof | proved | proved |
-| Equivalence, routed netlist against the RTL (`make equivalence` steps) | full proof | not yet run on this layout | proved in two steps |
+| Equivalence, routed netlist against the RTL (`make equivalence` steps) | full proof | proved in two steps in the CI dry run on a1603d9, which builds the same layout (digests equal): synthesized netlist against the RTL (1,624 points), routed netlist against it (35,714 points), none open | proved in two steps |
 | PI clamp bench (own check), on the RTL and the routed netlist | every drive sample equals the model | passed on both | passed on both |
 | Scan shift through all 18 chains (own check) | every chain | 18 passed, 0 failed | 18 of 18 |
 | SRAM clock check (own check) | equal in every compared span | 12 of 12 runs | 12 of 12 runs |
 | DRC, LVS, antennas | clean | clean (SRAMs black boxes, density unchecked) | clean |
 | Faults | each fails its test | 3 of 3 | 3 of 3 |
-| ECO method with the empty patch (`make eco_unchanged`) | nothing changes | not yet run on this layout | empty patch; frozen 5 of 5 |
+| ECO method with the empty patch (`make eco_unchanged`) | nothing changes | empty patch; start digests equal; frozen 5 of 5 and routing passed (CI dry run on a1603d9) | empty patch; frozen 5 of 5 |
 
 Open:
 
